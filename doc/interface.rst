@@ -1,0 +1,529 @@
+Interface
+=========
+
+This document gives what is seen at the ports and the registers of
+Wareham-ACQ (`wareham_acq`) and of its search-channel partition
+(`acq_channel`). You can build a testbench or a reference model from it
+alone. All numbers are exact unless they are marked as typical.
+
+Conventions
+-----------
+
+* A core cycle is one period of the selected core clock (`clk_sys` in
+  func_hi, `clk_uso` in func_lo).
+* Values are unsigned unless they are marked signed (two's complement).
+  Sums of frequency words wrap modulo 2^32.
+* `>>` on a signed value is an arithmetic shift (a floor division by a
+  power of two).
+* Register offsets are byte addresses on the AHB-Lite port. Every access
+  is a 32-bit word access.
+
+Samples
+-------
+
+The front end delivers one 2-bit I and one 2-bit Q sample per rising edge
+of `clk_fe`. Bit 1 is the sign (1 is negative) and bit 0 the magnitude
+(1 is 3, 0 is 1), so a component takes the values -3, -1, +1 and +3.
+
+A decimated sample is a nibble {I sign, I magnitude, Q sign, Q magnitude}
+(bit 3 down to bit 0), with the same coding. The replay port
+`replay_sample[3:0]` and the snapshot memory use this nibble.
+
+Decimation
+~~~~~~~~~~
+
+`fe_capture` sums D consecutive input values of each component (D is 2,
+8 or 20, from `CONTROL.decimation`). The sum S becomes one decimated
+component: sign = (S < 0), magnitude = (|S| >= 2 D). The decimator runs
+without a break from the release of the front-end reset. The first
+decimated sample after the release sums input samples 0 to D-1. A change
+of `CONTROL.decimation` takes effect at the next sum boundary.
+
+A free-running 32-bit sample counter counts decimated samples from 0 at
+the release of the front-end reset. Its value at the first sample that a
+capture stores is the snapshot epoch (`EPOCH`).
+
+Snapshot
+~~~~~~~~
+
+A capture stores 32,768 consecutive decimated samples. Sample n sits in
+word w = n / 16 at bits [4 (n mod 16) + 3 : 4 (n mod 16)], so the first
+sample of a word is in its least significant nibble. Word w is held in
+snapshot bank w[10:9] at address w[8:0].
+
+A replay pass sends samples 0 to 32,767 of the snapshot in order, one per
+core cycle, to all four channels at once.
+
+Channel computation
+-------------------
+
+A pass of channel c runs with one carrier frequency word F (the last
+value loaded by `bias_load` before the pass starts) and the channel's code
+configuration. The computation below defines the grid and the peak bit for
+bit. `model/acq_model.py` implements it.
+
+Carrier wipe-off
+~~~~~~~~~~~~~~~~
+
+The phase of sample n is P(n) = (n F) mod 2^32, so it is 0 for sample 0.
+The phase index is p = P(n)[31:29], and the table gives the local carrier.
+
+=====  ==  ==  ==  ==  ==  ==  ==  ==
+p      0   1   2   3   4   5   6   7
+=====  ==  ==  ==  ==  ==  ==  ==  ==
+cos    2   1   -1  -2  -2  -1  1   2
+sin    1   2   2   1   -1  -2  -2  -1
+=====  ==  ==  ==  ==  ==  ==  ==  ==
+
+For sample components I and Q, the wiped sample is
+
+  WI = I cos + Q sin,    WQ = Q cos - I sin
+
+which lies in -9 to +9.
+
+Code generator
+~~~~~~~~~~~~~~
+
+Each channel holds two linear shift registers, A (27 bits) and B (14 bits).
+Register r of n bits holds stage 1 in bit 0 and stage n in bit n-1. A step
+computes the feedback fb as the exclusive OR of bits k-1 over the taps k of
+the polynomial, then r becomes {r[n-2:0], fb}. The output of a register is
+bit n-1. Bits of A and B above n are ignored and read as zero.
+
+=====  ==========================  ==========================================  ==========
+code   register A (n, taps)        register B (n, taps)                        length L
+=====  ==========================  ==========================================  ==========
+0      C/A G1: 10, {3, 10}         C/A G2: 10, {2, 3, 6, 8, 9, 10}             1,023
+1      L2C CM: 27, {3, 4, 5, 6,    not used                                    20,460
+       9, 11, 13, 16, 19, 21,
+       24, 27}
+2      L5 XA: 13, {9, 10, 12, 13}  L5 XB: 13, {1, 3, 4, 6, 7, 8, 12, 13}       10,230
+3      E5a: 14, {1, 6, 8, 14}      E5a: 14, {4, 5, 7, 8, 12, 14}               10,230
+=====  ==========================  ==========================================  ==========
+
+A chip counter c runs from 0 to L-1. The code bit is outA XOR outB for
+codes 0, 2 and 3. For code 1 (L2C), counter c counts slots: an even slot
+carries the code bit outA, an odd slot carries a zero symbol.
+
+The code symbol is +1 for bit 0, -1 for bit 1, and 0 in an L2C odd slot.
+
+At the start of a pass, c = START_CHIP, A = START_STATE_A and
+B = START_STATE_B. A generator step does the following.
+
+* If c = L-1: c = 0, A = ZERO_STATE_A, B = ZERO_STATE_B.
+* Otherwise c = c + 1 and the registers step, with two exceptions. For code
+  1 only A steps, and only when the new c is even. For code 2, when the new
+  c is 8,190, A is set to all ones (8191) in place of its step.
+
+START_STATE_A and START_STATE_B are the register contents at START_CHIP,
+and ZERO_STATE_A and ZERO_STATE_B those at chip 0, so the processor never
+steps the code itself.
+
+Code phase
+~~~~~~~~~~
+
+A 32-bit code phase accumulator R is 0 at the start of a pass. Sample n
+uses the code symbol of the generator as it stands. After sample n the
+accumulator adds CODE_RATE; a carry out of bit 31 steps the generator once.
+The nominal CODE_RATE is 2^31 (half a chip a sample).
+
+Delays and correlation
+~~~~~~~~~~~~~~~~~~~~~~
+
+Delay d (0 to NUM_DELAYS-1) uses the symbol of sample n-d, and the symbol 0
+for n < d. Segment g (0 to 127) holds samples 256 g to 256 g + 255. The
+correlator sums are
+
+  SI(d, g) = sum over the segment of WI(n) x symbol(n-d)
+  SQ(d, g) = sum over the segment of WQ(n) x symbol(n-d)
+
+Each lies in -2,304 to +2,304 and needs 13 bits.
+
+Doppler transform
+~~~~~~~~~~~~~~~~~
+
+Block b (0 to 3) holds segments 32 b to 32 b + 31. For each block and
+delay, x[s] = (SI(d, 32 b + s), SQ(d, 32 b + s)) for s = 0 to 31, and a
+radix-2 decimation-in-frequency transform runs in five stages with no
+scaling. Stage m (1 to 5) has span h = 32 / 2^m. For each group start
+g0 = 0, 2h, 4h and so on below 32, and each i from 0 to h-1:
+
+  a = x[g0 + i],  b = x[g0 + i + h]
+  x'[g0 + i]     = a + b
+  x'[g0 + i + h] = rot(a - b, i 2^(m-1))
+
+rot((r, j), k) = ((r C(k) + j S(k) + 512) >> 10, (j C(k) - r S(k) + 512) >> 10)
+
+C(k) = floor(1024 cos(2 pi k / 32) + 0.5) and
+S(k) = floor(1024 sin(2 pi k / 32) + 0.5), for k = 0 to 15.
+
+After stage 5, bin k is X[k] = x[bitrev5(k)]. A component of X fits in
+18 bits signed. Rotation by k = 0 and k = 8 is exact, so hardware may skip
+those multiplies.
+
+Magnitude and grid
+~~~~~~~~~~~~~~~~~~
+
+M = max(|Xr|, |Xi|) + (min(|Xr|, |Xi|) >> 1).
+
+The grid entry of delay d and Doppler bin k (0 to 31) is the sum of M over
+the four blocks. Grid word d 16 + (k mod 16) holds the entry of bin k in
+bits [31:0] for k < 16 and in bits [63:32] for k >= 16. Bin k stands for a
+Doppler offset of k for k < 16 and k - 32 for k >= 16, in units of the
+reciprocal of the block length (8,192 samples).
+
+Peak
+~~~~
+
+The grid is written in this order: delay d ascending, and for each delay
+m = 0 to 15 with k = bitrev4(m), bin k then bin k + 16. The peak starts at
+value 0, delay 0 and bin 0 and takes each entry, in that order, whose value
+is greater than the peak's. The peak is reported after the last write.
+
+Channel partition ports
+-----------------------
+
+All ports are timed on `clk_core`. Every input is registered at the
+partition edge and every output comes from a register.
+
+=====================  ===  ===================================================
+port                   dir  function
+=====================  ===  ===================================================
+clk_core               in   core clock
+rst_core_n             in   core reset, active low, asserted asynchronously,
+                            released on a rising edge of `clk_core`
+replay_sample[3:0]     in   sample nibble
+replay_valid           in   a sample is present
+replay_start           in   with replay_valid, marks sample 0 of a pass
+cfg_write              in   configuration write strobe, one cycle
+cfg_addr[3:0]          in   configuration register
+cfg_wdata[31:0]        in   configuration data
+cfg_rdata[31:0]        out  grid read data
+cfg_rvalid             out  one cycle, cfg_rdata is valid
+bias_freq[31:0]        in   carrier frequency word for the next pass
+bias_load              in   one cycle, load bias_freq and arm the channel
+peak_valid             out  one cycle, at the last grid write of a pass
+peak_value[31:0]       out  peak value of the last completed pass
+peak_delay[4:0]        out  its delay
+peak_bin[4:0]          out  its Doppler bin
+channel_busy           out  armed or running a pass
+scan_in[3:0]           in   scan chain inputs (stitched in the layout)
+scan_out[3:0]          out  scan chain outputs (low in the RTL)
+scan_en                in   scan shift enable, also the clock gates' test enable
+=====================  ===  ===================================================
+
+Configuration registers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+========  =============  ======================================================
+cfg_addr  name           bits
+========  =============  ======================================================
+0         CODE_MODE      [1:0] code (table above)
+1         CODE_RATE      [31:0]
+2         START_CHIP     [14:0]
+3         START_STATE_A  [26:0]
+4         START_STATE_B  [13:0]
+5         ZERO_STATE_A   [26:0]
+6         ZERO_STATE_B   [13:0]
+7         GRID_READ      [9:5] delay, [4:0] bin; a write reads that entry
+========  =============  ======================================================
+
+Addresses 8 to 15 are ignored. A write to registers 0 to 6 while the
+channel is busy aborts the armed or running pass: no peak is reported for
+it and the channel is idle afterwards. Registers 0 to 6 reset to 0.
+
+A GRID_READ write returns the entry on cfg_rdata with cfg_rvalid exactly
+GRID_READ_LATENCY cycles after the cycle in which the write is at the
+partition port (cfg_write high at a rising edge counts as cycle 0). While
+the channel is busy the result is 0.
+
+Pass timing
+~~~~~~~~~~~
+
+Take edge 0 as the rising edge at which the partition's input register
+captures `replay_start` = 1.
+
+* A `bias_load` captured at the partition's input register at or before
+  edge -1 arms the channel for that pass, and its `bias_freq` is the pass's
+  word F. A `bias_load` captured at edge 0 or later, while the pass runs,
+  aborts the pass and arms the channel for the next one.
+* If the channel is not armed at edge 0, it ignores that pass.
+* The phase accumulator adds F for the first time at edge 1.
+* `peak_valid` rises at edge 32,767 + CHANNEL_TAIL_CYCLES, the same edge at
+  which the last grid word is written. `peak_value`, `peak_delay` and
+  `peak_bin` change on that edge only and hold until the next
+  `peak_valid`.
+* `channel_busy` is high from the edge after an arming `bias_load` is
+  captured to the edge of `peak_valid`, or of an abort.
+
+The top starts the next pass so that its `replay_start` is captured at
+edge G + 5, where G is the edge of `peak_valid`. The bias loop then takes 6
+edges, from the last grid write (edge G) to the first accumulate with the
+new word (edge G + 6):
+
+====  =========================================================
+edge  register
+====  =========================================================
+G     last grid write, peak registers, peak_valid
+G+1   top capture register next to the partition
+G+2   bias_ctrl decision and next bias word
+G+3   top output registers: bias_freq, bias_load
+G+4   partition input registers
+G+5   NCO frequency register; replay_start at the input register
+G+6   first phase accumulate with the new word
+====  =========================================================
+
+The hypothesis period, from one `replay_start` to the next, is
+32,772 + CHANNEL_TAIL_CYCLES core cycles. CHANNEL_TAIL_CYCLES and
+GRID_READ_LATENCY are constants of `acq_pkg`.
+
+Top-level ports
+---------------
+
+====================  ===  =====  ==================================================
+port                  dir  clock  function
+====================  ===  =====  ==================================================
+clk_sys               in          115 MHz core clock source
+clk_uso               in          61.38 MHz core clock source
+clk_fe                in          front-end sample clock
+clk_trk               in          tracking clock, 100 MHz
+hclk                  in          AHB clock, 50 MHz
+scan_clk              in          scan clock, 25 MHz
+rst_n                 in          core and front-end reset, active low
+hresetn               in          AHB reset, active low
+trk_rst_n             in          tracking reset, active low
+fe_i[1:0], fe_q[1:0]  in   fe     samples, on the rising edge of clk_fe
+hsel ... hready       in   hclk   AHB-Lite slave inputs
+hrdata[31:0]          out  hclk   AHB-Lite read data
+hreadyout, hresp      out  hclk   AHB-Lite response
+irq                   out  hclk   interrupt, active high, level
+handoff_data[63:0]    out  trk    detection word
+handoff_valid         out  trk    word valid
+handoff_ready         in   trk    tracking takes the word
+recorder_in[128:0]    in   trk    recorder bus from tracking
+recorder_out[128:0]   out  trk    recorder bus, two clk_trk cycles later
+scan_in[N-1:0]        in   scan   scan chain inputs
+scan_out[N-1:0]       out  scan   scan chain outputs
+scan_en               in          scan shift enable
+test_mode             in          test mode: scan_clk clocks every register
+====================  ===  =====  ==================================================
+
+Recorder bus
+~~~~~~~~~~~~
+
+`recorder_out` equals `recorder_in` delayed by exactly two rising edges of
+`clk_trk`. Both stages hold zero while the tracking domain is in reset.
+
+Handoff port
+~~~~~~~~~~~~
+
+A word is transferred at each rising edge of `clk_trk` at which
+`handoff_valid` and `handoff_ready` are both high. `handoff_valid` and
+`handoff_data` change only after a rising edge of `clk_trk`, and a valid
+word stays until it is taken. Words leave in the order in which detections
+are made. Detections of several channels on the same cycle enter in
+channel order, channel 0 first.
+
+=======  ===============================================
+bits     field
+=======  ===============================================
+[63:58]  PRN (the channel's PRN register)
+[57:56]  channel
+[55:51]  delay of the peak
+[50:46]  Doppler bin of the peak
+[45:40]  bias index of the pass
+[39:32]  zero
+[31:0]   snapshot epoch
+=======  ===============================================
+
+The queue holds four words. A detection that finds it full waits in its
+channel (one word a channel) and enters when space is free. HANDOFF_STATUS
+shows the waiting words.
+
+Bias search
+-----------
+
+A sweep of channel c is started by `SWEEP_CMD.start`. The top first forms
+the model frequency word
+
+  Fm = BASE_FREQ + E
+
+where E interpolates the channel's profile at the snapshot epoch. With
+delta = EPOCH - PROFILE_START (modulo 2^32), s = PROFILE_SHIFT (0 to 24),
+j = delta >> s and f = delta - (j << s): if j > 15, j = 15 and
+f = 2^s - 1. Profile entry 16 c + j holds V (bits [31:0], signed) and
+slope (bits [63:32], signed), and
+
+  E = V + ((slope x f) >> s)   (signed, taken modulo 2^32)
+
+The bias of index i is o(i) = 0, +1, -1, +2, -2 and so on (i odd gives
++(i+1)/2, i even gives -(i/2)), and the pass of index i runs at
+F = Fm + o(i) BIAS_STEP.
+
+The start loads index 0 through `bias_freq` and `bias_load`, aborting any
+pass of that channel, and the channel waits for the next `replay_start`.
+At each `peak_valid`:
+
+* if peak_value >= THRESHOLD, the sweep ends as detected and a handoff word
+  is queued;
+* otherwise the best peak is kept (a later peak replaces it only if it is
+  greater); if i + 1 < BIAS_COUNT, index i + 1 is loaded at once (edge G+3);
+  otherwise the sweep ends with no detection and the best peak stays in
+  BEST_PEAK and BEST_INFO.
+
+The end of a sweep sets IRQ_STATUS.sweep_done[c]. `SWEEP_CMD.stop` ends a
+sweep at once with no result. A peak of a pass that started before the
+latest start or stop is discarded. BIAS_COUNT = 0 is taken as 1.
+
+Registers
+---------
+
+Every register resets to 0 unless stated. Writes to read-only registers
+and to the reserved bits are ignored.
+
+Core registers
+~~~~~~~~~~~~~~
+
+These are reached through the AHB-to-core handshake. While the core domain
+is in reset, an access to them, or one already waiting, ends with an
+ERROR response.
+
+======  ===============  ====  ==============================================
+offset  name             type  bits
+======  ===============  ====  ==============================================
+0x000   ID               RO    0x5741_0100
+0x004   CONTROL          RW    [0] clock select (0 clk_sys, 1 clk_uso);
+                               [5:4] decimation (0: 2, 1: 8, 2: 20; 3 as 2)
+0x008   COMMAND          WO    [0] capture, [1] replay start, [2] replay stop
+0x00C   STATUS           RO    [0] capturing, [1] snapshot valid,
+                               [2] replaying, [3] capture aborted,
+                               [4] command refused, [5] core clock is clk_uso
+0x010   EPOCH            RO    snapshot epoch
+0x014   IRQ_STATUS       RW1C  [0] capture done, [1] capture aborted,
+                               [7:4] sweep done, channel 0 to 3
+0x018   IRQ_ENABLE       RW    as IRQ_STATUS
+0x01C   HANDOFF_STATUS   RO    [3:0] words waiting, channel 0 to 3
+0x100   channel 0 bias   see below, channel c at 0x100 + 0x40 c
+0x400   channel 0 cfg    WO, cfg_addr a at 0x400 + 0x40 c + 4 a
+======  ===============  ====  ==============================================
+
+Channel bias registers, at 0x100 + 0x40 c:
+
+======  =============  ====  ==================================================
+offset  name           type  bits
+======  =============  ====  ==================================================
+0x00    BASE_FREQ      RW    [31:0]
+0x04    BIAS_STEP      RW    [31:0]
+0x08    BIAS_COUNT     RW    [5:0]
+0x0C    THRESHOLD      RW    [31:0]
+0x10    PRN            RW    [5:0]
+0x14    PROFILE_START  RW    [31:0]
+0x18    PROFILE_SHIFT  RW    [4:0] (values above 24 are taken as 24)
+0x1C    SWEEP_CMD      WO    [0] start, [1] stop
+0x20    SWEEP_STATUS   RO    [0] running, [1] detected, [2] no detection,
+                             [13:8] index of the current or last pass
+0x24    BEST_PEAK      RO    best peak value of the sweep
+0x28    BEST_INFO      RO    [21:16] index, [12:8] delay, [4:0] bin
+0x2C    MODEL_FREQ     RO    Fm
+======  =============  ====  ==================================================
+
+A start clears SWEEP_STATUS[2:1], BEST_PEAK and BEST_INFO.
+
+`irq` is high while any bit of IRQ_STATUS AND IRQ_ENABLE is 1. It is
+synchronized into `hclk`, so it follows the register a few `hclk` cycles
+later.
+
+Commands
+~~~~~~~~
+
+* capture: refused while a capture or a replay runs (STATUS.command
+  refused is set, and cleared by the next accepted command). Otherwise
+  STATUS.snapshot valid clears, the capture starts at the next decimated
+  sample and ends after 32,768 samples with snapshot valid set and
+  IRQ_STATUS.capture done.
+* replay start: refused while a capture runs, without a valid snapshot, or
+  while a replay runs. Otherwise passes follow one another with the
+  hypothesis period until a replay stop.
+* replay stop: no pass starts after it. A running pass completes.
+
+Memory windows
+~~~~~~~~~~~~~~
+
+==============  ======================================================
+offset          contents
+==============  ======================================================
+0x4000 + 0x1000 c + 4 (32 d + k)   grid entry (d, k) of channel c, RO
+0x8000 + 8 w (+4)                  snapshot word w, bits [31:0] (+4: [63:32]), RW
+0xC000 + 8 j (+4)                  profile entry j, bits [31:0] (+4: [63:32]), RW
+==============  ======================================================
+
+A grid read while the channel is busy, and a snapshot access while a
+capture or a replay runs, end with ERROR. A profile access waits while
+`bias_ctrl` reads the profile for a sweep start. A write to one half of a
+64-bit word leaves the other half unchanged.
+
+AHB-domain registers
+~~~~~~~~~~~~~~~~~~~~
+
+These are in the `hclk` domain, cleared only by `hresetn`, and never pass
+the core handshake.
+
+======  ==============  ====  ================================================
+offset  name            type  bits
+======  ==============  ====  ================================================
+0x800   RESET_CONTROL   RW    [0] core soft reset, [1] front-end soft reset
+0x804   RESET_STATUS    RO    [0] core domain in reset, [1] front-end domain
+                              in reset, [2] tracking domain in reset
+======  ==============  ====  ================================================
+
+A soft reset is held for as long as its bit is 1.
+
+AHB-Lite
+~~~~~~~~
+
+The slave takes single transfers and bursts (each beat is a single
+access), 32-bit only. A transfer with hsize other than 2, or to an address
+outside the map above, ends with ERROR (two cycles, as AHB-Lite defines).
+An access to a core register or window holds `hreadyout` low until the
+core answers. haddr[31:16] is ignored.
+
+Resets
+------
+
+`rst_n` resets the core and front-end domains, `hresetn` the AHB domain
+and `trk_rst_n` the tracking domain. Each is asserted asynchronously and
+released through a synchronizer in its own clock. The core soft reset acts
+as `rst_n` on the core domain alone, the front-end soft reset on the
+front-end domain alone.
+
+Every reset and soft reset must stay asserted for at least 1.0 us, and
+every clock must run while it is asserted.
+
+Each crossing (front-end words, AHB requests, handoff queue) is reset from
+both sides. When one side enters reset, the other side first closes in its
+own clock (it stops presenting or taking transfers), and only then is the
+shared pointer or toggle cleared. Transfers in flight are lost. While the
+logic behind a port is in reset, that port takes no transfer:
+
+* AHB accesses to core registers and windows end with ERROR, a waiting one
+  too;
+* `handoff_valid` stays low;
+* front-end samples are dropped;
+* the recorder stages hold zero.
+
+A core reset stops every sweep and the replay, and clears the snapshot's
+valid flag. A front-end reset during a capture aborts it: the core returns
+to idle, STATUS.capture aborted and IRQ_STATUS.capture aborted are set,
+and replay is refused until a new capture completes.
+
+When `test_mode` is 1, every reset synchronizer passes its pin reset
+straight through, and the soft resets have no effect.
+
+Clock switch
+------------
+
+A write of CONTROL.clock select moves the core clock to the other source.
+The output of the clock mux stops low for a few cycles of each source and
+never has a high or low phase shorter than 4.3 ns. STATUS bit 5 follows
+once the switch is complete. Searches continue through a switch and give
+the same grids.
