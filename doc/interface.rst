@@ -117,7 +117,10 @@ B = START_STATE_B. A generator step does the following.
 
 START_STATE_A and START_STATE_B are the register contents at START_CHIP,
 and ZERO_STATE_A and ZERO_STATE_B those at chip 0, so the processor never
-steps the code itself.
+steps the code itself. START_CHIP must be below L. Note that the published
+L2C CM initial states are given for another register form, so they must be
+converted: the register holds the first 27 chips of the code, chip 0 in bit
+26.
 
 Code phase
 ~~~~~~~~~~
@@ -367,7 +370,7 @@ At each `peak_valid`:
 * if peak_value >= THRESHOLD, the sweep ends as detected and a handoff word
   is queued;
 * otherwise the best peak is kept (a later peak replaces it only if it is
-  greater); if i + 1 < BIAS_COUNT, index i + 1 is loaded at once (edge G+3);
+  greater; a detecting pass does not change it); if i + 1 < BIAS_COUNT, index i + 1 is loaded at once (edge G+3);
   otherwise the sweep ends with no detection and the best peak stays in
   BEST_PEAK and BEST_INFO.
 
