@@ -1,0 +1,28 @@
+// Reset synchronizer
+
+module reset_sync (
+  input  logic clk,
+  input  logic rst_in_n,
+  input  logic test_mode,
+  output logic rst_out_n
+);
+
+  logic meta;
+  logic held;
+
+  // assert at once, release after two edges
+  always_ff @(posedge clk or negedge rst_in_n) begin
+    if (!rst_in_n) begin
+      meta <= 1'b0;
+      held <= 1'b0;
+    end else begin
+      meta <= 1'b1;
+      held <= meta;
+    end
+  end
+
+  // Pass the pin reset straight through in test mode, so that scan data
+  // shifted into these flops can never reach a reset net.
+  assign rst_out_n = test_mode ? rst_in_n : held;
+
+endmodule
