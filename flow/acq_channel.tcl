@@ -1,0 +1,37 @@
+# Search-channel partition settings
+
+set block_views {lef {} lib {}}
+
+# Floorplan
+set nominal_width 1870.0
+set nominal_height 680.0
+set target_utilization 0.53
+set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set pingpong_pattern *pingpong*
+set grid_pattern *grid*
+set sram_gap 20.0
+set halo_side 10.0
+set halo_pin_row 10.0
+set hold_strip_depth 25.0
+set hold_strip_density 40
+set port_layer_horizontal Metal3
+set port_layer_vertical Metal4
+set port_spacing 4.0
+
+# Power grid
+set rail_width 0.44
+set tm1_strap_width 4.0
+set tm1_strap_pitch 40.0
+set m5_strap_width 2.0
+set m5_strap_pitch 20.0
+
+# Routing layers
+set min_signal_layer Metal2
+set max_signal_layer Metal5
+
+# Scan
+set scan_chains 4
+set scan_sync_pattern *meta*
+
+# Placement
+set place_density 0.70

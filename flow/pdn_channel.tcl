@@ -1,0 +1,34 @@
+# Channel power grid
+
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage scan_replace
+connect_supplies
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Join the rails straight to the TopMetal1 straps, which are the partition's supply pins
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
+add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_strap_width -pitch $tm1_strap_pitch \
+  -offset [expr {$tm1_strap_pitch / 4}] -extend_to_boundary
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# Cross the SRAMs' Metal4 supply pins with Metal5
+define_pdn_grid -name sram -macro -cells $sram_master -grid_over_boundary
+add_pdn_stripe -grid sram -layer Metal5 -width $m5_strap_width -pitch $m5_strap_pitch \
+  -offset [expr {$m5_strap_pitch / 2}]
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+
+pdngen -failed_via_report $build_dir/reports/pdn_failed_vias.rpt
+
+# Keep only the TopMetal1 supply pins, since pdngen also pins rails and straps that touch the edge
+keep_supply_pins_on TopMetal1
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_stage pdn
+
+# Write the abstract for the top, whose floorplan needs only the outline, pins and blockages
+write_abstract_lef -bloat_occupied_layers $build_dir/acq_channel.lef
