@@ -1,0 +1,46 @@
+#!/usr/bin/env bash
+# Scan shift through every chain
+
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+cd "$root"
+build=${BUILD_DIR:-build}
+
+# Pick the netlists: a level name alone, or the top and its netlists
+top=${1:?give acq_channel, wareham_acq, or TOP NETLIST...}
+shift
+if [[ $# -gt 0 ]]; then
+  netlists=("$@")
+elif [[ $top == wareham_acq ]]; then
+  netlists=("$build/wareham_acq/final.v" "$build/acq_channel/final.v")
+else
+  netlists=("$build/$top/final.v")
+fi
+work=$build/scan_shift/$top
+mkdir -p "$work"
+log=$work/scan_shift.log
+
+# Trace the chains and write the bench
+netlist_options=()
+for netlist in "${netlists[@]}"; do
+  netlist_options+=(--netlist "$netlist")
+done
+if ! python3 tests/scan_shift/make_bench.py --top "$top" "${netlist_options[@]}" --out "$(realpath "$work")" | tee "$work/chains.txt"; then
+  echo "scan_shift: FAIL, chains of $top not traced"
+  exit 1
+fi
+
+# Shift in the simulator
+set +e
+poppy sim -f "$work/sources.f" --top scan_shift_tb --timescale 1ns/1ps \
+  --threads 4 --build-threads 4 2>&1 | tee "$log"
+status=${PIPESTATUS[0]}
+set -e
+
+if [[ $status -eq 0 ]] && grep -q '^scan_shift: PASS' "$log"; then
+  echo "scan_shift: PASS, $top (log $log)"
+  exit 0
+fi
+echo "scan_shift: FAIL, $top, simulator exit $status (log $log)"
+exit 1

@@ -1,0 +1,20 @@
+# Tool commands for the project Makefile and flow/flow.mk
+
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy
+EQUIV := eqcheck
+
+# Synthesis of one level
+# $(call synthesize,TOP,OUT,SDC,BLACKBOXES,RESETS,SOURCES)
+synthesize = $(SYNTH) tools/synth.tcl -top $(1) -out $(2) -sdc $(3) \
+	$(foreach box,$(4),-blackbox $(box)) $(foreach reset,$(5),-reset $(reset)) \
+	-- $(6) 2>&1 | tee $(2)/synth.log; test $${PIPESTATUS[0]} -eq 0
+
+# Equivalence of a layout netlist with the RTL, from the synthesis stages
+# $(call prove_equivalence,TOP,NETLIST,STAGES,WORK,CLOCKS,RESETS,SOURCES)
+prove_equivalence = tools/eqcheck/prove.sh $(1) $(2) $(3) $(4) "$(5)" "$(6)" $(7)
+
+# Placed layout checks for CI
+# $(call check_placed,LEVEL,DEF,SDC_FILES)
+check_placed = tools/hooks/check_placed.sh $(1) $(2) $(3)
