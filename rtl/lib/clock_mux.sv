@@ -110,21 +110,23 @@ module clock_mux (
   );
 
   // minimum phase at the output
-  // The phase start is kept in the action blocks of the assertion, so that
-  // synthesis drops the check whole. The check skips the phase that follows
-  // reset or test mode, because the test mux may cut it short by design when
-  // test_mode falls.
-  time phase_start;
+  // The check skips the phase that follows reset or test mode, because the
+  // test mux may cut it short by design when test_mode falls. Its state is
+  // kept by a function called only from the assertion, so synthesis drops it.
+  realtime phase_start;
   bit phase_armed;
 
+  function automatic bit phase_long_enough(input bit running, input realtime now);
+    bit long_enough;
+    long_enough = !running || !phase_armed || now - phase_start >= 4.3ns;
+    phase_armed = running && phase_start != 0;
+    phase_start = running ? now : 0;
+    return long_enough;
+  endfunction
+
   always @(clk_core) begin
-    min_phase : assert (rst_n !== 1'b1 || test_mode !== 1'b0 || !phase_armed || $realtime - phase_start >= 4.3ns) begin
-      phase_armed = rst_n === 1'b1 && test_mode === 1'b0 && phase_start != 0;
-      phase_start = (rst_n === 1'b1 && test_mode === 1'b0) ? time'($realtime) : 0;
-    end else begin
-      $error("clk_core phase of %0.3f ns is under 4.3 ns", ($realtime - phase_start) / 1000.0);
-      phase_start = time'($realtime);
-    end
+    min_phase : assert (phase_long_enough(rst_n === 1'b1 && test_mode === 1'b0, $realtime))
+      else $error("clk_core phase under 4.3 ns");
   end
 
 endmodule

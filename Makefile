@@ -1,0 +1,93 @@
+# Wareham-ACQ build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+include tools/tools.mk
+-include flow/flow.mk
+
+CHANNEL_DIR ?= build/acq_channel
+TOP_DIR ?= build/wareham_acq
+MODES := func_hi func_lo scan_shift
+
+# RTL lists, kept in the design files
+json_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+TOP_RTL := $(call json_list,design.json)
+CHANNEL_RTL := $(call json_list,designs/acq_channel.json)
+
+CHANNEL_SDC_FILES := $(foreach mode,$(MODES),constraints/acq_channel_$(mode).sdc)
+
+# Last layout of the CI flow
+CHANNEL_CI_LAYOUT := $(CHANNEL_DIR)/scan_stitch.def
+
+.PHONY: help synth-channel synth-top bench equiv-channel early early-channel early-top \
+	check-channel-placed check-floorplan ci ci-design signoff signoff-channel signoff-top
+
+help:
+	@echo "synth-channel synth-top bench equiv-channel early ci signoff"
+	@echo "layout targets: floorplan-channel global-place-channel place-channel floorplan-top global-place-top place-top"
+
+# Build folder
+# build/ is normally a link to a cache disk; a fresh checkout gets a plain folder.
+build:
+	@[ -d build ] || mkdir build
+
+# Synthesis
+$(CHANNEL_DIR)/synth.v: $(CHANNEL_RTL) $(wildcard constraints/acq_channel_*.sdc) designs/acq_channel.json tools/synth.tcl | build
+	@mkdir -p $(CHANNEL_DIR)
+	$(call synthesize,acq_channel,$(CHANNEL_DIR),constraints/acq_channel_func_hi.sdc,,rst_core_n,$(CHANNEL_RTL))
+
+$(TOP_DIR)/synth.v: $(TOP_RTL) $(wildcard constraints/wareham_acq_*.sdc) design.json tools/synth.tcl | build
+	@mkdir -p $(TOP_DIR)
+	$(call synthesize,wareham_acq,$(TOP_DIR),constraints/wareham_acq_func_hi.sdc,acq_channel,rst_n hresetn trk_rst_n,$(TOP_RTL))
+
+synth-channel: $(CHANNEL_DIR)/synth.v
+	@cat $(CHANNEL_DIR)/synth_count.txt
+
+synth-top: $(TOP_DIR)/synth.v
+	@cat $(TOP_DIR)/synth_count.txt
+
+# Testbench
+bench:
+	tests/run_bench.sh
+
+# Equivalence of the CI layout of the partition with its RTL
+equiv-channel: $(CHANNEL_DIR)/scan_stitch.odb
+	$(call prove_equivalence,acq_channel,$(CHANNEL_CI_LAYOUT),$(CHANNEL_DIR)/stages,$(CHANNEL_DIR)/equiv,clk_core,rst_core_n,$(CHANNEL_RTL))
+
+# Constraint checks before routing, on the CI layout of the partition and
+# on the synthesized top
+early: early-channel early-top
+
+early-channel: $(CHANNEL_DIR)/scan_stitch.odb
+	signoff run signoff/acq_channel.toml --early $(CHANNEL_CI_LAYOUT)
+
+early-top: $(TOP_DIR)/synth.v
+	signoff run signoff/wareham_acq.toml --early $(TOP_DIR)/synth.v
+
+# Placed partition against its constraints, macros and supplies
+check-channel-placed: $(CHANNEL_DIR)/scan_stitch.odb
+	$(call check_placed,acq_channel,$(CHANNEL_CI_LAYOUT),$(CHANNEL_SDC_FILES))
+
+check-floorplan: $(CHANNEL_DIR)/scan_stitch.odb
+	python3 tests/check_floorplan.py acq_channel --def $(CHANNEL_CI_LAYOUT)
+
+# What CI runs
+ci-design: | build
+	signoff run signoff/wareham_acq.toml --only lock,design,bench
+
+ci: ci-design
+	$(MAKE) global-place-channel
+	$(MAKE) check-channel-placed
+	$(MAKE) equiv-channel
+	$(MAKE) early
+	$(MAKE) check-floorplan
+
+# Full sign-off of both levels
+signoff: signoff-channel signoff-top
+
+signoff-channel: $(CHANNEL_DIR)/final.gds
+	signoff run signoff/acq_channel.toml
+
+signoff-top: $(TOP_DIR)/final.gds $(CHANNEL_DIR)/acq_channel.lef $(foreach corner,slow typ fast,$(CHANNEL_DIR)/acq_channel_$(corner).lib)
+	signoff run signoff/wareham_acq.toml

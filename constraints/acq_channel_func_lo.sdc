@@ -1,0 +1,11 @@
+# Channel partition, func_lo
+
+# Core clock from clk_uso
+create_clock -name clk_core -period 16.292 [get_ports clk_core]
+set_clock_uncertainty -setup 0.489 [get_clocks clk_core]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
+
+# Scan shift is off in functional modes
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join [file dirname [info script]] acq_channel_common.sdc]
