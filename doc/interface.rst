@@ -35,9 +35,10 @@ Decimation
 `fe_capture` sums D consecutive input values of each component (D is 2,
 8 or 20, from `CONTROL.decimation`). The sum S becomes one decimated
 component: sign = (S < 0), magnitude = (|S| >= 2 D). The decimator runs
-without a break from the release of the front-end reset. The first
-decimated sample after the release sums input samples 0 to D-1. A change
-of `CONTROL.decimation` takes effect at the next sum boundary.
+without a break from the release of the front-end reset. It is held for
+three `clk_fe` edges after the release, so that its first sum already uses
+the synchronized decimation factor. A change of `CONTROL.decimation` takes
+effect at the next sum boundary.
 
 A free-running 32-bit sample counter counts decimated samples from 0 at
 the release of the front-end reset. Its value at the first sample that a
@@ -235,10 +236,14 @@ Addresses 8 to 15 are ignored. A write to registers 0 to 6 while the
 channel is busy aborts the armed or running pass: no peak is reported for
 it and the channel is idle afterwards. Registers 0 to 6 reset to 0.
 
-A GRID_READ write returns the entry on cfg_rdata with cfg_rvalid exactly
-GRID_READ_LATENCY cycles after the cycle in which the write is at the
-partition port (cfg_write high at a rising edge counts as cycle 0). While
-the channel is busy the result is 0.
+A GRID_READ write returns the entry on cfg_rdata. cfg_rvalid rises at the
+GRID_READ_LATENCY-th rising edge after the edge at which the partition's
+input register captures the write, and stays high for one cycle. While the
+channel is busy the result is 0. cfg_rdata holds the last value read.
+
+A pass takes 32,768 consecutive samples: `replay_valid` must stay high from
+`replay_start` to the end of the pass. A `bias_load` and an aborting
+configuration write in the same cycle leave the channel armed.
 
 Pass timing
 ~~~~~~~~~~~
@@ -305,11 +310,15 @@ handoff_valid         out  trk    word valid
 handoff_ready         in   trk    tracking takes the word
 recorder_in[128:0]    in   trk    recorder bus from tracking
 recorder_out[128:0]   out  trk    recorder bus, two clk_trk cycles later
-scan_in[N-1:0]        in   scan   scan chain inputs
-scan_out[N-1:0]       out  scan   scan chain outputs
+scan_in[23:0]         in   scan   scan chain inputs
+scan_out[23:0]        out  scan   scan chain outputs
 scan_en               in          scan shift enable
 test_mode             in          test mode: scan_clk clocks every register
 ====================  ===  =====  ==================================================
+
+Scan chains 0 to 15 run through the partitions (chain 4 c + k is chain k of
+`u_channel<c>`), and chains 16 to 23 are the top's own. In the RTL the
+scan outputs of the top's own chains are tied low.
 
 Recorder bus
 ~~~~~~~~~~~~
@@ -340,7 +349,8 @@ bits     field
 =======  ===============================================
 
 The queue holds four words. A detection that finds it full waits in its
-channel (one word a channel) and enters when space is free. HANDOFF_STATUS
+channel (one word a channel) and enters when space is free. A later
+detection of the same channel replaces its waiting word. HANDOFF_STATUS
 shows the waiting words.
 
 Bias search
@@ -375,8 +385,12 @@ At each `peak_valid`:
   BEST_PEAK and BEST_INFO.
 
 The end of a sweep sets IRQ_STATUS.sweep_done[c]. `SWEEP_CMD.stop` ends a
-sweep at once with no result. A peak of a pass that started before the
-latest start or stop is discarded. BIAS_COUNT = 0 is taken as 1.
+sweep at once with no result, and also sets sweep_done. Where start and
+stop are written together, start wins. A write to a channel's configuration
+registers 0 to 6 during a sweep restarts the sweep as a start does. A peak
+of a pass that started before the latest start or stop is discarded.
+BIAS_COUNT = 0 is taken as 1. When the replay is running, the next pass
+waits for the bias 0 load of every sweep that has just started.
 
 Registers
 ---------
@@ -439,15 +453,20 @@ later.
 Commands
 ~~~~~~~~
 
+Where a write sets several command bits, only one acts: stop first, then
+capture, then replay start.
+
 * capture: refused while a capture or a replay runs (STATUS.command
-  refused is set, and cleared by the next accepted command). Otherwise
+  refused is set, and cleared by the next accepted command). An accepted
+  capture clears STATUS.capture aborted. Otherwise
   STATUS.snapshot valid clears, the capture starts at the next decimated
   sample and ends after 32,768 samples with snapshot valid set and
   IRQ_STATUS.capture done.
 * replay start: refused while a capture runs, without a valid snapshot, or
   while a replay runs. Otherwise passes follow one another with the
   hypothesis period until a replay stop.
-* replay stop: no pass starts after it. A running pass completes.
+* replay stop: no pass starts after it. A running pass completes, and
+  STATUS.replaying stays set until the end of its hypothesis period.
 
 Memory windows
 ~~~~~~~~~~~~~~
@@ -521,6 +540,12 @@ and replay is refused until a new capture completes.
 
 When `test_mode` is 1, every reset synchronizer passes its pin reset
 straight through, and the soft resets have no effect.
+
+A core access that arrives while the core handshake reopens after a core
+reset (for up to 15 `hclk` cycles after the core soft reset is cleared)
+waits rather than ending with ERROR, so an access in the first cycle after
+the release completes normally. A grid read that the channel does not
+answer within 64 core cycles ends with ERROR.
 
 Clock switch
 ------------
