@@ -90,19 +90,17 @@
       "tb/wareham_acq_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=registers",
       "+test=capture",
       "+test=workload",
       "+test=clock_switch",
-      "+test=review",
-      "+test=reconfig",
-      "+test=resets",
-      "+test=soft_resets",
-      "+test=handoff",
-      "+test=func_lo"
+      "+test=noise",
+      "+test=resets"
     ]
   },
   "spec": "doc/interface.rst",

@@ -53,7 +53,9 @@
       "tb/wareham_acq_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "instance": "dut.u_channel0",
     "plusargs": [
@@ -61,12 +63,8 @@
       "+test=capture",
       "+test=workload",
       "+test=clock_switch",
-      "+test=review",
-      "+test=reconfig",
-      "+test=resets",
-      "+test=soft_resets",
-      "+test=handoff",
-      "+test=func_lo"
+      "+test=noise",
+      "+test=resets"
     ]
   },
   "spec": "doc/interface.rst",

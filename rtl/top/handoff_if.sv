@@ -35,8 +35,12 @@ module handoff_if (
   logic [2:0]       read_gray;
   logic [2:0]       read_next;
   logic [2:0]       write_sync;
+  logic [2:0]       fetch_binary;
+  logic [2:0]       fetch_gray;
+  logic [2:0]       fetch_next;
   logic             empty;
   logic             take;
+  logic             release_word;
 
   // age order of the waiting words
   // older[a][b] is set when the word of channel a was detected before that
@@ -128,9 +132,7 @@ module handoff_if (
 
   assign full = (write_gray == {~read_sync[2:1], read_sync[0]});
 
-  // read pointer
-  assign read_next = read_binary + 3'd1;
-
+  // write pointer in clk_trk
   sync_2ff #(
     .WIDTH (3)
   ) u_write_sync (
@@ -140,8 +142,33 @@ module handoff_if (
     .q     (write_sync)
   );
 
-  assign empty = (read_gray == write_sync);
+  // fetch pointer
+  // The port register holds a copy of the head entry, and the read pointer
+  // moves only when tracking takes the word, so the port is one of the four
+  // entries rather than a fifth.
+  assign fetch_next = fetch_binary + 3'd1;
+  assign empty = (fetch_gray == write_sync);
   assign take = trk_open && !empty && (!handoff_valid || handoff_ready);
+  assign release_word = handoff_valid && handoff_ready;
+
+  always_ff @(posedge clk_trk or negedge trk_link_rst_n) begin
+    if (!trk_link_rst_n) begin
+      fetch_binary <= 3'd0;
+      fetch_gray <= 3'd0;
+    end else if (trk_clear) begin
+      fetch_binary <= 3'd0;
+      fetch_gray <= 3'd0;
+    end else if (!trk_open) begin
+      fetch_binary <= read_binary;
+      fetch_gray <= read_gray;
+    end else if (take) begin
+      fetch_binary <= fetch_next;
+      fetch_gray <= fetch_next ^ (fetch_next >> 1);
+    end
+  end
+
+  // read pointer
+  assign read_next = read_binary + 3'd1;
 
   always_ff @(posedge clk_trk or negedge trk_link_rst_n) begin
     if (!trk_link_rst_n) begin
@@ -150,7 +177,7 @@ module handoff_if (
     end else if (trk_clear) begin
       read_binary <= 3'd0;
       read_gray <= 3'd0;
-    end else if (take) begin
+    end else if (trk_open && release_word) begin
       read_binary <= read_next;
       read_gray <= read_next ^ (read_next >> 1);
     end
@@ -167,7 +194,7 @@ module handoff_if (
       handoff_valid <= 1'b0;
     end else if (take) begin
       handoff_valid <= 1'b1;
-      handoff_data <= entry[read_binary[1:0]];
+      handoff_data <= entry[fetch_binary[1:0]];
     end else if (handoff_ready) begin
       handoff_valid <= 1'b0;
     end
