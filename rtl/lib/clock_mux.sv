@@ -113,14 +113,14 @@ module clock_mux (
   // The check skips the phase that follows reset or test mode, because the
   // test mux may cut it short by design when test_mode falls. Its state is
   // kept by a function called only from the assertion, so synthesis drops it.
-  realtime phase_start;
+  time phase_start;
   bit phase_armed;
 
   function automatic bit phase_long_enough(input bit running, input realtime now);
     bit long_enough;
     long_enough = !running || !phase_armed || now - phase_start >= 4.3ns;
     phase_armed = running && phase_start != 0;
-    phase_start = running ? now : 0;
+    phase_start = running ? time'(now) : 0;
     return long_enough;
   endfunction
 
