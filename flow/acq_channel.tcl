@@ -34,4 +34,24 @@ set scan_chains 4
 set scan_sync_pattern *meta*
 
 # Placement
+set clock_ports {clk_core}
 set place_density 0.70
+
+# Clock tree
+set clock_insertion_target 2.0
+set clock_insertion_tolerance 0.05
+set clock_max_skew 0.15
+set leaf_fanout 8
+set leaf_diameter 60.0
+set sram_leaf_driver sg13g2_buf_8
+set insertion_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+set hold_margin 0.1
+set setup_margin 0.1
+
+# Global route
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 30
+
+# Fill
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -11,7 +11,13 @@ file mkdir $build_dir/reports
 # Technology and cells
 set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-set cell_lib $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+# Liberty by corner, standard cells and SRAMs
+set cell_lib [dict create \
+  slow $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  typ $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+set sram_lib_suffix [dict create slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C]
 set site CoreSite
 set row_height 3.78
 set site_width 0.48
@@ -32,8 +38,8 @@ array set scan_flop {
 
 source $flow_dir/$level.tcl
 
-proc read_views {} {
-  global tech_lef cell_lef cell_lib kit sram_masters block_views
+proc read_views {{corners slow}} {
+  global tech_lef cell_lef cell_lib sram_lib_suffix kit sram_masters block_views
 
   read_lef $tech_lef
   read_lef $cell_lef
@@ -44,30 +50,51 @@ proc read_views {} {
     read_lef $lef
   }
 
-  read_liberty $cell_lib
-  foreach master $sram_masters {
-    read_liberty $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+  # Name the corners only when there are several, so that one-corner sessions keep the default scene
+  set corner_option {}
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
   }
-  foreach lib [dict get $block_views lib] {
-    if {[file exists $lib]} {
-      read_liberty $lib
-    } else {
-      puts "Note: no timing view $lib yet, so paths through that block are not timed"
+  foreach corner $corners {
+    if {[llength $corners] > 1} {
+      set corner_option [list -corner $corner]
+    }
+    read_liberty {*}$corner_option [dict get $cell_lib $corner]
+    foreach master $sram_masters {
+      read_liberty {*}$corner_option $kit/sg13g2_sram/lib/${master}_[dict get $sram_lib_suffix $corner].lib
+    }
+    foreach stem [dict get $block_views lib] {
+      set lib ${stem}_$corner.lib
+      if {[file exists $lib]} {
+        read_liberty {*}$corner_option $lib
+      } else {
+        puts "Note: no timing view $lib yet, so paths through that block are not timed"
+      }
     }
   }
 }
 
-proc read_timing_setup {} {
-  global platform
+# Stages from the clock tree on time the built tree, and the port budgets follow it
+set tree_stages {tree cts global_route routed final}
+
+proc read_timing_setup {{stage ""}} {
+  global platform tree_stages
+  set built [expr {$stage in $tree_stages || [string match eco_* $stage]}]
+  if {$built} {
+    set ::clock_tree_built 1
+  }
   read_sdc $::env(SDC_FILE)
   source $platform/setRC.tcl
+  if {$built} {
+    set_propagated_clock [all_clocks]
+  }
 }
 
-proc load_stage {stage} {
+proc load_stage {stage {corners slow}} {
   global build_dir
-  read_views
+  read_views $corners
   read_db $build_dir/$stage.odb
-  read_timing_setup
+  read_timing_setup $stage
 }
 
 proc save_stage {stage} {
@@ -75,6 +102,209 @@ proc save_stage {stage} {
   write_db $build_dir/$stage.odb
   write_def $build_dir/$stage.def
   puts "Saved $build_dir/$stage.odb and .def"
+}
+
+# Source a tool hook from HOOK_DIR if there is one, at global level
+proc run_hook {name} {
+  if {![info exists ::env(HOOK_DIR)]} {
+    return
+  }
+  set file [file join $::env(HOOK_DIR) $name.tcl]
+  if {[file exists $file]} {
+    puts "Hook $file"
+    uplevel #0 [list source $file]
+  }
+}
+
+# Print and keep one line of figures
+proc note_figure {report text} {
+  puts $text
+  puts $report $text
+}
+
+# Driver instance of a net, NULL for a net fed from a port
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# Walk up through the tree's buffers to the net that a gate or the port drives
+proc clock_source_net {net} {
+  while 1 {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return $net
+    }
+    set master [$driver getMaster]
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    if {[$master isSequential] || [llength $inputs] != 1 || [string match *lgcp* [$master getName]]} {
+      return $net
+    }
+    set net [lindex $inputs 0]
+  }
+}
+
+proc sink_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Detach the SRAM clocks, so that the tree builder does not give them a branch of their own, and
+# return each SRAM with the driver of its clock
+proc detach_sram_clocks {} {
+  global sram_masters
+  set detached {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $sram_masters} {
+      continue
+    }
+    set clock_pin [$inst findITerm A_CLK]
+    set net [$clock_pin getNet]
+    dict set detached [$inst getName] [list $inst [net_driver $net]]
+    $clock_pin disconnect
+    puts "Detached [$inst getName]/A_CLK from [$net getName]"
+  }
+  return $detached
+}
+
+# Hang each SRAM on the leaf that clocks most of its read registers, below its own clock gate or mux
+proc hang_sram_clocks {detached report} {
+  global leaf_fanout sram_leaf_driver
+  dict for {name entry} $detached {
+    lassign $entry inst gate
+    set leaves {}
+    foreach iterm [$inst getITerms] {
+      if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        set register [$load getInst]
+        if {![$load isInputSignal] || ![[$register getMaster] isSequential]} {
+          continue
+        }
+        dict incr leaves [[$register findITerm CLK] getNet]
+      }
+    }
+    set chosen NULL
+    foreach {leaf count} [lsort -stride 2 -index 1 -integer -decreasing $leaves] {
+      if {[net_driver [clock_source_net $leaf]] ne $gate} {
+        continue
+      }
+      if {[sink_count $leaf] < $leaf_fanout} {
+        set chosen $leaf
+        break
+      }
+    }
+    # Read registers behind a clock gate of their own leave the SRAM to the nearest leaf of its own clock
+    if {$chosen eq "NULL"} {
+      set chosen [nearest_leaf $inst $gate]
+    }
+    if {$chosen eq "NULL"} {
+      error "no leaf with room below the clock of $name"
+    }
+    [$inst findITerm A_CLK] connect $chosen
+
+    # Strengthen the leaf driver for the SRAM clock pin, which weighs as much as several registers
+    set driver [net_driver $chosen]
+    set strong [[ord::get_db] findMaster $sram_leaf_driver]
+    if {[$strong getWidth] > [[$driver getMaster] getWidth]} {
+      $driver swapMaster $strong
+    }
+    note_figure $report "SRAM $name clocked from leaf [$chosen getName], [sink_count $chosen] sinks"
+  }
+}
+
+# Leaf net with room nearest to an SRAM's clock pin, below the given gate or mux
+proc nearest_leaf {inst gate} {
+  global leaf_fanout
+  set pin_box [[$inst findITerm A_CLK] getBBox]
+  set chosen NULL
+  set best 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![string match clknet_leaf* [$net getName]] || [sink_count $net] >= $leaf_fanout} {
+      continue
+    }
+    if {[net_driver [clock_source_net $net]] ne $gate} {
+      continue
+    }
+    set driver_box [[net_driver $net] getBBox]
+    set distance [expr {abs([$driver_box xMin] - [$pin_box xMin]) + abs([$driver_box yMin] - [$pin_box yMin])}]
+    if {$chosen eq "NULL" || $distance < $best} {
+      set chosen $net
+      set best $distance
+    }
+  }
+  return $chosen
+}
+
+# Take out a buffer that insert_buffer added, joining its loads back to its input
+proc remove_inserted_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+# Walk a buffer tree from a net and return its cell count and widest fanout
+proc buffer_tree {net} {
+  set widest 0
+  set cells 0
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    set widest [expr {max($widest, [sink_count $net])}]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend pending [$out getNet]
+          incr cells
+        }
+      }
+    }
+  }
+  return [list $cells $widest]
+}
+
+# Lift dont_touch from the port nets and return them, so that antenna repair may add diodes there
+proc free_port_nets {} {
+  set freed {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      lappend freed $net
+    }
+  }
+  return $freed
+}
+
+proc hold_port_nets {nets} {
+  foreach net $nets {
+    $net setDoNotTouch 1
+  }
 }
 
 # Sum the area of the standard cells, leaving out macros and blocks

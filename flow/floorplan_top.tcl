@@ -25,7 +25,9 @@ set channel_height [ord::dbu_to_microns [$channel_db getHeight]]
 
 # Derive the die from the partition outline, the vertical channels and the band
 set gap [expr {round($vertical_channel_width / $site_width) * $site_width}]
-set band [expr {round($band_height / $row_height) * $row_height}]
+# Give the band an even number of rows, so that the flipped north partitions put a rail of the same
+# supply on each of their edges as the top's rows do
+set band [expr {2 * round($band_height / $row_height / 2) * $row_height}]
 set width [expr {2 * $channel_width + $gap}]
 set height [expr {2 * $channel_height + $band}]
 set band_bottom $channel_height
@@ -49,13 +51,15 @@ foreach entry $channels corner $corners orientation $channel_orientations {
   $inst setPlacementStatus FIRM
 }
 
-# Keep top signals off the partitions
+# Keep top signals off the partitions, leaving a 1 um rim open for the pins along their edges
 set block [ord::get_db_block]
+set rim [microns 1.0]
 foreach entry $channels {
   set box [[lindex $entry 1] getBBox]
   foreach layer_name $blocked_layers {
     set layer [[[ord::get_db] getTech] findLayer $layer_name]
-    odb::dbObstruction_create $block $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    odb::dbObstruction_create $block $layer [expr {[$box xMin] + $rim}] [expr {[$box yMin] + $rim}] \
+      [expr {[$box xMax] - $rim}] [expr {[$box yMax] - $rim}]
   }
 }
 
@@ -113,30 +117,6 @@ add_placement_blockage $profile_x [expr {$profile_y - $halo_pin_row - $hold_stri
   [expr {$profile_x + $profile_width}] [expr {$profile_y - $halo_pin_row}] $hold_strip_density
 
 cut_rows
-
-# Put the ports on their edges, north and south in the vertical channels, west and east on the band
-set sides [list \
-  bottom $south_ports [list $channel_width [expr {$channel_width + $gap}]] \
-  top $north_ports [list $channel_width [expr {$channel_width + $gap}]] \
-  left $west_ports [list $band_bottom $band_top] \
-  right $east_ports [list $band_bottom $band_top]]
-set assigned {}
-foreach {edge patterns span} $sides {
-  set ports [ports_matching $patterns]
-  lassign $span low high
-  set_io_pin_constraint -pin_names $ports -region $edge:[expr {$low + 5.0}]-[expr {$high - 5.0}]
-  lappend assigned {*}$ports
-}
-set unassigned {}
-foreach port [ports_matching *] {
-  if {$port ni $assigned} {
-    lappend unassigned $port
-  }
-}
-if {$unassigned ne ""} {
-  error "ports with no edge: $unassigned"
-}
-place_pins -hor_layers $port_layers_horizontal -ver_layers $port_layers_vertical
 
 # Report the figures
 set report [open $build_dir/reports/floorplan.rpt w]

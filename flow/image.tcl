@@ -11,10 +11,17 @@ foreach lef $::env(BLOCK_LEFS) {
 }
 read_def $::env(IMAGE_DEF)
 
-# Drop the supply wiring in this session only, so that the cells show
+# Drop the supply wiring and pins in this session only, so that the cells and signal wires show
 foreach net [[ord::get_db_block] getNets] {
   foreach swire [$net getSWires] {
     odb::dbSWire_destroy $swire
+  }
+  if {[$net getSigType] in {POWER GROUND}} {
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        odb::dbBPin_destroy $bpin
+      }
+    }
   }
 }
 

@@ -22,6 +22,25 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen -failed_via_report $build_dir/reports/pdn_failed_vias.rpt
 
+# Move the ports off the via stacks that join the edge rail to the straps, which they would short
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set width [ord::dbu_to_microns [$die xMax]]
+set edge [$die yMax]
+set excluded {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] && [$box yMax] >= $edge - [microns 1.0]} {
+        lappend excluded -exclude top:[expr {[ord::dbu_to_microns [$box xMin]] - 0.5}]-[expr {[ord::dbu_to_microns [$box xMax]] + 0.5}]
+      }
+    }
+  }
+}
+puts "Ports kept off [expr {[llength $excluded] / 2}] via stacks on the north edge"
+set_io_pin_constraint -pin_names [ports_matching *] -region top:[expr {$width / 2 + 10.0}]-[expr {$width - 10.0}]
+place_pins -hor_layers $port_layer_horizontal -ver_layers $port_layer_vertical -min_distance $port_spacing {*}$excluded
+
 # Keep only the TopMetal1 supply pins, since pdngen also pins rails and straps that touch the edge
 keep_supply_pins_on TopMetal1
 
@@ -29,6 +48,3 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 save_stage pdn
-
-# Write the abstract for the top, whose floorplan needs only the outline, pins and blockages
-write_abstract_lef -bloat_occupied_layers $build_dir/acq_channel.lef

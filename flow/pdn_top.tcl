@@ -29,6 +29,88 @@ add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
 
 pdngen -failed_via_report $build_dir/reports/pdn_failed_vias.rpt
 
+# Find the vertical channels and the band from the partitions
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set boxes [lmap inst [insts_of_master $channel_master] {$inst getBBox}]
+set channel_low [ord::dbu_to_microns [tcl::mathfunc::min {*}[lmap box $boxes {$box xMax}]]]
+set channel_high [ord::dbu_to_microns [tcl::mathfunc::max {*}[lmap box $boxes {$box xMin}]]]
+set band_bottom [ord::dbu_to_microns [tcl::mathfunc::min {*}[lmap box $boxes {$box yMax}]]]
+set band_top [ord::dbu_to_microns [tcl::mathfunc::max {*}[lmap box $boxes {$box yMin}]]]
+
+# Fence the front end into the south channel and the mouth of the band above it, beside its pins,
+# to keep the clk_fe tree short, and each recorder stage into the band's end strip at its own pins.
+# The fences go in after scan replacement, which rebuilds every flop and would drop it from a group.
+set die_width [ord::dbu_to_microns [$die xMax]]
+set fence_boxes [dict create \
+  south [list [list $channel_low 0 $channel_high $band_bottom] \
+    [list [expr {$channel_low - $front_end_reach}] $band_bottom [expr {$channel_high + $front_end_reach}] \
+      [expr {$band_bottom + $front_end_reach}]]] \
+  west [list [list 0 $band_bottom $end_strip_width $band_top]] \
+  east [list [list [expr {$die_width - $end_strip_width}] $band_bottom $die_width $band_top]]]
+foreach {name patterns side} $fences {
+  set fence [odb::dbRegion_create $block $name]
+  $fence setRegionType INCLUSIVE
+  foreach box [dict get $fence_boxes $side] {
+    odb::dbBox_create $fence {*}[lmap value $box {microns $value}]
+  }
+  set group [odb::dbGroup_create $fence $name]
+  set fenced 0
+  foreach inst [$block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        $group addInst $inst
+        incr fenced
+        break
+      }
+    }
+  }
+  puts "Fenced $fenced cells into $name"
+}
+
+# Keep the north and south ports off the via stacks that join the edge rails to the straps
+set excluded {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      set range [expr {[ord::dbu_to_microns [$box xMin]] - 0.5}]-[expr {[ord::dbu_to_microns [$box xMax]] + 0.5}]
+      if {[$box yMax] >= [$die yMax] - [microns 1.0]} {
+        lappend excluded -exclude top:$range
+      } elseif {[$box yMin] <= [$die yMin] + [microns 1.0]} {
+        lappend excluded -exclude bottom:$range
+      }
+    }
+  }
+}
+puts "Ports kept off [expr {[llength $excluded] / 2}] via stacks on the north and south edges"
+
+# Put the ports on their edges, north and south in the vertical channels, west and east on the band
+set sides [list \
+  bottom $south_ports [list $channel_low $channel_high] \
+  top $north_ports [list $channel_low $channel_high] \
+  left $west_ports [list $band_bottom $band_top] \
+  right $east_ports [list $band_bottom $band_top]]
+set assigned {}
+foreach {edge patterns span} $sides {
+  set ports [ports_matching $patterns]
+  lassign $span low high
+  set_io_pin_constraint -pin_names $ports -region $edge:[expr {$low + 5.0}]-[expr {$high - 5.0}]
+  lappend assigned {*}$ports
+}
+set unassigned {}
+foreach port [ports_matching *] {
+  if {$port ni $assigned} {
+    lappend unassigned $port
+  }
+}
+if {$unassigned ne ""} {
+  error "ports with no edge: $unassigned"
+}
+place_pins -hor_layers $port_layers_horizontal -ver_layers $port_layers_vertical {*}$excluded
+
 # Feed the top only at the TopMetal2 strap ends
 keep_supply_pins_on TopMetal2
 check_power_grid -net VDD

@@ -1,7 +1,7 @@
 # Top-level settings
 
 set channel_dir [file join [file dirname $build_dir] acq_channel]
-set block_views [dict create lef [list $channel_dir/acq_channel.lef] lib [list $channel_dir/acq_channel_slow.lib]]
+set block_views [dict create lef [list $channel_dir/acq_channel.lef] lib [list $channel_dir/acq_channel]]
 
 # Floorplan
 set channel_master acq_channel
@@ -17,6 +17,12 @@ set halo_side 10.0
 set halo_pin_row 10.0
 set hold_strip_depth 25.0
 set hold_strip_density 40
+set fences {
+  front_end {u_fe_capture.* u_fe_clock.* u_fe_reset.*} south
+  recorder_west {u_recorder_pipe.u_stage_west.*} west
+  recorder_east {u_recorder_pipe.u_stage_east.*} east
+}
+set front_end_reach 150.0
 
 # Ports by die edge
 set south_ports {clk_sys clk_uso clk_fe scan_clk rst_n fe_i* fe_q*}
@@ -46,4 +52,35 @@ set scan_chains 8
 set scan_sync_pattern *meta*
 
 # Placement
-set place_density 0.60
+set clock_ports {clk_sys clk_uso clk_fe clk_trk hclk scan_clk}
+set place_density 0.50
+
+# Clock trees
+set clock_max_skew 0.3
+set leaf_fanout 8
+set leaf_diameter 60.0
+set core_skew_limit 0.7
+set scan_clock_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+set scan_clock_repeater sg13g2_buf_8
+set scan_clock_repeater_distance 400.0
+set scan_clock_tolerance 0.2
+set sram_leaf_driver sg13g2_buf_8
+set late_registers {u_clock_mux.u_uso_sync.*}
+set late_register_delay_cell sg13g2_dlygate4sd1_1
+set hold_margin 0.1
+set setup_margin 0.1
+
+# Repairs after routing
+set eco_design_mode func_hi
+set eco_hold_margin 0.05
+set eco_max_capacitance 0.25
+set eco_setup_margin 0.6
+set eco_rounds 2
+
+# Global route
+set layer_adjustments {Metal2 0.3 Metal3 0.25 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 30
+
+# Fill
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,0 +1,16 @@
+# Channel abstract, netlist and parasitics
+
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage final
+
+# Abstract with the TopMetal1 supply pins, its blockages grown from the shapes so that the signal pins
+# stay open to the top's router
+write_abstract_lef -bloat_factor 10 $build_dir/acq_channel.lef
+
+# Netlist without fill cells
+write_verilog -remove_cells [get_lib_cells sg13g2_fill_*] $build_dir/final.v
+
+# Parasitics by the platform's extraction rules
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build_dir/final.spef
