@@ -303,6 +303,7 @@ module wareham_acq_tb;
   // of the periodic stream, taken by the design on the next rising edge.
   int unsigned fe_count = 0;
   int unsigned fe_release = 0;
+  bit fe_release_exact = 1'b0;
 
   // From fe_source_start on, a snapshot can be driven instead, each sample
   // twice, which decimation by 2 turns back into the same sample.
@@ -826,6 +827,7 @@ module wareham_acq_tb;
     hresetn = 1'b1;
     trk_rst_n = 1'b1;
     fe_release = fe_count;
+    fe_release_exact = 1'b1;
     repeat (RESET_SYNC_STAGES + 1) @(negedge hclk);
     release_settle("power-up");
     reg_expect(REG_ID, ID_VALUE, "ID");
@@ -853,7 +855,10 @@ module wareham_acq_tb;
     wait_cycle(start + int'(RESET_NS / (2.0 * hclk_half)));
     bus_release();
     set_reset_control(32'h0);
-    if (bits[1]) fe_release = fe_count;
+    if (bits[1]) begin
+      fe_release = fe_count;
+      fe_release_exact = 1'b0;
+    end
     wait_reset_status(32'h0, 2.0, {name, " released"});
   endtask
 
@@ -1296,6 +1301,11 @@ module wareham_acq_tb;
       check_epoch(2, fe_source_start, snapshot_epoch, fe_release, "first capture");
       note($sformatf("snapshot %s captured through the front end", which == 0 ? "signal" : "noise"));
     end else begin
+      // The power-up release is asynchronous to no other clock, so the
+      // decimator's start after it is exact; after a soft reset it moves
+      // by a clk_fe edge with the crossing.
+      if (fe_release_exact)
+        fail($sformatf("first capture did not start %0d raw samples after the power-up release", CAPTURE_OFFSET));
       note("first capture did not start where expected, loading the snapshot through the window");
       load_snapshot(which);
     end
@@ -1698,6 +1708,7 @@ module wareham_acq_tb;
     #(start + RESET_NS - $realtime);
     rst_n = 1'b1;
     fe_release = fe_count;
+    fe_release_exact = 1'b0;
     first_access(REG_ID, ID_VALUE, "first access after rst_n");
     release_settle("rst_n released");
     expect_core_idle_registers("after rst_n during a capture");
@@ -1726,6 +1737,7 @@ module wareham_acq_tb;
           #(RESET_NS);
           rst_n = 1'b1;
           fe_release = fe_count;
+          fe_release_exact = 1'b0;
         end
       join
       if (error) errors_seen++;
@@ -1798,6 +1810,7 @@ module wareham_acq_tb;
     hresetn = 1'b1;
     trk_rst_n = 1'b1;
     fe_release = fe_count;
+    fe_release_exact = 1'b0;
     repeat (RESET_SYNC_STAGES) @(posedge hclk);
     @(negedge hclk);
     bus_release();
@@ -2079,6 +2092,7 @@ module wareham_acq_tb;
     #(reset_time + RESET_NS - $realtime);
     rst_n = 1'b1;
     fe_release = fe_count;
+    fe_release_exact = 1'b0;
     first_access(REG_ID, ID_VALUE, "first access after rst_n");
     release_settle("rst_n released");
     expect_core_idle_registers("after rst_n");
@@ -2112,6 +2126,7 @@ module wareham_acq_tb;
     bus_acquire();
     hresetn = 1'b0;
     fe_release = fe_count;
+    fe_release_exact = 1'b0;
     #(RESET_NS);
     hresetn = 1'b1;
     repeat (RESET_SYNC_STAGES) @(posedge hclk);
@@ -2134,6 +2149,7 @@ module wareham_acq_tb;
     bus_release();
     set_reset_control(32'h0);
     fe_release = fe_count;
+    fe_release_exact = 1'b0;
     first_access(REG_ID, ID_VALUE, "first access after the front-end soft reset");
     poll_sweeps(4'hF, pass_us(1));
     wait_replay_idle();
@@ -2319,6 +2335,7 @@ module wareham_acq_tb;
     wait_us(1.0);
     set_reset_control(32'h0);
     fe_release = fe_count;
+    fe_release_exact = 1'b0;
     wait_reset_status(32'h0, 2.0, "front-end soft reset released");
     reg_write(REG_CONTROL, 32'h11);
     wait_status(ST_USO, ST_USO, 5.0, "clock select to clk_uso");
