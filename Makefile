@@ -20,7 +20,7 @@ CHANNEL_SDC_FILES := $(foreach mode,$(MODES),constraints/acq_channel_$(mode).sdc
 # Last layout of the CI flow
 CHANNEL_CI_LAYOUT := $(CHANNEL_DIR)/scan_stitch.def
 
-.PHONY: help synth-channel synth-top bench equiv-channel early early-channel early-top \
+.PHONY: ci-model help synth-channel synth-top bench equiv-channel early early-channel early-top \
 	check-channel-placed check-floorplan ci ci-design signoff signoff-channel signoff-top
 
 help:
@@ -74,9 +74,12 @@ check-floorplan: $(CHANNEL_DIR)/scan_stitch.odb
 
 # What CI runs
 ci-design: | build
-	signoff run signoff/wareham_acq.toml --only lock,design,bench
+	signoff run signoff/wareham_acq.toml --only lock,design,bench,mutants
 
-ci: ci-design
+ci-model:
+	python3 model/check_model.py
+
+ci: ci-model ci-design
 	$(MAKE) global-place-channel
 	$(MAKE) check-channel-placed
 	$(MAKE) equiv-channel
