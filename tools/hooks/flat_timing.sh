@@ -20,10 +20,10 @@ exec tclsh tests/flat_timing/run_flat_timing.tcl \
   -top wareham_acq \
   -top_netlist "$top/layout/final.v" \
   -block_netlist "$block/layout/final.v" \
-  -top_spef "slow=$top/parasitics/slow.spef" \
-  -top_spef "fast=$top/parasitics/fast.spef" \
-  -block_spef "slow=$block/parasitics/slow.spef" \
-  -block_spef "fast=$block/parasitics/fast.spef" \
+  -top_spef "slow=$top/parasitics/slow_1p08V_125C.spef" \
+  -top_spef "fast=$top/parasitics/fast_1p32V_m40C.spef" \
+  -block_spef "slow=$block/parasitics/slow_1p08V_125C.spef" \
+  -block_spef "fast=$block/parasitics/fast_1p32V_m40C.spef" \
   -sdc func_hi=constraints/wareham_acq_func_hi.sdc \
   -sdc func_lo=constraints/wareham_acq_func_lo.sdc \
   -sdc scan_shift=constraints/wareham_acq_scan_shift.sdc \
