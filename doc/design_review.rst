@@ -44,8 +44,9 @@ First review
      - Each source is gated by a latch-based gate (``sg13g2_lgcp_1``) and
        the gated sources are combined by cells with matched rise and fall
        delays.
-     - ``tests/clock_mux`` unit test, the clock mux's phase assertion in
-       ``test=clock_switch``, pulse widths from slow-corner timing
+     - ``tests/clock_mux`` unit test and the clock mux's phase assertion
+       in ``test=clock_switch`` pass; flat timing at the slow corner reads a
+       low phase of 4.297 ns, which is open in ``signoff/pending``
    * - DR-4
      - The mux's synchronizer flops are clocked from sources that
        ``scan_shift`` does not define, so they are unconstrained and cannot

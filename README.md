@@ -11,9 +11,8 @@ the top `wareham_acq`.
 
 ![Partition, routed (acq_channel)](runs/acq_channel_routed.png)
 
-The design is **not signed off yet**. The partition's last full sign-off
-run failed only on pending rows that no longer apply and on its record; the
-open items are listed in `signoff/pending` and below.
+The design is **not signed off yet**. Both levels reach GDS with clean DRC
+and LVS, and the open items are listed in `signoff/pending` and below.
 
 ## Targets and results
 
@@ -21,33 +20,35 @@ Each figure names the run that made it (records in `runs/`).
 
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
-| setup, func_hi, slow corner, 5% OCV | >= 0 | +0.902 ns | +0.326 ns | sign-off, layout-1 (`runs/signoff-1.rst`) |
-| setup, func_lo / scan_shift, slow | >= 0 | +4.505 / +14.462 ns | +0.519 / +17.245 ns | sign-off, layout-1 |
-| hold, fast corner | >= 0 | +0.086 ns | +0.097 ns | sign-off, layout-1 |
-| core skew across partitions and top | 0.7 ns | 0.116 ns (partition alone) | about 0.32 ns (flow report, func_hi) | layout-1 (`runs/layout-1.rst`); flat script not run |
-| core insertion, pin through the mux | 5.1 ns | 2.03 ns (partition) | 3.87 ns (flow report) | layout-1; flat script not run |
+| setup, func_hi, slow corner, 5% OCV | >= 0 | +0.902 ns | +0.107 ns; flat -0.013 ns | sign-off and flat timing (`runs/signoff-1.rst`) |
+| setup, func_lo / scan_shift, slow | >= 0 | +4.505 / +14.462 ns | +0.714 / +17.573 ns | sign-off |
+| hold, fast corner | >= 0 | +0.086 ns | +0.125 ns; flat +0.068 ns | sign-off and flat timing |
+| core skew across partitions and top | 0.7 ns | | 0.663 ns in every mode | flat timing |
+| core insertion, pin through the mux | 5.1 ns | 2.03 ns (partition tree) | 4.600 ns func_hi, 4.703 ns func_lo | flat timing |
+| mux output phase, slow corner | >= 4.3 ns | | high 4.397 ns, low 4.297 ns (miss) | flat timing |
 | partition starting utilization | 53% | 52.6% | | floorplan check in CI |
 | cell-free channels | 60 um | widest 20 um | | floorplan check in CI |
-| static IR drop per rail | 1.5% per level | 0.016% | see `runs/signoff-1.rst` | sign-off |
-| hypothesis period | 34,000 cycles | 33,474 cycles (bench) | | `test=workload` |
-| bias loop | 7 cycles | 6 edges, by assertion | | every bench run |
-| carrier phase accumulator | one cycle | by assertion | | every bench run |
-| clock switch, 20 each way, grids bit exact | pass | pass on RTL | | `test=clock_switch` |
-| mux output phase | >= 4.3 ns | 4.348 ns, zero-delay models | | `tests/clock_mux`; routed netlist not run |
-| size | 16,000 / 13,000 cells | 16,922 logic cells | 17,256 logic cells | `runs/sizing.rst` |
+| static IR drop per rail | 1.5% per level | 0.016% | 0.047% | sign-off |
+| hypothesis period | 34,000 cycles | 33,474 cycles | | bench, `test=workload` |
+| bias loop | 7 cycles | 6 edges, checked by assertion | | every bench run |
+| carrier phase accumulator | one cycle | checked by assertion | | every bench run |
+| clock switch, 20 each way, grids bit exact | pass | pass on RTL | | bench, `test=clock_switch` |
+| scan shift through every chain | pass | 4 chains pass | 24 chains pass | `runs/signoff-1.rst` |
+| DRC and LVS | clean | clean | clean (main rules) | sign-off |
+| size | 16,000 / 13,000 cells | 16,922 logic cells | 17,280 logic cells | `runs/sizing.rst` |
 
 ## What is open
 
-* The top's full sign-off run is recorded in `runs/signoff-1.rst` with its
-  failing items.
-* Mutants at the top: the draw of 30 catches fewer than 26; the survivors
-  are listed with their analysis in `signoff/pending`.
+* Mutants at the top: 24 of the 30 drawn are caught, against 26; the
+  survivors are analysed in `signoff/pending`.
+* The synchronizer of the clock select ends the `clk_uso` scan chain, so
+  sign-off's crossing check fails on it.
+* Flat timing misses setup by 13 ps in func_hi at the slow corner, and the
+  clock mux's low phase is 4.297 ns against 4.3 ns.
 * The capture-mode hold check across clock domains (scan capture) is not
   built.
-* The flat timing script, the scan shift simulation on the routed netlists,
-  the clock switch simulation on the routed netlist with slow-corner delays
-  and the mux's pulse widths from slow-corner timing have not been run on
-  the final layout.
+* The clock switch simulation on the routed netlist with slow-corner delays
+  has not been run.
 * The `clk_fe` tree is 1.37 ns against the planned 0.8 ns; hold at the
   front-end pins is met with delay, as the plan allows.
 * RTL freeze has not been declared.
