@@ -20,7 +20,7 @@ CHANNEL_SDC_FILES := $(foreach mode,$(MODES),constraints/acq_channel_$(mode).sdc
 # Last layout of the CI flow
 CHANNEL_CI_LAYOUT := $(CHANNEL_DIR)/scan_stitch.def
 
-.PHONY: ci-model help synth-channel synth-top bench equiv-channel early early-channel early-top \
+.PHONY: own-checks unit-tests reset-xcheck scan-shift flat-timing handoff ci-model help synth-channel synth-top bench equiv-channel early early-channel early-top \
 	check-channel-placed check-floorplan ci ci-design signoff signoff-channel signoff-top
 
 help:
@@ -86,8 +86,46 @@ ci: ci-model ci-design
 	$(MAKE) early
 	$(MAKE) check-floorplan
 
-# Full sign-off of both levels
-signoff: signoff-channel signoff-top
+# Full sign-off of both levels, then the project's own checks on the
+# netlists and parasitics that sign-off exported
+signoff: signoff-channel signoff-top own-checks
+
+own-checks: unit-tests reset-xcheck scan-shift flat-timing
+
+unit-tests:
+	python3 model/check_model.py
+	tests/clock_mux/run.sh
+	tests/channel/run.sh
+
+reset-xcheck:
+	$(reset_xcheck)
+
+scan-shift: $(CHANNEL_DIR)/final.v $(TOP_DIR)/final.v
+	$(scan_shift) acq_channel
+	$(scan_shift) wareham_acq
+
+flat-timing:
+	$(flat_timing)
+
+# Hand-off views for chip integration
+HANDOFF_DIR := build/handoff
+handoff: $(TOP_DIR)/final.gds views-top views-channel
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(TOP_DIR)/final.gds $(HANDOFF_DIR)/wareham_acq.gds
+	cp $(TOP_DIR)/wareham_acq.lef $(TOP_DIR)/wareham_acq_slow.lib $(TOP_DIR)/wareham_acq_typ.lib \
+	  $(TOP_DIR)/wareham_acq_fast.lib $(HANDOFF_DIR)/
+	cp $(TOP_DIR)/final.v $(HANDOFF_DIR)/wareham_acq.v
+	cp $(TOP_DIR)/final.spef $(HANDOFF_DIR)/wareham_acq.spef
+	cp $(CHANNEL_DIR)/final.gds $(HANDOFF_DIR)/acq_channel.gds
+	cp $(CHANNEL_DIR)/acq_channel.lef $(CHANNEL_DIR)/acq_channel_slow.lib $(CHANNEL_DIR)/acq_channel_typ.lib \
+	  $(CHANNEL_DIR)/acq_channel_fast.lib $(HANDOFF_DIR)/
+	cp $(CHANNEL_DIR)/final.v $(HANDOFF_DIR)/acq_channel.v
+	cp $(CHANNEL_DIR)/final.spef $(HANDOFF_DIR)/acq_channel.spef
+	for mode in $(MODES); do \
+	  cp constraints/wareham_acq_$$mode.sdc constraints/acq_channel_$$mode.sdc $(HANDOFF_DIR)/; \
+	done
+	cp constraints/wareham_acq_common.sdc constraints/wareham_acq_functional.sdc \
+	  constraints/acq_channel_common.sdc $(HANDOFF_DIR)/
 
 signoff-channel: $(CHANNEL_DIR)/final.gds
 	signoff run signoff/acq_channel.toml

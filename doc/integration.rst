@@ -34,7 +34,13 @@ folder is committed.
      - the partitions' SPEF is read with ``-path u_channelN``
    * - constraints
      - ``wareham_acq_{func_hi,func_lo,scan_shift}.sdc``
-     - the block's own SDC for each mode
+     - the block's own SDC for each mode, with the files they source
+
+The SDC files take their port delays from the mean clock arrival at the
+port registers, through the helper procedures of the sign-off installation
+(``/opt/signoff/sdc.tcl``). Outside that installation, replace each
+``at_mean_arrival`` call with ``-clock`` and the clock's name, and add the
+block's measured mean arrival as a ``-reference_pin`` or a latency.
 
 Supplies
 --------

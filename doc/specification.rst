@@ -13,6 +13,9 @@ The design is built in IHP SG13G2 for 115 MHz at the slow corner (1.08 V,
 `u_channel0` to `u_channel3`) and a top level (`wareham_acq`) with logic and
 memories of its own.
 
+The RTL is frozen at commit fc589b0. A later RTL change needs a reason from
+a report, a review or a failing test, named in its commit.
+
 What you see at the ports and registers, and the exact computation of the
 grid, are in the interface document (`doc/interface.rst`). This document
 gives the structure, clocking, floorplan and budgets.

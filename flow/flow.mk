@@ -54,7 +54,7 @@ time_stage = @for mode in $(MODES); do for corner in $(CORNERS); do \
 	done; done
 
 .PHONY: floorplan-channel global-place-channel place-channel cts-channel global-route-channel route-channel \
-	views-channel floorplan-top global-place-top place-top cts-top global-route-top route-top layout \
+	views-channel views-top floorplan-top global-place-top place-top cts-top global-route-top route-top layout \
 	timing-channel timing-top
 
 floorplan-channel: $(CHANNEL_DIR)/floorplan.odb
@@ -112,8 +112,8 @@ $(CHANNEL_DIR)/routed.png: $(CHANNEL_DIR)/final.def flow/image.tcl
 	$(call draw,$(CHANNEL_DIR)/final.def,,1.2)
 
 # Hand-off views
-$(CHANNEL_DIR)/acq_channel.lef: $(CHANNEL_DIR)/final.odb flow/views_channel.tcl
-	$(call run_stage,$(CHANNEL_ENV),flow/views_channel.tcl)
+$(CHANNEL_DIR)/acq_channel.lef: $(CHANNEL_DIR)/final.odb flow/views.tcl
+	$(call run_stage,$(CHANNEL_ENV),flow/views.tcl)
 
 $(CHANNEL_DIR)/final.v $(CHANNEL_DIR)/final.spef: $(CHANNEL_DIR)/acq_channel.lef ;
 
@@ -184,6 +184,17 @@ $(TOP_DIR)/placed.png: $(TOP_DIR)/placed.odb flow/image.tcl
 	@echo "flow/image.tcl -> $@"
 	@BLOCK_LEFS=$(CHANNEL_DIR)/acq_channel.lef IMAGE_DEF=$(TOP_DIR)/placed.def IMAGE_FILE=$@ IMAGE_RESOLUTION=2.5 \
 	  $(IMAGE_RUN) flow/image.tcl > $(TOP_DIR)/image.log 2>&1
+
+# Top hand-off views
+$(TOP_DIR)/wareham_acq.lef: $(TOP_DIR)/final.odb flow/views.tcl
+	$(call run_stage,$(TOP_ENV),flow/views.tcl)
+
+$(TOP_DIR)/final.v $(TOP_DIR)/final.spef: $(TOP_DIR)/wareham_acq.lef ;
+
+$(TOP_DIR)/wareham_acq_%.lib: $(TOP_DIR)/final.odb flow/timing_view.tcl $(TOP_DEPS)
+	$(call run_stage,$(TOP_ENV) CORNER=$*,flow/timing_view.tcl)
+
+views-top: $(TOP_DIR)/wareham_acq.lef $(foreach corner,slow typ fast,$(TOP_DIR)/wareham_acq_$(corner).lib)
 
 timing-top:
 	$(call time_stage,$(TOP_ENV),$(TOP_DIR),wareham_acq)

@@ -1,4 +1,4 @@
-# Channel timing view of one corner
+# Timing view of one corner
 
 source [file join [file dirname [info script]] common.tcl]
 
@@ -18,4 +18,4 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 set spef $build_dir/reports/view_$corner.spef
 write_spef $spef
 read_spef $spef
-write_timing_model -library_name acq_channel_$corner $build_dir/acq_channel_$corner.lib
+write_timing_model -library_name ${level}_$corner $build_dir/${level}_$corner.lib

@@ -1,12 +1,12 @@
-# Channel abstract, netlist and parasitics
+# Abstract, netlist and parasitics
 
 source [file join [file dirname [info script]] common.tcl]
 
 load_stage final
 
-# Abstract with the TopMetal1 supply pins, its blockages grown from the shapes so that the signal pins
-# stay open to the top's router
-write_abstract_lef -bloat_factor 10 $build_dir/acq_channel.lef
+# Abstract with the supply pins, its blockages grown from the shapes so that the signal pins
+# stay open to the next level's router
+write_abstract_lef -bloat_factor 10 $build_dir/$level.lef
 
 # Netlist without fill cells
 write_verilog -remove_cells [get_lib_cells sg13g2_fill_*] $build_dir/final.v

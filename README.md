@@ -37,6 +37,10 @@ Each figure names the run that made it (records in `runs/`).
 | DRC and LVS | clean | clean | clean (main rules) | sign-off |
 | size | 16,000 / 13,000 cells | 16,922 logic cells | 17,280 logic cells | `runs/sizing.rst` |
 
+## Status
+
+The RTL is frozen at commit fc589b0 (`runs/freeze.rst`).
+
 ## What is open
 
 * Mutants at the top: 24 of the 30 drawn are caught, against 26; the
@@ -51,7 +55,6 @@ Each figure names the run that made it (records in `runs/`).
   has not been run.
 * The `clk_fe` tree is 1.37 ns against the planned 0.8 ns; hold at the
   front-end pins is met with delay, as the plan allows.
-* RTL freeze has not been declared.
 
 ## Using the repository
 
