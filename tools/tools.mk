@@ -18,3 +18,8 @@ prove_equivalence = tools/eqcheck/prove.sh $(1) $(2) $(3) $(4) "$(5)" "$(6)" $(7
 # Placed layout checks for CI
 # $(call check_placed,LEVEL,DEF,SDC_FILES)
 check_placed = tools/hooks/check_placed.sh $(1) $(2) $(3)
+
+# Own checks that run the simulator or the router's timer
+reset_xcheck = tools/hooks/reset_xcheck.sh
+scan_shift = tools/hooks/scan_shift.sh
+flat_timing = tools/hooks/flat_timing.sh
