@@ -111,3 +111,14 @@ from the partition's Liberty view, and the mux output's low phase is
 
 Not run on the final layout: the clock switch simulation on the routed
 netlist with slow-corner delays.
+
+Recorded runs
+-------------
+
+With the stale rows removed, `signoff run --record` gave these verdicts and
+wrote `runs/signoff.csv` (the generator is `signoff run --record`):
+
+::
+
+  SIGNOFF PASS acq_channel: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+  SIGNOFF OPEN wareham_acq (not signed off): 28 passed; open: mutants, crossings; not applicable: frozen, rebuilt, faults, record

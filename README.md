@@ -11,8 +11,10 @@ the top `wareham_acq`.
 
 ![Partition, routed (acq_channel)](runs/acq_channel_routed.png)
 
-The design is **not signed off yet**. Both levels reach GDS with clean DRC
-and LVS, and the open items are listed in `signoff/pending` and below.
+The design is **not signed off yet**. The partition's last sign-off run
+gave SIGNOFF PASS; the top's gave SIGNOFF OPEN, with mutants and one
+crossing on the pending list. Both levels reach GDS with clean DRC and LVS,
+and the open items are listed in `signoff/pending` and below.
 
 ## Targets and results
 
