@@ -20,7 +20,7 @@ CHANNEL_SDC_FILES := $(foreach mode,$(MODES),constraints/acq_channel_$(mode).sdc
 # Last layout of the CI flow
 CHANNEL_CI_LAYOUT := $(CHANNEL_DIR)/scan_stitch.def
 
-.PHONY: own-checks unit-tests reset-xcheck scan-shift flat-timing handoff ci-model help synth-channel synth-top bench equiv-channel early early-channel early-top \
+.PHONY: tm2-spacing own-checks unit-tests reset-xcheck scan-shift flat-timing handoff ci-model help synth-channel synth-top bench equiv-channel early early-channel early-top \
 	check-channel-placed check-floorplan ci ci-design signoff signoff-channel signoff-top
 
 help:
@@ -90,7 +90,10 @@ ci: ci-model ci-design
 # netlists and parasitics that sign-off exported
 signoff: signoff-channel signoff-top own-checks
 
-own-checks: unit-tests reset-xcheck scan-shift flat-timing
+own-checks: unit-tests reset-xcheck scan-shift flat-timing tm2-spacing
+
+tm2-spacing: $(TOP_DIR)/final.def
+	python3 tests/check_tm2_spacing.py $(TOP_DIR)/final.def
 
 unit-tests:
 	python3 model/check_model.py

@@ -9,7 +9,7 @@ snapshot epoch. The block is built in IHP SG13G2 for a 115 MHz core at the
 slow corner (1.08 V, 125 C), as four hardened `acq_channel` partitions and
 the top `wareham_acq`.
 
-![Partition, routed (acq_channel)](runs/acq_channel_routed.png)
+![Routed top level with its four partitions (wareham_acq)](runs/wareham_acq_routed.png)
 
 The design is **not signed off yet**. The partition's last sign-off run
 gave SIGNOFF PASS; the top's gave SIGNOFF OPEN, with mutants and one
