@@ -45,8 +45,8 @@ First review
        the gated sources are combined by cells with matched rise and fall
        delays.
      - ``tests/clock_mux`` unit test and the clock mux's phase assertion
-       in ``test=clock_switch`` pass; flat timing at the slow corner reads a
-       low phase of 4.297 ns, which is open in ``signoff/pending``
+       in ``test=clock_switch`` pass; flat timing at the slow corner reads
+       phases of 4.349 and 4.344 ns (``runs/mux-phase.rst``)
    * - DR-4
      - The mux's synchronizer flops are clocked from sources that
        ``scan_shift`` does not define, so they are unconstrained and cannot

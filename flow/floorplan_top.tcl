@@ -7,6 +7,13 @@ read_verilog $::env(NETLIST)
 link_design wareham_acq
 read_timing_setup
 
+# Keep the clock mux's gates and combining cells as drawn
+# The two combining cells are one size so that their rise and fall delays
+# cancel, which holds each phase of the core clock above 4.3 ns; repair
+# must not resize them. The test muxes stay free, because the scan clock
+# stage buffers their scan inputs.
+set_dont_touch [get_cells {u_clock_mux.u_combine u_clock_mux.u_restore u_clock_mux.u_sys_gate u_clock_mux.u_uso_gate}]
+
 # Find the partitions, in channel order
 set channels {}
 foreach inst [insts_of_master $channel_master] {

@@ -18,6 +18,7 @@ date          level        stage reached        setup ns   hold ns    overflow  
 2026-12-25    wareham_acq  final (GDS)          +0.575     +0.105     214 tracks  0      517,935        `layout-1.rst`
 2026-12-25    acq_channel  sign-off             +0.902     +0.086     n/a         0      380,806        `signoff-1.rst`
 2026-12-25    wareham_acq  sign-off             +0.107     +0.125     n/a        0      518,811        `signoff-1.rst`
+2026-12-25    wareham_acq  sign-off, mux fix    +0.025     +0.098     n/a        0      511,327        `mux-phase.rst`
 ============  ===========  ===================  =========  =========  ==========  =====  =============  ==========================
 
 The hold figures of the placed rows are before the clock tree and hold

@@ -13,16 +13,16 @@ acq_channel,synth_cells,17543
 acq_channel,timed_endpoints,22281
 acq_channel,wire_length_um,1.07149e+06
 wareham_acq,bench_hypothesis_cycles,33474
-wareham_acq,cell_area_um2,518811
+wareham_acq,cell_area_um2,511327
 wareham_acq,core_area_um2,6.32498e+06
 wareham_acq,die_area_um2,6.32498e+06
 wareham_acq,excepted_endpoints,1248
 wareham_acq,exceptions,25
-wareham_acq,hold_slack_ns,0.124519
+wareham_acq,hold_slack_ns,0.098308
 wareham_acq,max_delays_ns,8.6957
 wareham_acq,period_ns,8.6957
-wareham_acq,power_mw,88.4354
-wareham_acq,setup_slack_ns,0.106986
+wareham_acq,power_mw,87.9232
+wareham_acq,setup_slack_ns,0.024765
 wareham_acq,synth_cells,18521
 wareham_acq,timed_endpoints,37623
-wareham_acq,wire_length_um,4.15363e+06
+wareham_acq,wire_length_um,4.13133e+06

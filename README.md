@@ -12,8 +12,8 @@ the top `wareham_acq`.
 ![Routed top level with its four partitions (wareham_acq)](runs/wareham_acq_routed.png)
 
 The design is **not signed off yet**. The partition's last sign-off run
-gave SIGNOFF PASS; the top's gave SIGNOFF OPEN, with mutants and one
-crossing on the pending list. Both levels reach GDS with clean DRC and LVS,
+gave SIGNOFF PASS; the top's last run is open on mutants and two crossing
+items, all on the pending list (`runs/mux-phase.rst`). Both levels reach GDS with clean DRC and LVS,
 and the open items are listed in `signoff/pending` and below.
 
 ## Targets and results
@@ -22,15 +22,15 @@ Each figure names the run that made it (records in `runs/`).
 
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
-| setup, func_hi, slow corner, 5% OCV | >= 0 | +0.902 ns | +0.107 ns; flat -0.013 ns | sign-off and flat timing (`runs/signoff-1.rst`) |
-| setup, func_lo / scan_shift, slow | >= 0 | +4.505 / +14.462 ns | +0.714 / +17.573 ns | sign-off |
-| hold, fast corner | >= 0 | +0.086 ns | +0.125 ns; flat +0.068 ns | sign-off and flat timing |
-| core skew across partitions and top | 0.7 ns | | 0.663 ns in every mode | flat timing |
-| core insertion, pin through the mux | 5.1 ns | 2.03 ns (partition tree) | 4.600 ns func_hi, 4.703 ns func_lo | flat timing |
-| mux output phase, slow corner | >= 4.3 ns | | high 4.397 ns, low 4.297 ns (miss) | flat timing |
+| setup, func_hi, slow corner, 5% OCV | >= 0 | +0.902 ns | +0.025 ns; flat -0.130 ns (miss) | sign-off and flat timing (`runs/mux-phase.rst`) |
+| setup, func_lo / scan_shift, slow | >= 0 | +4.505 / +14.462 ns | +0.756 / +17.270 ns | sign-off |
+| hold, fast corner | >= 0 | +0.086 ns | +0.098 ns; flat +0.068 ns | sign-off and flat timing |
+| core skew across partitions and top | 0.7 ns | | 0.360 ns in every mode | flat timing |
+| core insertion, pin through the mux | 5.1 ns | 2.03 ns (partition tree) | 4.286 ns func_hi, 4.329 ns func_lo | flat timing |
+| mux output phase, slow corner | >= 4.3 ns | | high 4.349 ns, low 4.344 ns | flat timing |
 | partition starting utilization | 53% | 52.6% | | floorplan check in CI |
 | cell-free channels | 60 um | widest 20 um | | floorplan check in CI |
-| static IR drop per rail | 1.5% per level | 0.016% | 0.047% | sign-off |
+| static IR drop per rail | 1.5% per level | 0.016% | 0.063% | sign-off |
 | hypothesis period | 34,000 cycles | 33,474 cycles | | bench, `test=workload` |
 | bias loop | 7 cycles | 6 edges, checked by assertion | | every bench run |
 | carrier phase accumulator | one cycle | checked by assertion | | every bench run |
@@ -47,10 +47,10 @@ The RTL is frozen at commit fc589b0 (`runs/freeze.rst`).
 
 * Mutants at the top: 24 of the 30 drawn are caught, against 26; the
   survivors are analysed in `signoff/pending`.
-* The synchronizer of the clock select ends the `clk_uso` scan chain, so
-  sign-off's crossing check fails on it.
-* Flat timing misses setup by 13 ps in func_hi at the slow corner, and the
-  clock mux's low phase is 4.297 ns against 4.3 ns.
+* Two scan chains end on registers that a crossing names (the clock
+  select's synchronizer and a held AHB data register), so sign-off's
+  crossing check fails on them.
+* Flat timing misses setup by 0.130 ns in func_hi at the slow corner.
 * The capture-mode hold check across clock domains (scan capture) is not
   built.
 * The clock switch simulation on the routed netlist with slow-corner delays
