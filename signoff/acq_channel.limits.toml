@@ -36,3 +36,9 @@ uncertainty_ns = [0.05, 1.2]
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.05, 0.261]
+
+# Outline at RTL freeze: the die that the 53% starting utilization gives for
+# the frozen netlist (1,704.96 x 619.92 um), with half a row of rounding.
+[[goal]]
+figure = "die_area_um2"
+max = 1060000

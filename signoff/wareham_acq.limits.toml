@@ -111,3 +111,10 @@ output_ns = [0.0, 5.5]
 [[goal]]
 figure = "bench_hypothesis_cycles"
 max = 34000
+
+# Outline at RTL freeze: four partitions at their 53% outline, the 150 um
+# vertical channels and the middle band (3,560 x 1,777 um), with about 1%
+# for a change of band height.
+[[goal]]
+figure = "die_area_um2"
+max = 6400000
