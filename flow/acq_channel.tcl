@@ -31,7 +31,6 @@ set max_signal_layer Metal5
 
 # Scan
 set scan_chains 4
-set scan_sync_pattern *meta*
 
 # Placement
 set clock_ports {clk_core}

@@ -36,6 +36,11 @@ array set scan_flop {
   sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
 
+# Lockup latch between scan domains, open while its clock is low, with its reset tied off
+set lockup_latch_cell sg13g2_dllrq_1
+set lockup_tie_cell sg13g2_tiehi
+set lockup_tie_pin L_HI
+
 source $flow_dir/$level.tcl
 
 proc read_views {{corners slow}} {

@@ -20,24 +20,6 @@ estimate_parasitics -placement
 # Hang the SRAMs on the register tree
 hang_sram_clocks $sram_clocks $report
 
-# Delay the clk_uso synchronizers of the clock mux by one cell. They end a scan chain, so in func_lo
-# they count as port registers of the core clock, whose tree behind the gate reaches the other
-# registers about 0.5 ns after them.
-set late_pins {}
-foreach inst [$block getInsts] {
-  foreach pattern $late_registers {
-    if {[string match $pattern [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
-      lappend late_pins "[$inst getName]/CLK"
-    }
-  }
-}
-if {[llength $late_pins]} {
-  insert_buffer -buffer_cell $late_register_delay_cell -load_pins $late_pins \
-    -buffer_name late_register_delay -net_name late_register_clock
-  note_figure $report "delayed [llength $late_pins] synchronizer clock pins by one $late_register_delay_cell"
-}
-estimate_parasitics -placement
-
 # Read the constraints again, so that the port budgets count from the built trees
 read_timing_setup tree
 estimate_parasitics -placement

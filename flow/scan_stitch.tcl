@@ -110,6 +110,104 @@ dict for {name members} $domains {
   puts "Domain $name: [llength $members] scan flops"
 }
 
+# Tell a synchronizer stage or a register that a crossing names: its D comes from another domain's
+# register or from a constant alone, or from such a stage directly, or its Q reaches another domain's
+# register or a reset pin. A chain must not end on one, since the chain's last Q also drives a scan output.
+proc domain_of_pin {pin} {
+  global domain_of
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || $iterm eq ""} {
+    return ""
+  }
+  set inst [$iterm getInst]
+  return [expr {[dict exists $domain_of $inst] ? [dict get $domain_of $inst] : ""}]
+}
+
+proc is_stage_input {inst {depth 0}} {
+  global domain_of
+  set net [[$inst findITerm D] getNet]
+  if {$net eq "NULL"} {
+    return 1
+  }
+  set driver [net_driver $net]
+  if {$driver ne "NULL" && [string match sg13g2_tie* [[$driver getMaster] getName]]} {
+    return 1
+  }
+  if {$depth == 0 && $driver ne "NULL" && [dict exists $domain_of $driver] && [is_stage_input $driver 1]} {
+    return 1
+  }
+  set domain [dict get $domain_of $inst]
+  set d_pin [sta::db_to_sta_pin [$inst findITerm D]]
+  set starts {}
+  foreach start [get_fanin -to $d_pin -startpoints_only -flat] {
+    if {[get_full_name $start] ne [get_full_name $d_pin]} {
+      lappend starts $start
+    }
+  }
+  if {![llength $starts]} {
+    return 1
+  }
+  foreach start $starts {
+    set start_domain [domain_of_pin $start]
+    if {$start_domain ne "" && $start_domain ne $domain} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc is_crossing_source {inst} {
+  set domain [dict get $::domain_of $inst]
+  foreach end [get_fanout -from [sta::db_to_sta_pin [$inst findITerm Q]] -endpoints_only -flat] {
+    set iterm [sta::sta_to_db_pin $end]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      continue
+    }
+    if {[[$iterm getMTerm] getName] in {RESET_B SET_B}} {
+      return 1
+    }
+    set end_domain [domain_of_pin $end]
+    if {$end_domain ne "" && $end_domain ne $domain} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc can_end_chain {inst} {
+  return [expr {![is_stage_input $inst] && ![is_crossing_source $inst]}]
+}
+
+# Put the nearest register that can end a chain at its end, or return an empty order
+proc end_on_plain_register {order} {
+  for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+    if {[can_end_chain [lindex $order $index]]} {
+      set tail [lindex $order $index]
+      return [linsert [lreplace $order $index $index] end $tail]
+    }
+  }
+  return {}
+}
+
+set domains_all $domains
+
+# Domains without a register that can end a chain go at the head of another chain, behind a lockup latch
+set lead_domains {}
+dict for {name members} $domains {
+  set plain 0
+  foreach inst $members {
+    if {[can_end_chain $inst]} {
+      set plain 1
+      break
+    }
+  }
+  if {!$plain} {
+    puts "Domain $name has no register that can end a chain, so it leads another chain"
+    lappend lead_domains $name
+    set domains [dict remove $domains $name]
+  }
+}
+
 # Share the chains out, at least one a domain, the rest to the longest chains
 if {[llength $chain_ports] < [dict size $domains]} {
   error "[dict size $domains] clock domains need as many chains, only [llength $chain_ports] scan port pairs are free"
@@ -129,26 +227,6 @@ for {set spare [expr {[llength $chain_ports] - [dict size $domains]}]} {$spare >
     }
   }
   dict incr chain_count $longest
-}
-
-# Tell a synchronizer's first stage by name, or by a D fed straight from another domain's register
-proc is_first_stage {inst} {
-  global scan_sync_pattern domain_of
-  if {[string match $scan_sync_pattern [$inst getName]]} {
-    return 1
-  }
-  set net [[$inst findITerm D] getNet]
-  if {$net eq "NULL"} {
-    return 0
-  }
-  foreach iterm [$net getITerms] {
-    set driver [$iterm getInst]
-    if {[$iterm isOutputSignal] && [dict exists $domain_of $driver]
-        && [dict get $domain_of $driver] ne [dict get $domain_of $inst]} {
-      return 1
-    }
-  }
-  return 0
 }
 
 # Order a slice in stripes from north to south, alternating direction
@@ -185,10 +263,9 @@ proc q_net {inst} {
   return $net
 }
 
-# Stitch each domain's slices into chains
+# Order each domain's slices into chains
 set stripe_height [expr {10 * $row_height}]
-set report [open $build_dir/reports/scan_chains.rpt w]
-set port_index 0
+set chains {}
 dict for {name members} $domains {
   set count [dict get $chain_count $name]
   set by_x {}
@@ -203,49 +280,111 @@ dict for {name members} $domains {
     foreach entry [lrange $by_x [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]] {
       lappend slice [lindex $entry 1]
     }
-    set order [serpentine $slice $stripe_height]
-
-    # Move a synchronizer's first stage away from the chain's end
-    set last [expr {[llength $order] - 1}]
-    for {set index $last} {$index >= 0 && [is_first_stage [lindex $order $index]]} {incr index -1} {}
-    if {$index < 0} {
-      error "chain of domain $name holds only synchronizer first stages"
+    set order [end_on_plain_register [serpentine $slice $stripe_height]]
+    if {![llength $order]} {
+      error "a chain of domain $name holds no register that can end it"
     }
-    if {$index != $last} {
-      set tail [lindex $order $index]
-      set order [linsert [lreplace $order $index $index] end $tail]
-    }
-
-    lassign [lindex $chain_ports $port_index] scan_in scan_out
-    incr port_index
-
-    # Chain from the scan input port through the flops
-    set in_net [$scan_in getNet]
-    if {$in_net eq "NULL"} {
-      set in_net [odb::dbNet_create $block [$scan_in getName]]
-      $scan_in connect $in_net
-    }
-    set previous_net $in_net
-    foreach inst $order {
-      set scan_data [$inst findITerm SCD]
-      $scan_data disconnect
-      $scan_data connect $previous_net
-      set previous_net [q_net $inst]
-    }
-
-    # Drive the scan output from the last flop, dropping its constant driver
-    set old_net [$scan_out getNet]
-    $scan_out disconnect
-    $scan_out connect $previous_net
-    if {$old_net ne "NULL"} {
-      remove_dead_driver $old_net
-    }
-
-    set line [format "%-12s %-10s %-8s %5d flops, %s to %s" [$scan_in getName] [$scan_out getName] $name \
-      [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName]]
-    puts $line
-    puts $report $line
+    lappend chains [list $name $order]
   }
+}
+
+# Put each lead domain at the head of the chain that starts nearest its last register, behind a
+# latch that is open while the lead domain's clock is low
+proc distance {a b} {
+  lassign [inst_center $a] ax ay
+  lassign [inst_center $b] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+set lockup_master [[ord::get_db] findMaster $lockup_latch_cell]
+set tie_master [[ord::get_db] findMaster $lockup_tie_cell]
+set lockups {}
+foreach name $lead_domains {
+  set lead [serpentine [dict get $domains_all $name] $stripe_height]
+  set lead_last [lindex $lead end]
+  set nearest -1
+  set nearest_distance {}
+  for {set index 0} {$index < [llength $chains]} {incr index} {
+    set head [lindex [lindex $chains $index 1] 0]
+    set gap [distance $lead_last $head]
+    if {$nearest < 0 || $gap < $nearest_distance} {
+      set nearest $index
+      set nearest_distance $gap
+    }
+  }
+  lassign [lindex $chains $nearest] chain_name order
+
+  # Place the latch and its tie at the lead domain's last register
+  set latch [odb::dbInst_create $block $lockup_master "scan_lockup_$name"]
+  set tie [odb::dbInst_create $block $tie_master "scan_lockup_tie_$name"]
+  set x [[$lead_last getBBox] xMin]
+  set y [[$lead_last getBBox] yMin]
+  foreach inst [list $latch $tie] {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  set tie_net [odb::dbNet_create $block "scan_lockup_tie_$name"]
+  [$tie findITerm $lockup_tie_pin] connect $tie_net
+  [$latch findITerm RESET_B] connect $tie_net
+  [$latch findITerm GATE_N] connect [[$lead_last findITerm CLK] getNet]
+  lset chains $nearest [list "$name+$chain_name" [concat $lead [list $latch] $order]]
+  lappend lockups [list $latch $name $chain_name]
+}
+
+proc q_net {inst} {
+  set q [$inst findITerm Q]
+  set net [$q getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "scan_q_[$inst getId]"]
+    $q connect $net
+  }
+  return $net
+}
+
+# Stitch the chains, each from its scan input port to its scan output port
+set report [open $build_dir/reports/scan_chains.rpt w]
+set port_index 0
+foreach chain $chains {
+  lassign $chain name order
+  lassign [lindex $chain_ports $port_index] scan_in scan_out
+  incr port_index
+
+  set in_net [$scan_in getNet]
+  if {$in_net eq "NULL"} {
+    set in_net [odb::dbNet_create $block [$scan_in getName]]
+    $scan_in connect $in_net
+  }
+  set previous_net $in_net
+  set flops 0
+  foreach inst $order {
+    set scan_data [$inst findITerm SCD]
+    if {$scan_data eq "NULL"} {
+      set scan_data [$inst findITerm D]
+    } else {
+      incr flops
+    }
+    $scan_data disconnect
+    $scan_data connect $previous_net
+    set previous_net [q_net $inst]
+  }
+
+  # Drive the scan output from the last flop, dropping its constant driver
+  set old_net [$scan_out getNet]
+  $scan_out disconnect
+  $scan_out connect $previous_net
+  if {$old_net ne "NULL"} {
+    remove_dead_driver $old_net
+  }
+
+  set line [format "%-12s %-10s %-8s %5d flops, %s to %s" [$scan_in getName] [$scan_out getName] $name \
+    $flops [[lindex $order 0] getName] [[lindex $order end] getName]]
+  puts $line
+  puts $report $line
+}
+foreach lockup $lockups {
+  lassign $lockup latch lead chain_name
+  set line "lockup latch [$latch getName] between domains $lead and $chain_name"
+  puts $line
+  puts $report $line
 }
 close $report
 

@@ -18,7 +18,7 @@ set halo_pin_row 10.0
 set hold_strip_depth 25.0
 set hold_strip_density 40
 set fences {
-  front_end {u_fe_capture.* u_fe_clock.* u_fe_reset.*} south
+  front_end {u_fe_capture.* u_fe_clock.* u_fe_reset.* u_epoch_reset.*} south
   recorder_west {u_recorder_pipe.u_stage_west.*} west
   recorder_east {u_recorder_pipe.u_stage_east.*} east
 }
@@ -49,7 +49,6 @@ set blocked_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
 
 # Scan
 set scan_chains 8
-set scan_sync_pattern *meta*
 
 # Placement
 set clock_ports {clk_sys clk_uso clk_fe clk_trk hclk scan_clk}
@@ -65,8 +64,6 @@ set scan_clock_repeater sg13g2_buf_8
 set scan_clock_repeater_distance 400.0
 set scan_clock_tolerance 0.2
 set sram_leaf_driver sg13g2_buf_8
-set late_registers {u_clock_mux.u_uso_sync.*}
-set late_register_delay_cell sg13g2_dlygate4sd1_1
 set hold_margin 0.1
 set setup_margin 0.1
 

@@ -448,6 +448,10 @@ def trace_chains(layout, masters):
                     output = "X" if "_buf_" in master else "Y"
                     if (inst, output) in net_of:
                         pending.append(net_of[(inst, output)])
+                elif master.startswith("sg13g2_dllrq") and pin == "D":
+                    # lockup latch between scan domains
+                    if (inst, "Q") in net_of:
+                        pending.append(net_of[(inst, "Q")])
         return found
 
     chains = {}
