@@ -70,6 +70,29 @@ def snapshot_location(w):
     return (w >> 9) & 3, w & 0x1FF
 
 
+# Snapshot epoch
+
+# Edges of clk_fe from the rise of rst_n to the release of the epoch counter
+EPOCH_RESET_EDGES = 2
+
+# Edges from the release of the front-end reset to the decimator's first input
+DECIMATOR_HOLD_EDGES = 3
+
+
+def epoch_count(edge):
+    """Epoch counter after clk_fe edge `edge`, counting the first edge after rst_n rises as 1."""
+    return max(edge - EPOCH_RESET_EDGES, 0) & MASK32
+
+
+def sample_epoch(first_edge, D, index):
+    """EPOCH of a snapshot that starts at decimated sample `index`.
+
+    first_edge is the edge at which the decimator took its first input
+    sample, and D stays the same from there on.
+    """
+    return epoch_count(first_edge + D * index)
+
+
 # Code generator
 
 CODE_CA = 0

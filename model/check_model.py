@@ -185,6 +185,26 @@ def snapshot_packing():
     expect(m.snapshot_location(1234) == (2, 1234 & 0x1FF), "bank and address")
 
 
+@check
+def snapshot_epoch():
+
+    # the counter holds 0 through the synchronizer's two edges
+    expect([m.epoch_count(edge) for edge in range(5)] == [0, 0, 0, 1, 2], "counter start")
+
+    # a pin release puts the decimator's first input at edge 5
+    first = m.EPOCH_RESET_EDGES + m.DECIMATOR_HOLD_EDGES
+    expect(m.sample_epoch(first, 2, 8) == 19, "D = 2, sample 8")
+    expect(m.sample_epoch(first, 20, 3) == 63, "D = 20, sample 3")
+
+    # one clk_fe cycle a count at every decimation
+    for D in (2, 8, 20):
+        expect(m.sample_epoch(first, D, 101) - m.sample_epoch(first, D, 100) == D, "step at D = %d" % D)
+
+    # wrap modulo 2^32
+    expect(m.epoch_count((1 << 32) + m.EPOCH_RESET_EDGES) == 0, "wrap")
+    expect(m.epoch_count((1 << 32) + 1) == 0xFFFFFFFF, "last count before the wrap")
+
+
 # Codes
 
 @check
@@ -364,6 +384,14 @@ def interpolation():
     # past segment 15 the last entry is clamped at f = 2^s - 1
     expect(m.interpolate(profile, 1, start + 16 * 256 + 77, start, 8) == (-200 + 63) & 0xFFFFFFFF, "clamp")
     expect(m.interpolate(profile, 1, start - 1, start, 8) == (-200 + 63) & 0xFFFFFFFF, "clamp on wrap")
+
+    # At shift 24 the 16 segments span 2^28 counts, and the last count
+    # before the clamp meets the clamped value.
+    profile[16] = 123
+    last = m.interpolate(profile, 1, start + (1 << 28) - 1, start, 24)
+    expect(last == (-200 + ((64 * ((1 << 24) - 1)) >> 24)) & 0xFFFFFFFF, "last count of segment 15")
+    expect(m.interpolate(profile, 1, start + (1 << 28), start, 24) == last, "clamp at 2^28")
+    expect(m.interpolate(profile, 1, start + (1 << 24) - 1, start, 24) == 123, "end of segment 0")
 
     # shifts above 24 act as 24
     expect(m.interpolate(profile, 1, start + 5, start, 31) == m.interpolate(profile, 1, start + 5, start, 24),

@@ -3,6 +3,7 @@
 module fe_capture (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        epoch_rst_n,
   input  logic        link_rst_n,
   input  logic        open,
   input  logic        clear,
@@ -36,7 +37,8 @@ module fe_capture (
   logic              sum_end;
   logic [3:0]        sample;
   logic              sample_valid;
-  logic [31:0]       sample_count;
+  logic [31:0]       edge_count;
+  logic [31:0]       sum_epoch;
   logic              request_prev;
   logic              armed;
   logic              capturing;
@@ -141,12 +143,21 @@ module fe_capture (
     end
   end
 
-  // count decimated samples
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sample_count <= 32'd0;
-    end else if (sample_valid) begin
-      sample_count <= sample_count + 32'd1;
+  // Count every clk_fe edge on the pin reset alone, so that a front-end
+  // soft reset does not move the epoch away from the tracking time base.
+  always_ff @(posedge clk or negedge epoch_rst_n) begin
+    if (!epoch_rst_n) begin
+      edge_count <= 32'd0;
+    end else begin
+      edge_count <= edge_count + 32'd1;
+    end
+  end
+
+  // The pin register holds the sample of the previous edge, whose count is
+  // still in the counter, so take the count with the first sample of a sum.
+  always_ff @(posedge clk) begin
+    if (pin_valid && (sum_count == 5'd0)) begin
+      sum_epoch <= edge_count;
     end
   end
 
@@ -203,7 +214,7 @@ module fe_capture (
       word <= {sample, pack};
     end
     if (sample_valid && armed && capture_ack && open) begin
-      epoch <= sample_count;
+      epoch <= sum_epoch;
     end
   end
 

@@ -52,6 +52,7 @@ module wareham_acq (
   logic             fe_soft_reset;
   logic             core_rst_n;
   logic             fe_rst_n;
+  logic             epoch_rst_n;
   logic             ahb_rst_n;
   logic             trk_domain_rst_n;
 
@@ -222,6 +223,14 @@ module wareham_acq (
     .rst_out_n (fe_rst_n)
   );
 
+  // epoch counter, pin reset only
+  reset_sync u_epoch_reset (
+    .clk       (fe_clk),
+    .rst_in_n  (rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (epoch_rst_n)
+  );
+
   reset_sync u_ahb_reset (
     .clk       (ahb_clk),
     .rst_in_n  (hresetn),
@@ -321,6 +330,7 @@ module wareham_acq (
   fe_capture u_fe_capture (
     .clk             (fe_clk),
     .rst_n           (fe_rst_n),
+    .epoch_rst_n     (epoch_rst_n),
     .link_rst_n      (capture_fe_link_rst_n),
     .open            (capture_fe_open),
     .clear           (capture_fe_clear),
