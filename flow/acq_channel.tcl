@@ -47,6 +47,13 @@ set insertion_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlyg
 set hold_margin 0.1
 set setup_margin 0.1
 
+# Repairs after routing
+set eco_design_mode func_hi
+set eco_hold_margin 0.05
+set eco_max_capacitance 0.25
+set eco_setup_margin 0.3
+set eco_rounds 2
+
 # Global route
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_cell sg13g2_antennanp

@@ -12,11 +12,13 @@ file mkdir $build_dir/reports
 set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 
-# Liberty by corner, standard cells and SRAMs
+# Liberty by corner, standard cells and SRAMs, from the platform's copy of the kit's Liberty, which is
+# the release that sign-off times with. The kit's own later release reads 10 to 17% more pin capacitance.
+set liberty_dir $platform/lib
 set cell_lib [dict create \
-  slow $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  typ $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-  fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+  slow $liberty_dir/sg13g2_stdcell_slow_1p08V_125C.lib \
+  typ $liberty_dir/sg13g2_stdcell_typ_1p20V_25C.lib \
+  fast $liberty_dir/sg13g2_stdcell_fast_1p32V_m40C.lib]
 set sram_lib_suffix [dict create slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C]
 set site CoreSite
 set row_height 3.78
@@ -43,8 +45,34 @@ set lockup_tie_pin L_HI
 
 source $flow_dir/$level.tcl
 
+# The SRAM views give their output load limit in farads, which reads as almost nothing in the
+# library's picofarads, so repair gives up on every SRAM output. Read a copy with the limit in picofarads.
+proc sram_liberty {path} {
+  global build_dir
+  set copy [file join $build_dir liberty [file tail $path]]
+  file mkdir [file dirname $copy]
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  set fixed ""
+  set start 0
+  foreach {match value} [regexp -all -inline -indices {max_capacitance\s*:\s*"([0-9.eE+-]+)"} $text] {
+    lassign $value first last
+    set farads [string range $text $first $last]
+    append fixed [string range $text $start [expr {$first - 1}]]
+    append fixed [expr {$farads < 1e-9 ? [format %g [expr {$farads * 1e12}]] : $farads}]
+    set start [expr {$last + 1}]
+  }
+  append fixed [string range $text $start end]
+  set handle [open $copy.tmp w]
+  puts -nonewline $handle $fixed
+  close $handle
+  file rename -force $copy.tmp $copy
+  return $copy
+}
+
 proc read_views {{corners slow}} {
-  global tech_lef cell_lef cell_lib sram_lib_suffix kit sram_masters block_views
+  global tech_lef cell_lef cell_lib sram_lib_suffix kit sram_masters block_views liberty_dir
 
   read_lef $tech_lef
   read_lef $cell_lef
@@ -66,7 +94,7 @@ proc read_views {{corners slow}} {
     }
     read_liberty {*}$corner_option [dict get $cell_lib $corner]
     foreach master $sram_masters {
-      read_liberty {*}$corner_option $kit/sg13g2_sram/lib/${master}_[dict get $sram_lib_suffix $corner].lib
+      read_liberty {*}$corner_option [sram_liberty $liberty_dir/${master}_[dict get $sram_lib_suffix $corner].lib]
     }
     foreach stem [dict get $block_views lib] {
       set lib ${stem}_$corner.lib
@@ -100,6 +128,21 @@ proc load_stage {stage {corners slow}} {
   read_views $corners
   read_db $build_dir/$stage.odb
   read_timing_setup $stage
+}
+
+# Extract the routed wires in the open extractor, the way sign-off does, and read each corner's
+# parasitics. The router's own extraction reads long wires at about half the resistance.
+proc read_signoff_parasitics {stem corners} {
+  write_def $stem.def
+  exec env DEF_FILE=$stem.def SPEF_STEM=$stem CORNERS=$corners \
+    openroad -threads 4 -no_init -exit [file join $::flow_dir extract.tcl] > $stem.log 2>@ stderr
+  if {[llength $corners] > 1} {
+    foreach corner $corners {
+      read_spef -corner $corner ${stem}_$corner.spef
+    }
+  } else {
+    read_spef ${stem}_[lindex $corners 0].spef
+  }
 }
 
 proc save_stage {stage} {

@@ -32,10 +32,8 @@ proc strengthen_overloaded {{count_only 0}} {
 }
 
 # Time the routed wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-set spef $build_dir/reports/eco_$mode.spef
-write_spef $spef
-read_spef $spef
+set spef $build_dir/reports/eco_$mode
+read_signoff_parasitics $spef {slow fast}
 note_figure $report [format "mode %s before: setup %.3f ns, hold %.3f ns" $mode [sta::worst_slack -max] [sta::worst_slack -min]]
 
 # Repair the last violations, then route the new cells. Load repair runs only in the main mode, whose
@@ -72,9 +70,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     -top_routing_layer $max_signal_layer -verbose 1
   hold_port_nets $port_nets
 
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $spef
-  read_spef $spef
+  read_signoff_parasitics $spef {slow fast}
   note_figure $report [format "mode %s round %d: setup %.3f ns, hold %.3f ns" $mode $round [sta::worst_slack -max] [sta::worst_slack -min]]
   set loads_met [expr {$mode ne $eco_design_mode || [strengthen_overloaded 1] == 0}]
   if {[sta::worst_slack -max] >= 0.0 && [sta::worst_slack -min] >= 0.0 && $loads_met} {

@@ -100,8 +100,12 @@ $(CHANNEL_DIR)/global_route.odb: $(CHANNEL_DIR)/cts.odb flow/global_route.tcl $(
 $(CHANNEL_DIR)/routed.odb: $(CHANNEL_DIR)/global_route.odb flow/detail_route.tcl $(CHANNEL_DEPS)
 	$(call run_stage,$(CHANNEL_ENV),flow/detail_route.tcl)
 
-$(CHANNEL_DIR)/final.odb: $(CHANNEL_DIR)/routed.odb flow/finish.tcl $(CHANNEL_DEPS)
-	$(call run_stage,$(CHANNEL_ENV) FINISH_INPUT=routed,flow/finish.tcl)
+# Loads on the routed wires, which sign-off's extraction reads heavier than the estimates
+$(CHANNEL_DIR)/eco_func_hi.odb: $(CHANNEL_DIR)/routed.odb flow/eco.tcl $(CHANNEL_DEPS)
+	$(call run_stage,$(CHANNEL_ENV) MODE=func_hi ECO_INPUT=routed SDC_FILE=constraints/acq_channel_func_hi.sdc,flow/eco.tcl)
+
+$(CHANNEL_DIR)/final.odb: $(CHANNEL_DIR)/eco_func_hi.odb flow/finish.tcl $(CHANNEL_DEPS)
+	$(call run_stage,$(CHANNEL_ENV) FINISH_INPUT=eco_func_hi,flow/finish.tcl)
 
 $(CHANNEL_DIR)/final.def: $(CHANNEL_DIR)/final.odb ;
 

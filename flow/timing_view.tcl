@@ -14,8 +14,6 @@ read_timing_setup final
 # Free the scan enable, so that the view holds the shift arcs as well as the functional ones
 unset_case_analysis [get_ports scan_en]
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-set spef $build_dir/reports/view_$corner.spef
-write_spef $spef
-read_spef $spef
+# Time the view on the parasitics that sign-off extracts
+read_signoff_parasitics $build_dir/reports/view_$corner $corner
 write_timing_model -library_name ${level}_$corner $build_dir/${level}_$corner.lib

@@ -4,6 +4,7 @@ set skew_limit 0.7
 set insertion_limit 5.1
 set phase_limit 4.3
 set functional_clocks {clk_sys clk_uso}
+set core_clocks {clk_sys clk_uso scan_clk}
 
 # Options
 set options [dict create \
@@ -33,7 +34,8 @@ foreach key {-top_netlist -block_netlist} {
 }
 
 # Kit libraries of each corner, unless given
-set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
+# The platform's copy of the kit's Liberty, the release that sign-off times with
+set liberty_dir $env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set corner_files {
   slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
   fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
@@ -41,9 +43,9 @@ set corner_files {
 set libraries [dict create]
 dict for {corner names} $corner_files {
   lassign $names cells memories
-  set files [list $kit/sg13g2_stdcell/lib/$cells.lib]
+  set files [list $liberty_dir/$cells.lib]
   foreach memory {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist} {
-    lappend files $kit/sg13g2_sram/lib/${memory}_$memories.lib
+    lappend files $liberty_dir/${memory}_$memories.lib
   }
   dict set libraries $corner $files
 }
@@ -129,13 +131,18 @@ dict for {mode sdc} [dict get $options -sdc] {
         lappend failures "$where: $slack [dict get $figures $slack] ns"
       }
     }
+    if {[dict get $figures core_clock] ni $core_clocks} {
+      lappend failures "$where: the core clock is [dict get $figures core_clock], none of $core_clocks"
+    }
     if {[dict get $figures core_skew] > $skew_limit} {
       lappend failures "$where: core skew [dict get $figures core_skew] ns over $skew_limit"
     }
+
+    # Insertion delay at the slow corner, in every mode
+    if {$corner eq "slow" && [dict get $figures insertion_max] > $insertion_limit} {
+      lappend failures "$where: insertion delay [dict get $figures insertion_max] ns over $insertion_limit"
+    }
     if {$corner eq "slow" && [dict get $figures core_clock] in $functional_clocks} {
-      if {[dict get $figures insertion_max] > $insertion_limit} {
-        lappend failures "$where: insertion delay [dict get $figures insertion_max] ns over $insertion_limit"
-      }
       foreach phase {mux_high mux_low} {
         if {[dict get $figures $phase] < $phase_limit} {
           lappend failures "$where: $phase [dict get $figures $phase] ns under $phase_limit"
