@@ -38,14 +38,17 @@ set channel_high [ord::dbu_to_microns [tcl::mathfunc::max {*}[lmap box $boxes {$
 set band_bottom [ord::dbu_to_microns [tcl::mathfunc::min {*}[lmap box $boxes {$box yMax}]]]
 set band_top [ord::dbu_to_microns [tcl::mathfunc::max {*}[lmap box $boxes {$box yMin}]]]
 
-# Fence the front end into the south channel and the mouth of the band above it, beside its pins,
-# to keep the clk_fe tree short, and each recorder stage into the band's end strip at its own pins.
+# Fence the front end into the south channel and a strip of the band above it, beside its pins, to
+# keep the clk_fe tree short, and each recorder stage into the band's end strip at its own pins. The
+# strip reaches past where the front end's cells settle on either side: in a narrower box they packed
+# against its side walls, pulled towards the snapshot banks, and the wires there overflowed.
 # The fences go in after scan replacement, which rebuilds every flop and would drop it from a group.
 set die_width [ord::dbu_to_microns [$die xMax]]
+lassign $front_end_strip strip_reach strip_height
 set fence_boxes [dict create \
   south [list [list $channel_low 0 $channel_high $band_bottom] \
-    [list [expr {$channel_low - $front_end_reach}] $band_bottom [expr {$channel_high + $front_end_reach}] \
-      [expr {$band_bottom + $front_end_reach}]]] \
+    [list [expr {$channel_low - $strip_reach}] $band_bottom [expr {$channel_high + $strip_reach}] \
+      [expr {$band_bottom + $strip_height}]]] \
   west [list [list 0 $band_bottom $end_strip_width $band_top]] \
   east [list [list [expr {$die_width - $end_strip_width}] $band_bottom $die_width $band_top]]]
 foreach {name patterns side} $fences {

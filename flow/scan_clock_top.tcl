@@ -118,10 +118,10 @@ proc group_mean {pins} {
   return [expr {$count ? $sum / $count : {}}]
 }
 
-# Measure each group of registers, and aim every group at the latest one. The clock mux
-# synchronizers take scan_clk ahead of the gates and see the whole core tree behind them, so they
-# set the aim, and the core registers are delayed up to them too.
+# Measure each group of registers, and aim every group at the core's, the largest, whose branch is
+# never delayed, so that scan_clk reaches the core no later than it must
 set means {}
+set core_mux ""
 dict for {mux pins} $members {
   if {[$block findInst $mux] eq "NULL"} {
     continue
@@ -129,13 +129,20 @@ dict for {mux pins} $members {
   set mean [group_mean $pins]
   if {$mean ne ""} {
     dict set means $mux $mean
+    if {$core_mux eq "" || [llength $pins] > [llength [dict get $members $core_mux]]} {
+      set core_mux $mux
+    }
   }
 }
-set target [tcl::mathfunc::max {*}[dict values $means]]
-note_figure $report [format "latest group mean %.3f ns" $target]
+set target [dict get $means $core_mux]
+note_figure $report [format "core group behind %s, mean %.3f ns" $core_mux $target]
 
 # Delay the scan clock into each test mux until its registers meet the aim
 dict for {mux mean} $means {
+  if {$mux eq $core_mux} {
+    note_figure $report [format "registers behind %s: %d, mean %.3f ns" $mux [llength [dict get $members $mux]] $mean]
+    continue
+  }
   set scan_pin [[$block findInst $mux] findITerm A1]
   set pins [dict get $members $mux]
   foreach cell $scan_clock_delay_cells {

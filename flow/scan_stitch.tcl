@@ -322,7 +322,7 @@ foreach name $lead_domains {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
   }
-  set tie_net [odb::dbNet_create $block "scan_lockup_tie_$name"]
+  set tie_net [odb::dbNet_create $block "scan_lockup_high_$name"]
   [$tie findITerm $lockup_tie_pin] connect $tie_net
   [$latch findITerm RESET_B] connect $tie_net
   [$latch findITerm GATE_N] connect [[$lead_last findITerm CLK] getNet]

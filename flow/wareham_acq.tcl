@@ -22,7 +22,7 @@ set fences {
   recorder_west {u_recorder_pipe.u_stage_west.*} west
   recorder_east {u_recorder_pipe.u_stage_east.*} east
 }
-set front_end_reach 150.0
+set front_end_strip {450.0 150.0}
 
 # Ports by die edge
 set south_ports {clk_sys clk_uso clk_fe scan_clk rst_n fe_i* fe_q*}
