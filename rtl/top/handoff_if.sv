@@ -83,16 +83,17 @@ module handoff_if (
 
   assign push = core_open && !full && (waiting != 4'd0);
 
-  // A second detection of a channel whose word still waits replaces it.
+  // A second detection of a channel whose word still waits replaces it. A push in the detection cycle
+  // already carries the new word, so it ends the wait.
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       waiting <= 4'd0;
     end else begin
       for (int a = 0; a < 4; a++) begin
-        if (detection[a]) begin
-          waiting[a] <= 1'b1;
-        end else if (push && (pick == 2'(a))) begin
+        if (push && (pick == 2'(a))) begin
           waiting[a] <= 1'b0;
+        end else if (detection[a]) begin
+          waiting[a] <= 1'b1;
         end
       end
     end
