@@ -63,7 +63,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 40.0,
       "target_ns": 40.0
     }
   ],
@@ -89,7 +89,9 @@
     "files": [
       "tb/wareham_acq_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],
@@ -100,7 +102,10 @@
       "+test=workload",
       "+test=clock_switch",
       "+test=noise",
-      "+test=resets"
+      "+test=resets",
+      "+test=collisions",
+      "+test=reset_release",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/interface.rst",

@@ -3,9 +3,11 @@ Design review
 
 The plan was reviewed before design work by reading it against the
 requirements, with concrete cases worked through it. A second review of
-the plan added cases R2-1 to R2-5. Each row gives the failing case, its
+the plan added cases R2-1 to R2-6. Each row gives the failing case, its
 severity, the fix, and the test or run that covers it. Bench runs are named
-by their plusargs (``test=...``) in ``tb/wareham_acq_tb.sv``.
+by their plusargs (``test=...``) in ``tb/wareham_acq_tb.sv`` and
+``tb/wareham_acq_cases.svh``, and the check that shows a case is named by
+its task or by the text of its failure message.
 
 First review
 ------------
@@ -28,14 +30,22 @@ First review
      - Every crossing is reset from both sides. The receiving end closes in
        its own clock before the shared pointer or toggle is cleared, and
        words in flight are lost.
-     - bench: ``test=resets``, ``test=handoff``, ``test=capture``
+     - bench: ``test=resets`` and ``test=capture``, at the 1.0 us minimum.
+       In ``test=resets``, ``check_handoffs`` takes only the words that
+       waited in the channels after ``trk_rst_n`` alone with the queue full,
+       and none after the core soft reset, and ``match_capture`` finds no
+       stray word after a front-end soft reset at each ``clk_fe`` cycle of
+       a word transfer. In ``test=capture``, ``rst_n`` and the front-end
+       soft reset cut a capture, and "read across rst_n" checks a core read.
    * - DR-2
      - A core soft-reset bit in the core domain clears itself about 1 ns
        after it is set, so the reset has no length and the AHB write repeats.
      - serious
      - RESET_CONTROL is in the ``hclk`` domain and is cleared only by
        ``hresetn``. Every reset has a minimum length of 1.0 us.
-     - bench: ``test=soft_resets``
+     - bench: ``test=resets`` (RESET_CONTROL set and cleared during a
+       search, each write followed by a core read in the next beat, "access
+       right after the core soft reset")
    * - DR-3
      - An enable flop on the rising edge drops the gate while ``clk_sys`` is
        high, which gives a 0.35 ns pulse. An AND-OR mux also loses about
@@ -61,28 +71,35 @@ First review
      - Port registers, ``channel_ctrl``, configuration and the NCO frequency
        register stay on the free clock. A channel's datapath is gated only
        while it is idle.
-     - bench: ``test=workload`` and ``test=review`` (configuration from
-       reset, consecutive hypotheses, each grid matched at its own bias)
+     - bench: ``test=workload`` and ``test=clock_switch`` (channels
+       configured from reset run consecutive hypotheses, ``poll_sweeps``
+       checks BEST_PEAK and BEST_INFO against the model after every pass,
+       and ``read_grid`` checks the last grid of each sweep)
    * - DR-6
      - A confirmation pass replays the same samples at the same bias and
        confirms every false alarm.
      - serious
      - No confirmation pass. A peak at or above the threshold is handed off
        at once.
-     - bench: ``test=review`` (noise-only snapshot)
+     - bench: ``test=noise`` (noise-only snapshot with thresholds at, above
+       and below the noise peaks, where ``finish_sweep`` checks
+       SWEEP_STATUS, BEST_PEAK and the handoff words)
    * - DR-7
      - The first pass of a sweep ran the NCO at its reset value, so bias 0
        was never tried.
      - serious
      - A sweep start loads bias 0 through ``bias_freq`` and ``bias_load``
        before the first pass.
-     - bench: ``test=review`` (bias 0 detection)
+     - bench: ``test=clock_switch`` (record ``review_ca`` detects at bias 0
+       on its first pass, and ``read_grid`` matches its grid) and
+       ``test=collisions`` (four sweeps and the replay start in one burst
+       each detect on the first pass)
    * - DR-8
      - The snapshot had no time tag, so the handed-off delay had no epoch.
      - serious
      - A free-running ``clk_fe`` sample counter is latched at the first
        stored sample, read over AHB and carried in the handoff word.
-     - bench: ``test=capture``
+     - bench: ``test=capture`` (``check_epoch``)
    * - DR-9
      - 116 AHB pins do not fit a 60 um channel.
      - serious
@@ -105,7 +122,8 @@ First review
      - At 7 km/s the code slips about 0.4 chip over a snapshot.
      - minor
      - ``code_nco`` takes a rate word from the processor, also in the model.
-     - bench: ``test=review`` (7 km/s code rate)
+     - bench: ``test=clock_switch`` (record ``review_l5`` runs at the
+       7 km/s code rate, and ``read_grid`` matches its grid)
    * - DR-13
      - A long ``clk_fe`` tree leaves hold at the capture registers 0.07 ns
        short against the 1.0 ns minimum input delay.
@@ -129,7 +147,8 @@ First review
      - A decimation-in-time transform puts bins k and k + 16 far apart.
      - minor
      - The transform is decimation in frequency.
-     - bench: grid match at the full hypothesis rate (``test=workload``)
+     - bench: ``test=workload`` (``read_grid`` of record ``workload_e5a``
+       after four passes at the full hypothesis rate)
 
 Second review
 -------------
@@ -150,7 +169,10 @@ Second review
      - A configuration write or a ``bias_load`` while the channel is busy
        aborts the pass with no peak. A sweep start loads bias 0, and the new
        configuration runs from the next ``replay_start``.
-     - bench: ``test=reconfig``
+     - bench: ``test=noise`` (``disturb_sweeps`` reconfigures channel 0,
+       restarts channel 1 and stops channel 2 mid-pass, and
+       ``finish_sweep`` matches each new sweep to the model with no word of
+       the old one)
    * - R2-2
      - A core soft reset clears the FIFO write pointer while the read side
        still runs, so a phantom word appears. An asynchronous reset in
@@ -159,14 +181,18 @@ Second review
      - serious
      - The receiving end closes first, in its own clock, before the pointer
        or toggle is cleared. Held address and data registers have no reset.
-     - bench: ``test=handoff``, ``test=resets``
+     - bench: ``test=resets`` (the core soft reset with the queue full, and
+       ``trk_rst_n`` in steps across the arrival of the words, "unexpected
+       handoff word") and ``test=capture`` (``hresetn`` in steps across a
+       core write, "after a write cut by hresetn")
    * - R2-3
      - A front-end reset during a capture splices the snapshot or leaves a
        capture that never ends.
      - serious
      - A front-end reset aborts the capture, marks the snapshot invalid and
        refuses replay until a new capture completes.
-     - bench: ``test=capture``
+     - bench: ``test=capture`` ("STATUS after the abort" and "replay start
+       after the abort")
    * - R2-4
      - Scan capture between domains is not timed, and test data passes
        through reset synchronizers into resets.
@@ -181,4 +207,18 @@ Second review
      - serious
      - The processor writes the states at the start chip and at chip 0, and
        the generator loads the second at each wrap.
-     - bench: ``test=review`` (code wraps); ``tests/channel`` runs
+     - bench: ``test=clock_switch`` (records ``review_l5`` and
+       ``review_e5a`` wrap their 10,230-chip codes mid-pass) and
+       ``test=noise`` (record ``wrap_l2c``), each grid matched by
+       ``read_grid``, and the ``tests/channel`` runs
+   * - R2-6
+     - A front-end soft reset at an epoch of 400,000,000 restarts the
+       decimated-sample count while the tracking time base runs on. At
+       decimation by 20 one count is also 20 ``clk_fe`` cycles, so tracking
+       cannot keep a matching count.
+     - serious
+     - The epoch counter counts every rising edge of ``clk_fe`` and is
+       cleared only by ``rst_n``, through a reset synchronizer of its own.
+       EPOCH is the count at the edge that takes the snapshot's first input
+       sample at the pins. The RTL was changed for this after the freeze.
+     - bench: ``test=capture``

@@ -40,9 +40,40 @@ three `clk_fe` edges after the release, so that its first sum already uses
 the synchronized decimation factor. A change of `CONTROL.decimation` takes
 effect at the next sum boundary.
 
-A free-running 32-bit sample counter counts decimated samples from 0 at
-the release of the front-end reset. Its value at the first sample that a
-capture stores is the snapshot epoch (`EPOCH`).
+Snapshot epoch
+~~~~~~~~~~~~~~
+
+The epoch counter is a free-running 32-bit count of the rising edges of
+`clk_fe`. It counts every edge, whatever the decimation factor, and it is
+cleared only by `rst_n`, through a reset synchronizer of its own in
+`clk_fe`. The core and front-end soft resets leave it running.
+
+Number the rising edges of `clk_fe` from 1, starting with the first edge
+after `rst_n` rises. The synchronizer releases the counter at edge 2, so
+the counter holds 0 up to edge 2 and n - 2 after edge n. It wraps modulo
+2^32, which takes 104.96 s at 40.92 MHz (func_hi) and 262.40 s at
+16.368 MHz (func_lo).
+
+The snapshot epoch (`EPOCH`) is the count after the edge at which the pin
+register takes the first input sample of the snapshot, that is, the first
+of the D input samples that are summed into the snapshot's sample 0.
+While D stays the same, decimated sample k gets the count E0 + D k
+(modulo 2^32), where E0 is the count after the edge that takes the
+decimator's first input sample. After `rst_n` alone the front-end synchronizer also releases at
+edge 2, the decimator takes its first input at edge 5, and E0 is 3.
+
+Tracking keeps a matching count if it counts the rising edges of `clk_fe`
+from 0 at the second edge after `rst_n` rises, modulo 2^32. Its count at
+the edge that takes a sample at the pins then equals that sample's count
+here. Note that `rst_n` is asynchronous to `clk_fe`. If it rises within
+the setup and hold window of the synchronizer's first flop, the release
+can come one edge later and the two counts differ by one. To avoid this,
+release `rst_n` away from the rising edge of `clk_fe`, for example from a
+register on the falling edge.
+
+When `test_mode` is 1 the synchronizer passes `rst_n` straight through, as
+every reset synchronizer does, and the counter adds one from the first
+rising clock edge after `rst_n` rises.
 
 Snapshot
 ~~~~~~~~
@@ -369,6 +400,13 @@ slope (bits [63:32], signed), and
 
   E = V + ((slope x f) >> s)   (signed, taken modulo 2^32)
 
+PROFILE_START is an epoch count, so a segment is 2^s cycles of `clk_fe`
+and the slope is the change of E over one segment. At s = 24 a channel's
+16 segments span 2^28 cycles, which is 6.56 s at 40.92 MHz and 16.4 s at
+16.368 MHz. Past the end of segment 15, and before PROFILE_START, E holds
+the end value of segment 15, so you must move PROFILE_START and reload the
+profile before the epoch leaves the span.
+
 The bias of index i is o(i) = 0, +1, -1, +2, -2 and so on (i odd gives
 +(i+1)/2, i even gives -(i/2)), and the pass of index i runs at
 F = Fm + o(i) BIAS_STEP.
@@ -516,7 +554,8 @@ Resets
 and `trk_rst_n` the tracking domain. Each is asserted asynchronously and
 released through a synchronizer in its own clock. The core soft reset acts
 as `rst_n` on the core domain alone, the front-end soft reset on the
-front-end domain alone.
+front-end domain alone. The epoch counter is the exception, because only
+`rst_n` clears it.
 
 Every reset and soft reset must stay asserted for at least 1.0 us, and
 every clock must run while it is asserted.
@@ -541,11 +580,63 @@ and replay is refused until a new capture completes.
 When `test_mode` is 1, every reset synchronizer passes its pin reset
 straight through, and the soft resets have no effect.
 
-A core access that arrives while the core handshake reopens after a core
-reset (for up to 15 `hclk` cycles after the core soft reset is cleared)
-waits rather than ending with ERROR, so an access in the first cycle after
-the release completes normally. A grid read that the channel does not
-answer within 64 core cycles ends with ERROR.
+A grid read that the channel does not answer within 64 core cycles ends
+with ERROR.
+
+First core access after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The AHB slave learns that the core domain is out of reset through a
+synchronizer in `hclk`, so a core access is accepted from a fixed `hclk`
+edge after each release. An accepted access holds `hreadyout` low until
+the core answers and then completes with OKAY and its data. An access that
+finds the core domain in reset ends with ERROR after one wait cycle:
+`hreadyout` is low for two cycles and `hresp` is high in the second.
+
+In the table, edge n is the n-th rising edge of `hclk` after the event,
+and an access is placed by the edge that samples its address phase.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 20 32
+
+   * - Reset
+     - Event
+     - First accepted access
+     - Earlier accesses
+   * - `hresetn`
+     - `hresetn` rises
+     - edge 4
+     - Edges 1 and 2 are not seen by the slave. They complete with OKAY and
+       no wait cycle, a read returns 0 and a write has no effect. Edge 3
+       ends with ERROR.
+   * - `rst_n`
+     - the fourth rising edge of `clk_sys` after `rst_n` rises, at which
+       the core domain leaves reset
+     - edge 2
+     - ERROR
+   * - core soft reset
+     - the edge that ends the data phase of the write that clears
+       RESET_CONTROL bit 0
+     - the same edge, that is, an access right behind the write
+     - ERROR while bit 0 is set
+   * - front-end soft reset, `trk_rst_n`
+     - none
+     - every edge, because these resets do not stop core accesses
+     - none
+
+When `hresetn` and `rst_n` are released together, the later of their two
+edges applies.
+
+After the write that clears the core soft reset, the slave waits up to 15
+`hclk` cycles for the core domain. Count the edges from the edge that ends
+the clearing write. The waiting access is accepted if the slave sees the
+core out of reset (edge 2 of the `rst_n` row) no later than edge 15.
+Otherwise, for example while `rst_n` is still low, it ends with ERROR:
+`hresp` rises after edge 16 and the transfer ends at edge 18. A write that
+leaves bit 0 set does not open this wait, and an access right behind it
+ends with ERROR after one wait cycle. An access right behind the write
+that sets bit 0 also ends with ERROR.
 
 Clock switch
 ------------
@@ -555,3 +646,186 @@ The output of the clock mux stops low for a few cycles of each source and
 never has a high or low phase shorter than 4.3 ns. STATUS bit 5 follows
 once the switch is complete. Searches continue through a switch and give
 the same grids.
+
+Requests that meet
+------------------
+
+Two requests meet when they reach one register, memory, queue or clock in
+the same core cycle, or while the first of them is still being served. The
+table gives the outcome of each such case. Where the order is free, either
+request can act first, so you must not rely on one outcome. The AHB slave
+holds `hreadyout` low until the core answers, so it passes one access at a
+time to the core and two AHB accesses never meet there. The last column
+names the bench run that shows the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 29 38 16
+
+   * - Resource
+     - Requests
+     - Outcome
+     - Tested by
+   * - COMMAND
+     - Several command bits in one write
+     - Only one acts, in the order stop, capture, replay start. The others
+       are ignored and are not refused.
+     - ``test=collisions``
+   * - COMMAND
+     - Capture or replay start while a capture runs, while a replay runs or
+       in the last pass after a replay stop, and replay start without a
+       valid snapshot
+     - Refused. STATUS.command refused is set and nothing else changes.
+     - ``test=capture``, ``test=workload``, ``test=registers``,
+       ``test=collisions``
+   * - COMMAND
+     - Replay stop while no replay runs, or during a capture
+     - Accepted. It only clears STATUS.command refused, and a capture goes
+       on.
+     - ``test=collisions``
+   * - COMMAND, front-end reset
+     - Capture while the front-end domain is in reset
+     - Accepted and aborted in the next core cycle. STATUS shows capture
+       aborted, snapshot valid is clear and IRQ_STATUS.capture aborted is
+       set.
+     - ``test=collisions``
+   * - Snapshot memory, front-end reset
+     - The front-end reset is seen in the core cycle that stores the last
+       word of a capture
+     - The capture completes and is also marked aborted. Snapshot valid,
+       STATUS.capture aborted and both capture bits of IRQ_STATUS are set.
+     - Not tested, because this one cycle cannot be chosen from the pins.
+   * - Snapshot window
+     - Access while a capture or a replay runs
+     - ERROR, and the memory is not accessed.
+     - ``test=capture``, ``test=workload``
+   * - Profile window
+     - Access while the interpolator reads the profile for a sweep start
+     - The access waits for the read and then completes.
+     - ``test=registers``
+   * - Profile window
+     - Write to the entry that a starting sweep is about to read
+     - The order is free. MODEL_FREQ is formed from the old or the new
+       entry, so write the profile before the start.
+     - Not tested (order free)
+   * - Grid window
+     - Read while the channel is armed or running a pass
+     - ERROR.
+     - ``test=registers``
+   * - Grid window, `bias_load`
+     - Read that meets the bias 0 load of a sweep start on that channel
+     - ERROR, or OKAY with the entry as it stood before the load. The read
+       never returns a value of the new pass.
+     - ``test=collisions``
+   * - IRQ_STATUS
+     - Write-one-to-clear in the core cycle in which an event sets the
+       same bit
+     - The event wins and the bit stays set. A bit written with 0 does not
+       change.
+     - Not tested, because the write cannot be placed on a chosen core
+       cycle from the pins.
+   * - CONTROL clock select
+     - Write while a clock switch is still in progress
+     - Cannot happen. The core takes the next access only on an edge of the
+       new source, after the switch. Writes in quick succession switch in
+       turn, and the core clock ends on the source written last. An access
+       during a switch waits while the core clock is stopped.
+     - ``test=collisions``
+   * - CONTROL decimation
+     - Write during a capture
+     - The order is free. The new factor acts from the next sum boundary,
+       so the snapshot can hold samples of both factors. Write it before
+       the capture command.
+     - Not tested (order free)
+   * - BIAS_STEP, BIAS_COUNT, THRESHOLD
+     - Write during a sweep
+     - The value is used from the decision at the end of the running pass.
+       A new BIAS_STEP moves only the biases that are not yet tried.
+     - ``test=collisions`` (THRESHOLD)
+   * - BASE_FREQ, PROFILE_START, PROFILE_SHIFT
+     - Write during a sweep
+     - These are read only while the model word of a start is formed. A
+       write in that time may or may not act (order free), and a later one
+       acts at the next start. Read MODEL_FREQ to see the word in use.
+     - Not tested (order free)
+   * - PRN
+     - Write while a handoff word of the channel waits, or during a sweep
+     - A handoff word carries the PRN of the moment of its detection, and a
+       waiting word keeps it.
+     - ``test=collisions``
+   * - SWEEP_CMD
+     - Start and stop in one write
+     - Start wins.
+     - ``test=collisions``
+   * - SWEEP_CMD
+     - Stop of a channel that runs no sweep
+     - No effect. sweep_done is not set, and SWEEP_STATUS keeps the result
+       of the last sweep.
+     - ``test=collisions``
+   * - SWEEP_CMD, peak
+     - Start or stop in the core cycle of the channel's decision on a peak
+     - The start or stop wins. The peak is discarded and no handoff word
+       is made.
+     - Not tested at that cycle, which cannot be chosen from the pins.
+       ``test=noise`` restarts and stops sweeps mid-pass.
+   * - Channel configuration
+     - Write to registers 0 to 6 while the channel is armed or running
+     - The pass is aborted with no peak, and a running sweep restarts from
+       bias 0.
+     - ``test=noise``
+   * - Channel configuration, `bias_load`
+     - Aborting configuration write and `bias_load` captured at the
+       partition on the same edge
+     - The channel stays armed (see Pass timing).
+     - Not tested at that edge, which cannot be chosen from the pins.
+   * - Replay, interpolator
+     - Replay start while started sweeps still wait for their bias 0 words
+     - The first pass waits until every started sweep has loaded bias 0.
+     - ``test=collisions``
+   * - Replay, `bias_load`
+     - Sweep start while a replay runs
+     - The passes keep their period and do not wait. The channel runs the
+       first pass whose `replay_start` reaches its input register after the
+       `bias_load` of bias 0. A `bias_load` captured on the same edge as
+       `replay_start` arms the channel for the pass after (see Pass
+       timing).
+     - ``test=collisions`` (loads 4 core cycles before and 7 after a pass
+       start)
+   * - Handoff queue
+     - Detection while the queue holds four words
+     - The word waits in its channel (HANDOFF_STATUS) and enters when
+       tracking takes a word.
+     - ``test=resets``, ``test=collisions``
+   * - Handoff queue
+     - Detection of a channel whose word still waits
+     - The new word replaces the waiting one and leaves after every word
+       that was detected before it.
+     - ``test=collisions``
+   * - Handoff queue
+     - Detection in the cycle in which the channel's waiting word enters
+       the queue
+     - The new word enters the queue in place of the waiting one, which is
+       lost, and the channel has no word left waiting. Tracking receives the
+       new word once.
+     - Not tested, because this cycle cannot be chosen from the pins.
+   * - Handoff queue
+     - Detections of several channels in one cycle
+     - They enter in channel order, channel 0 first.
+     - ``test=workload``, ``test=resets``
+   * - RESET_CONTROL
+     - Write while a core access waits
+     - Cannot happen, because the waiting access holds the bus. After the
+       core soft reset is set, a core access ends with ERROR, and an access
+       in the first cycle after the clearing write waits and completes (see
+       Resets).
+     - ``test=resets``
+   * - AHB port, `rst_n`
+     - `rst_n` asserted while a core access waits
+     - ERROR, or OKAY with the value from before the reset if the core had
+       answered.
+     - ``test=capture``, ``test=noise``
+   * - AHB port, `hresetn`
+     - `hresetn` asserted during a core write
+     - The write lands whole or not at all, and the core does not run it
+       twice.
+     - ``test=capture``

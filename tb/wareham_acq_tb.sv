@@ -91,7 +91,6 @@ module wareham_acq_tb;
   // timing
   localparam realtime RESET_NS = 1000.0;
   localparam int RESET_SYNC_STAGES = 2;
-  localparam int EPOCH_WINDOW = 12;
   localparam int CAPTURE_OFFSET = 26;
 
   // clocks and resets
@@ -104,6 +103,8 @@ module wareham_acq_tb;
   logic rst_n = 1'b0;
   logic hresetn = 1'b0;
   logic trk_rst_n = 1'b0;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
 
   realtime sys_half = 4.348;
   realtime uso_half = 8.146;
@@ -145,7 +146,7 @@ module wareham_acq_tb;
     .clk_uso(clk_uso),
     .clk_fe(clk_fe),
     .clk_trk(clk_trk),
-    .hclk(hclk),
+    .hclk(hclk_pin),
     .scan_clk(scan_clk),
     .rst_n(rst_n),
     .hresetn(hresetn),
@@ -172,35 +173,63 @@ module wareham_acq_tb;
     .recorder_out(recorder_out),
     .scan_in('0),
     .scan_out(),
-    .scan_en(1'b0),
-    .test_mode(1'b0)
+    .scan_en(scan_en),
+    .test_mode(test_mode)
   );
 
   // clock generators
+  // The functional clocks can be held low, and the hclk pin with them,
+  // while scan_clk runs in test mode.
+  bit clocks_held = 1'b0;
+
   initial begin
     #0.3;
-    forever #(sys_half) clk_sys = ~clk_sys;
+    forever begin
+      #(sys_half);
+      if (!clocks_held || clk_sys) clk_sys = ~clk_sys;
+    end
   end
 
   initial begin
     #1.1;
-    forever #(uso_half) clk_uso = ~clk_uso;
+    forever begin
+      #(uso_half);
+      if (!clocks_held || clk_uso) clk_uso = ~clk_uso;
+    end
   end
 
   initial begin
     #2.7;
-    forever #(fe_half) clk_fe = ~clk_fe;
+    forever begin
+      #(fe_half);
+      if (!clocks_held || clk_fe) clk_fe = ~clk_fe;
+    end
   end
 
   initial begin
     #0.7;
-    forever #(trk_half) clk_trk = ~clk_trk;
+    forever begin
+      #(trk_half);
+      if (!clocks_held || clk_trk) clk_trk = ~clk_trk;
+    end
   end
+
+  // hclk can be held low between cycles
+  bit hclk_paused = 1'b0;
 
   initial begin
     #3.9;
-    forever #(hclk_half) hclk = ~hclk;
+    forever begin
+      #(hclk_half);
+      if (!hclk_paused) hclk = ~hclk;
+    end
   end
+
+  // In test mode scan_clk runs with hclk, so that the AHB master keeps its
+  // timing while scan_clk clocks every domain.
+  always @(hclk or test_mode) scan_clk = test_mode & hclk;
+
+  wire hclk_pin = hclk & ~clocks_held;
 
   // ------------------------------------------------------------------
   // Run control and reporting
@@ -305,6 +334,20 @@ module wareham_acq_tb;
   int unsigned fe_release = 0;
   bit fe_release_exact = 1'b0;
 
+  // Rising clk_fe edges since rst_n rose, counted from 1, and the raw
+  // sample that edge 1 took. The epoch counter follows this count.
+  int unsigned fe_rises = 0;
+  int unsigned fe_first_raw = 0;
+
+  always @(posedge clk_fe or negedge rst_n) begin
+    if (!rst_n) begin
+      fe_rises = 0;
+    end else begin
+      fe_rises++;
+      if (fe_rises == 1) fe_first_raw = fe_count - 1;
+    end
+  end
+
   // From fe_source_start on, a snapshot can be driven instead, each sample
   // twice, which decimation by 2 turns back into the same sample.
   int fe_source = -1;
@@ -337,7 +380,10 @@ module wareham_acq_tb;
   realtime hclk_fall = -1.0;
   realtime hreset_fall = -1.0;
 
-  always @(posedge clk_trk) trk_rise = $realtime;
+  // clock of the tracking-side ports, scan_clk in test mode
+  wire trk_side_clock = test_mode ? scan_clk : clk_trk;
+
+  always @(posedge trk_side_clock) trk_rise = $realtime;
   always @(negedge trk_rst_n) trk_reset_fall = $realtime;
   always @(posedge hclk) hclk_rise = $realtime;
   always @(negedge hclk) hclk_fall = $realtime;
@@ -345,7 +391,7 @@ module wareham_acq_tb;
 
   always @(handoff_valid or handoff_data or recorder_out) begin
     if (checks_on && $realtime != trk_rise && $realtime != trk_reset_fall)
-      fail("handoff or recorder output changed away from a clk_trk edge");
+      fail("handoff or recorder output changed away from an edge of their clock");
   end
 
   always @(hreadyout or hresp or irq) begin
@@ -357,6 +403,17 @@ module wareham_acq_tb;
   always @(negedge hclk) begin
     if (checks_on && !hresetn && (hreadyout !== 1'b1 || hresp !== 1'b0))
       fail($sformatf("AHB response not OKAY during hresetn: hreadyout %b hresp %b", hreadyout, hresp));
+  end
+
+  // Outputs are known from the first edge of their clock on, and from
+  // power-up until the first access nothing is pending.
+  bit power_up_window = 1'b0;
+
+  always @(negedge hclk) begin
+    if (checks_on && $isunknown({hreadyout, hresp, irq, hrdata}))
+      fail($sformatf("AHB outputs unknown: hreadyout %b hresp %b irq %b", hreadyout, hresp, irq));
+    if (checks_on && power_up_window && (hreadyout !== 1'b1 || hresp !== 1'b0 || irq !== 1'b0))
+      fail($sformatf("after power-up: hreadyout %b hresp %b irq %b", hreadyout, hresp, irq));
   end
 
   // ------------------------------------------------------------------
@@ -373,7 +430,7 @@ module wareham_acq_tb;
   int trk_edges = 0;
   bit recorder_pattern = 1'b0;
 
-  always @(posedge clk_trk or negedge trk_rst_n) begin
+  always @(posedge trk_side_clock or negedge trk_rst_n) begin
     if (!trk_rst_n) begin
       trk_edges <= 0;
       for (int k = 0; k < RELEASE_CANDIDATES; k++) begin
@@ -391,9 +448,16 @@ module wareham_acq_tb;
     end
   end
 
-  always @(negedge clk_trk) begin
+  // While scan_en is high the layout's netlist shifts its chains, so the
+  // tracking-side port values are not checked again until trk_rst_n.
+  bit trk_unknown = 1'b0;
+
+  always @(posedge scan_en) trk_unknown = 1'b1;
+
+  always @(negedge trk_side_clock) begin
     bit any;
-    if (checks_on) begin
+    if (!trk_rst_n) trk_unknown = 1'b0;
+    if (checks_on && !trk_unknown) begin
       if (!trk_rst_n) begin
         if (recorder_out !== '0) fail("recorder_out not zero during trk_rst_n");
         for (int k = 0; k < RELEASE_CANDIDATES; k++) candidate_alive[k] = 1'b1;
@@ -432,17 +496,17 @@ module wareham_acq_tb;
   logic last_ready = 1'b0;
   logic [63:0] last_data = '0;
 
-  always @(posedge clk_trk) begin
+  always @(posedge trk_side_clock) begin
     if (trk_rst_n && handoff_valid && handoff_ready) begin
       received.push_back(handoff_data);
       received_time.push_back($realtime);
     end
   end
 
-  always @(negedge clk_trk) begin
+  always @(negedge trk_side_clock) begin
     if (core_in_reset) core_reset_edges++;
     else core_reset_edges = 0;
-    if (checks_on) begin
+    if (checks_on && !trk_unknown) begin
       if (!trk_rst_n && handoff_valid !== 1'b0) fail("handoff_valid high during trk_rst_n");
       if (core_reset_edges > 8 && handoff_valid !== 1'b0) fail("handoff_valid high while the core is in reset");
       if (trk_rst_n && !core_in_reset && last_valid && !last_ready
@@ -822,6 +886,7 @@ module wareham_acq_tb;
     hresetn = 1'b0;
     trk_rst_n = 1'b0;
     core_in_reset = 1'b1;
+    power_up_window = 1'b1;
     #(RESET_NS);
     rst_n = 1'b1;
     hresetn = 1'b1;
@@ -829,6 +894,7 @@ module wareham_acq_tb;
     fe_release = fe_count;
     fe_release_exact = 1'b1;
     repeat (RESET_SYNC_STAGES + 1) @(negedge hclk);
+    power_up_window = 1'b0;
     release_settle("power-up");
     reg_expect(REG_ID, ID_VALUE, "ID");
     reg_expect(REG_RESET_CONTROL, 32'h0, "RESET_CONTROL after power-up");
@@ -993,19 +1059,29 @@ module wareham_acq_tb;
     end
   endtask
 
-  // The epoch counts decimated samples from the front-end release, so the
-  // first stored sample sits EPOCH * D raw samples after the release plus
-  // the fixed latency of the pin register and the reset synchronizer.
-  task automatic check_epoch(int factor, int unsigned position, logic [31:0] epoch, int unsigned release_count, string name);
-    int unsigned offset;
-    offset = (position - factor * epoch - release_count) % RAW_PERIOD;
-    if (offset >= EPOCH_WINDOW)
-      fail($sformatf("%s: EPOCH %0d puts the first sample %0d raw samples after the release", name, epoch, offset));
+  // EPOCH is the epoch count after the clk_fe edge that took the first raw
+  // sample of the snapshot: edge n after rst_n rose leaves n - 2, and edges
+  // 1 and 2 leave 0.
+  task automatic check_epoch(int unsigned first_raw, logic [31:0] epoch, string name);
+    int unsigned edge_number;
+    logic [31:0] expected;
+    edge_number = first_raw - fe_first_raw + 1;
+    expected = edge_number < 2 ? 32'd0 : edge_number - 2;
+    if (epoch !== expected)
+      fail($sformatf("%s: EPOCH %0d, expected %0d for clk_fe edge %0d after rst_n", name, epoch, expected, edge_number));
     else
-      note($sformatf("%s: EPOCH %0d, first sample %0d raw samples after the front-end release", name, epoch, offset));
+      note($sformatf("%s: EPOCH %0d, the count at clk_fe edge %0d after rst_n", name, epoch, edge_number));
   endtask
 
+  // a raw sample matched modulo the stream period, taken after the command
+  int unsigned capture_issued = 0;
+
+  function automatic int unsigned raw_after_command(int unsigned position);
+    return capture_issued + (position - capture_issued) % RAW_PERIOD;
+  endfunction
+
   task automatic start_capture();
+    capture_issued = fe_count;
     reg_write(REG_COMMAND, CMD_CAPTURE);
   endtask
 
@@ -1033,7 +1109,7 @@ module wareham_acq_tb;
     int unsigned position;
     read_snapshot(0, 4);
     match_capture(factor, 4, 4, position);
-    check_epoch(factor, position, snapshot_epoch, fe_release, name);
+    check_epoch(raw_after_command(position), snapshot_epoch, name);
     for (int bank = 1; bank < 4; bank++) begin
       read_snapshot(512 * bank - 1, 2);
       expect_equal($sformatf("%s: word %0d", name, 512 * bank - 1), snapshot_words[512 * bank - 1],
@@ -1298,7 +1374,7 @@ module wareham_acq_tb;
         same = 1'b0;
     end
     if (same) begin
-      check_epoch(2, fe_source_start, snapshot_epoch, fe_release, "first capture");
+      check_epoch(fe_source_start, snapshot_epoch, "first capture");
       note($sformatf("snapshot %s captured through the front end", which == 0 ? "signal" : "noise"));
     end else begin
       // The power-up release is asynchronous to no other clock, so the
@@ -1606,6 +1682,7 @@ module wareham_acq_tb;
     bit error;
     int errors_seen;
     int okays_seen;
+    realtime fe_half_func;
 
     reg_write(REG_IRQ_ENABLE, IRQ_CAPTURE_DONE | IRQ_CAPTURE_ABORTED);
 
@@ -1669,8 +1746,38 @@ module wareham_acq_tb;
     reg_read(REG_EPOCH, snapshot_epoch);
     read_snapshot(0, 64);
     match_capture(2, 64, 64, position);
-    check_epoch(2, position, snapshot_epoch, fe_release, "full capture");
+    check_epoch(raw_after_command(position), snapshot_epoch, "full capture after front-end soft resets");
     check_capture_spots(2, "full capture");
+
+    // Full captures at decimations 8 and 20 after a core soft reset, with
+    // clk_fe changed during a front-end soft reset. clk_fe runs 32 times
+    // faster than in func_hi to keep the run short. EPOCH counts its edges,
+    // so no expected value moves.
+    soft_reset_pulse(32'h1, "core soft reset");
+    release_settle("core soft reset released");
+    reg_write(REG_IRQ_ENABLE, IRQ_CAPTURE_DONE | IRQ_CAPTURE_ABORTED);
+    fe_half_func = fe_half;
+    for (int factor = 8; factor <= 20; factor += 12) begin
+      note($sformatf("capture: full capture at decimation %0d", factor));
+      reg_write(REG_CONTROL, factor == 8 ? 32'h10 : 32'h20);
+      set_reset_control(32'h2);
+      wait_reset_status(32'h2, 2.0, "front-end soft reset");
+      fe_half = fe_half_func / 32.0;
+      wait_us(1.0);
+      set_reset_control(32'h0);
+      wait_reset_status(32'h0, 2.0, "front-end soft reset released");
+      capture_and_wait(factor, $sformatf("capture at decimation %0d", factor));
+      read_snapshot(0, 4);
+      match_capture(factor, 4, 4, position);
+      check_epoch(raw_after_command(position), snapshot_epoch, $sformatf("capture at decimation %0d", factor));
+    end
+    set_reset_control(32'h2);
+    wait_reset_status(32'h2, 2.0, "front-end soft reset");
+    fe_half = fe_half_func;
+    wait_us(1.0);
+    set_reset_control(32'h0);
+    wait_reset_status(32'h0, 2.0, "front-end soft reset released");
+    reg_write(REG_CONTROL, 32'h0);
 
     // short captures at each decimation, each from a fresh release
     factors = '{8, 20, 2};
@@ -2361,6 +2468,407 @@ module wareham_acq_tb;
       fail($sformatf("capture started %0d raw samples after its command", (position - issued) % RAW_PERIOD));
   endtask
 
+  // ------------------------------------------------------------------
+  // Accesses timed to the hclk cycle
+  // ------------------------------------------------------------------
+
+  // rising hclk edges since time zero, read between edges
+  int hclk_edges = 0;
+  always @(posedge hclk) hclk_edges++;
+
+  // Wait for the low phase ahead of rising edge number edge_number, so
+  // that an address driven now is sampled at that edge.
+  task automatic before_edge(int edge_number, string name);
+    while (!(hclk === 1'b0 && hclk_edges == edge_number - 1)) begin
+      if (hclk_edges >= edge_number) begin
+        fail($sformatf("%s: hclk edge %0d has already passed", name, edge_number));
+        return;
+      end
+      @(hclk);
+    end
+  endtask
+
+  // One access with its address phase at the next rising edge, after a
+  // write to RESET_CONTROL at the edge before if timed_lead is set. The
+  // wait cycles count the cycles with hreadyout low, an ERROR's first
+  // cycle included. hclk can be held for timed_pause_ns after a number of
+  // wait cycles.
+  logic [31:0] timed_addr;
+  bit timed_write;
+  logic [31:0] timed_wdata;
+  bit timed_lead = 1'b0;
+  logic [31:0] timed_lead_data;
+  int timed_pause_at = -1;
+  realtime timed_pause_ns = 0.0;
+  logic [31:0] timed_rdata;
+  bit timed_error;
+  int timed_waits;
+  bit timed_request = 1'b0;
+
+  initial forever begin
+    wait (timed_request);
+    timed_sequence();
+    timed_request = 1'b0;
+  end
+
+  task automatic timed_sequence();
+    bus_owned = 1'b1;
+    hsize = 3'd2;
+    hburst = 3'd0;
+    if (timed_lead) begin
+      hsel = 1'b1;
+      haddr = REG_RESET_CONTROL;
+      htrans = HTRANS_NONSEQ;
+      hwrite = 1'b1;
+      @(negedge hclk);
+      hwdata = timed_lead_data;
+      if (hreadyout !== 1'b1 || hresp !== 1'b0) fail("RESET_CONTROL write: not a zero-wait OKAY");
+    end
+    hsel = 1'b1;
+    haddr = timed_addr;
+    htrans = HTRANS_NONSEQ;
+    hwrite = timed_write;
+    @(negedge hclk);
+    hwdata = timed_write ? timed_wdata : random_word();
+    hsel = 1'b0;
+    htrans = HTRANS_IDLE;
+    timed_waits = 0;
+    while (hreadyout !== 1'b1) begin
+      if (timed_waits == timed_pause_at) begin
+        hclk_paused = 1'b1;
+        #(timed_pause_ns);
+        hclk_paused = 1'b0;
+      end
+      @(negedge hclk);
+      timed_waits++;
+      if (timed_waits > 200) begin
+        fail($sformatf("AHB: no response to %h after 200 cycles", timed_addr));
+        break;
+      end
+    end
+    timed_error = hresp;
+    timed_rdata = hrdata;
+    timed_lead = 1'b0;
+    timed_pause_at = -1;
+    bus_owned = 1'b0;
+  endtask
+
+  task automatic timed_access(logic [31:0] addr, bit write, logic [31:0] wdata);
+    timed_addr = addr;
+    timed_write = write;
+    timed_wdata = wdata;
+    timed_request = 1'b1;
+    wait (!timed_request);
+  endtask
+
+  task automatic timed_expect(string name, bit error, int waits, logic [31:0] data);
+    if (timed_error !== error)
+      fail($sformatf("%s: response %s, %s expected", name, timed_error ? "ERROR" : "OKAY ", error ? "ERROR" : "OKAY"));
+    else if (waits >= 0 && timed_waits != waits)
+      fail($sformatf("%s: %0d wait cycles, %0d expected", name, timed_waits, waits));
+    else if (!error && timed_rdata !== data)
+      fail($sformatf("%s: read %h, expected %h", name, timed_rdata, data));
+  endtask
+
+  // hresetn for the minimum length, released on a falling hclk edge;
+  // returns the count of rising edges before the release
+  task automatic hresetn_pulse(output int release_edge);
+    @(negedge hclk);
+    hresetn = 1'b0;
+    #(RESET_NS);
+    hresetn = 1'b1;
+    release_edge = hclk_edges;
+  endtask
+
+  // rst_n for the minimum length; returns the count of rising hclk edges
+  // at the fourth rising edge of clk_sys after the release
+  task automatic rst_n_pulse(output int core_edge);
+    @(negedge hclk);
+    rst_n = 1'b0;
+    core_in_reset = 1'b1;
+    #(RESET_NS);
+    rst_n = 1'b1;
+    fe_release = fe_count;
+    fe_release_exact = 1'b0;
+    repeat (4) @(posedge clk_sys);
+    core_edge = hclk_edges;
+  endtask
+
+  // ------------------------------------------------------------------
+  // Runs: the first core access after each reset, test mode
+  // ------------------------------------------------------------------
+
+  task automatic run_reset_release();
+    int release_edge;
+    int core_edge;
+    int first_edge;
+    int write_edge;
+    realtime write_time;
+    realtime sys_edge;
+    realtime target;
+    logic [31:0] kept;
+
+    kept = 32'h600D_0001;
+    reg_write(bias_reg(0, OFS_BASE_FREQ), kept);
+
+    // hresetn alone: the slave ignores edges 1 and 2, and the core looks
+    // in reset to it at edge 3
+    note("reset_release: hresetn alone");
+    hresetn_pulse(release_edge);
+    before_edge(release_edge + 1, "hresetn");
+    timed_access(bias_reg(0, OFS_BASE_FREQ), 1'b1, 32'hBAD0_0001);
+    timed_expect("write at the first edge after hresetn", 1'b0, 0, 32'h0);
+    timed_access(bias_reg(0, OFS_BASE_FREQ), 1'b0, 32'h0);
+    timed_expect("read at the second edge after hresetn", 1'b0, 0, 32'h0);
+    if (hclk_edges != release_edge + 2) fail("hresetn: accesses not on edges 1 and 2");
+    timed_access(REG_ID, 1'b0, 32'h0);
+    timed_expect("read at the third edge after hresetn", 1'b1, 2, 32'h0);
+    ahb_idle(40);
+    hresetn_pulse(release_edge);
+    for (int e = release_edge + 1; e < release_edge + 4; e++) begin
+      before_edge(e + 1, "hresetn");
+      if (hreadyout !== 1'b1 || hresp !== 1'b0 || irq !== 1'b0)
+        fail($sformatf("cycle %0d after hresetn: hreadyout %b hresp %b irq %b", e - release_edge, hreadyout, hresp, irq));
+    end
+    timed_access(REG_ID, 1'b0, 32'h0);
+    timed_expect("read at the fourth edge after hresetn", 1'b0, -1, ID_VALUE);
+    reg_expect(bias_reg(0, OFS_BASE_FREQ), kept, "BASE_FREQ after writes during hresetn");
+
+    // rst_n alone: the core leaves reset at the fourth clk_sys edge, and the
+    // AHB side sees it at the second hclk edge after that
+    note("reset_release: rst_n alone");
+    for (int k = 1; k <= 2; k++) begin
+      rst_n_pulse(core_edge);
+      before_edge(core_edge + k, "rst_n");
+      timed_access(REG_ID, 1'b0, 32'h0);
+      if (k == 1) timed_expect("read at the first hclk edge after the core release", 1'b1, 2, 32'h0);
+      else timed_expect("read at the second hclk edge after the core release", 1'b0, -1, ID_VALUE);
+      release_settle("rst_n released");
+    end
+    reg_expect(bias_reg(0, OFS_BASE_FREQ), 32'h0, "BASE_FREQ after rst_n");
+
+    // hresetn and rst_n together: the later of the two
+    note("reset_release: hresetn and rst_n together");
+    for (int k = 0; k <= 1; k++) begin
+      @(negedge hclk);
+      hresetn = 1'b0;
+      rst_n = 1'b0;
+      core_in_reset = 1'b1;
+      #(RESET_NS);
+      hresetn = 1'b1;
+      rst_n = 1'b1;
+      release_edge = hclk_edges;
+      repeat (4) @(posedge clk_sys);
+      first_edge = release_edge + 4 > hclk_edges + 2 ? release_edge + 4 : hclk_edges + 2;
+      before_edge(first_edge - 1 + k, "hresetn and rst_n");
+      timed_access(REG_ID, 1'b0, 32'h0);
+      if (k == 1) timed_expect("first accepted read after hresetn and rst_n", 1'b0, -1, ID_VALUE);
+      else if (first_edge - 1 <= release_edge + 2) timed_expect("read before the release", 1'b0, 0, 32'h0);
+      else timed_expect("read one edge early after hresetn and rst_n", 1'b1, 2, 32'h0);
+      release_settle("hresetn and rst_n released");
+    end
+
+    // core soft reset: an access behind the write that keeps the bit set
+    // finds the core in reset, and one behind the clearing write waits
+    note("reset_release: core soft reset");
+    set_reset_control(32'h1);
+    wait_reset_status(32'h1, 2.0, "core soft reset");
+    timed_lead = 1'b1;
+    timed_lead_data = 32'h1;
+    timed_access(REG_ID, 1'b0, 32'h0);
+    timed_expect("read behind a write that keeps the core soft reset", 1'b1, 2, 32'h0);
+    timed_lead = 1'b1;
+    timed_lead_data = 32'h0;
+    timed_access(REG_ID, 1'b0, 32'h0);
+    timed_expect("read behind the write that clears the core soft reset", 1'b0, -1, ID_VALUE);
+    reset_control = 32'h0;
+    release_settle("core soft reset released");
+
+    // The slave waits 15 cycles for the core after the clearing write. With
+    // rst_n still low the waiting read ends with ERROR at the 16th.
+    note("reset_release: core soft reset cleared under rst_n");
+    set_reset_control(32'h1);
+    rst_n = 1'b0;
+    wait_us(RESET_NS / 1000.0);
+    timed_lead = 1'b1;
+    timed_lead_data = 32'h0;
+    timed_access(REG_ID, 1'b0, 32'h0);
+    timed_expect("read behind the clearing write under rst_n", 1'b1, 17, 32'h0);
+    rst_n = 1'b1;
+    reset_control = 32'h0;
+    release_settle("rst_n released");
+
+    // rst_n released so that the AHB side sees the core out of reset at the
+    // 15th and then at the 16th edge after the clearing write
+    for (int k = 15; k <= 16; k++) begin
+      note($sformatf("reset_release: core out of reset at edge %0d after the clearing write", k));
+      set_reset_control(32'h1);
+      rst_n = 1'b0;
+      wait_us(RESET_NS / 1000.0);
+      bus_acquire();
+      write_edge = hclk_edges + 2;
+      before_edge(write_edge, "clearing write");
+      bus_release();
+      timed_lead = 1'b1;
+      timed_lead_data = 32'h0;
+      fork
+        timed_access(REG_ID, 1'b0, 32'h0);
+        begin
+
+          // place the fourth clk_sys edge between edges k - 2 and k - 1 after the clear
+          before_edge(write_edge + 2, "clearing write");
+          write_time = $realtime - hclk_half;
+          target = write_time + (k - 1.5) * 2.0 * hclk_half;
+          sys_edge = 0.3 + sys_half + 2.0 * sys_half * $ceil((target - 0.3 - sys_half) / (2.0 * sys_half));
+          #(sys_edge - 4.0 * 2.0 * sys_half + 1.0 - $realtime);
+          rst_n = 1'b1;
+          repeat (4) @(posedge clk_sys);
+          if (hclk_edges + 2 != write_edge + 1 + k)
+            fail($sformatf("bench: core release seen at edge %0d, %0d intended", hclk_edges + 2 - write_edge - 1, k));
+        end
+      join
+      if (k == 15) timed_expect("read with the core out of reset at edge 15", 1'b0, -1, ID_VALUE);
+      else timed_expect("read with the core out of reset at edge 16", 1'b1, 17, 32'h0);
+      reset_control = 32'h0;
+      release_settle("rst_n released");
+    end
+
+    // front-end soft reset and trk_rst_n leave core accesses alone
+    note("reset_release: front-end soft reset and trk_rst_n");
+    timed_lead = 1'b1;
+    timed_lead_data = 32'h2;
+    timed_access(REG_ID, 1'b0, 32'h0);
+    timed_expect("read behind the write that sets the front-end soft reset", 1'b0, -1, ID_VALUE);
+    wait_reset_status(32'h2, 2.0, "front-end soft reset");
+    wait_us(RESET_NS / 1000.0);
+    timed_lead = 1'b1;
+    timed_lead_data = 32'h0;
+    timed_access(REG_ID, 1'b0, 32'h0);
+    timed_expect("read behind the write that clears the front-end soft reset", 1'b0, -1, ID_VALUE);
+    fe_release = fe_count;
+    fe_release_exact = 1'b0;
+    @(negedge hclk);
+    trk_rst_n = 1'b0;
+    reg_expect(REG_ID, ID_VALUE, "read during trk_rst_n");
+    #(RESET_NS - ($realtime - trk_reset_fall));
+    trk_rst_n = 1'b1;
+    release_edge = hclk_edges;
+    before_edge(release_edge + 1, "trk_rst_n");
+    timed_access(REG_ID, 1'b0, 32'h0);
+    timed_expect("read at the first edge after trk_rst_n", 1'b0, -1, ID_VALUE);
+    wait_reset_status(32'h0, 2.0, "all released");
+  endtask
+
+  // test mode: scan_clk clocks every domain through the test muxes
+  task automatic run_test_mode();
+    int reference;
+    logic [31:0] kept;
+
+    kept = 32'h1357_2468;
+    reg_write(bias_reg(1, OFS_BASE_FREQ), kept);
+    reg_expect_masked(REG_STATUS, 32'h0, ST_USO, "STATUS clock before test mode");
+
+    // Switch with the bus idle and hclk low, so that scan_clk starts with a
+    // rising edge, then hold every functional clock: the registers must
+    // work on scan_clk alone.
+    note("test_mode: scan_en low, functional clocks held");
+    bus_acquire();
+    test_mode = 1'b1;
+    clocks_held = 1'b1;
+    bus_release();
+    reg_expect(REG_ID, ID_VALUE, "ID in test mode");
+    reg_expect(bias_reg(1, OFS_BASE_FREQ), kept, "BASE_FREQ kept into test mode");
+    reg_write(bias_reg(2, OFS_THRESHOLD), ~kept);
+    reg_expect(bias_reg(2, OFS_THRESHOLD), ~kept, "THRESHOLD written in test mode");
+
+    // the clock mux's synchronizers shift on scan_clk, so its status follows a select
+    reg_write(REG_CONTROL, 32'h1);
+    wait_status(ST_USO, ST_USO, 10.0, "clock select to clk_uso in test mode");
+    reg_write(REG_CONTROL, 32'h0);
+    wait_status(ST_USO, 32'h0, 10.0, "clock select to clk_sys in test mode");
+
+    // soft resets have no effect
+    reg_write(REG_RESET_CONTROL, 32'h3);
+    ahb_idle(20);
+    reg_expect(REG_RESET_STATUS, 32'h0, "RESET_STATUS with soft resets in test mode");
+    reg_expect(bias_reg(1, OFS_BASE_FREQ), kept, "BASE_FREQ with soft resets in test mode");
+    reg_expect(REG_RESET_CONTROL, 32'h3, "RESET_CONTROL in test mode");
+    reg_write(REG_RESET_CONTROL, 32'h0);
+
+    // With the functional clocks running, a core read takes the same number
+    // of scan_clk cycles when scan_clk stops in any of them.
+    note("test_mode: scan_clk held during a core read");
+    bus_acquire();
+    clocks_held = 1'b0;
+    bus_release();
+    before_edge(hclk_edges + 1, "test mode");
+    timed_access(bias_reg(1, OFS_BASE_FREQ), 1'b0, 32'h0);
+    timed_expect("core read in test mode", 1'b0, -1, kept);
+    reference = timed_waits;
+    for (int k = 0; k < reference; k++) begin
+      timed_pause_at = k;
+      timed_pause_ns = 1010.0;
+      timed_access(bias_reg(1, OFS_BASE_FREQ), 1'b0, 32'h0);
+      timed_expect($sformatf("core read with scan_clk held in wait cycle %0d", k), 1'b0, reference, kept);
+    end
+    note($sformatf("test_mode: core read takes %0d scan_clk cycles, also with scan_clk held", reference));
+
+    // With scan_en high the layout's netlist shifts its chains, so only the
+    // timing of output changes is checked, and every domain is reset after.
+    note("test_mode: scan_en high");
+    ready_mode = 0;
+    bus_acquire();
+    hsel = 1'b0;
+    htrans = HTRANS_IDLE;
+    scan_en = 1'b1;
+    hclk_paused = 1'b1;
+    wait_us(2.0);
+    hclk_paused = 1'b0;
+    repeat (64) @(negedge hclk);
+    scan_en = 1'b0;
+
+    // Resets change between edges, because in test mode the tracking-side
+    // ports are sampled on the falling edge of scan_clk.
+    #(hclk_half / 2.0);
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    trk_rst_n = 1'b0;
+    core_in_reset = 1'b1;
+    #(RESET_NS);
+    rst_n = 1'b1;
+    hresetn = 1'b1;
+    trk_rst_n = 1'b1;
+    fe_release = fe_count;
+    fe_release_exact = 1'b0;
+    @(negedge hclk);
+    bus_release();
+    ready_mode = 1;
+    release_settle("resets in test mode");
+    expect_core_idle_registers("after resets in test mode");
+
+    // back to functional mode through a reset
+    note("test_mode: back to functional mode");
+    bus_acquire();
+    #(hclk_half / 2.0);
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    trk_rst_n = 1'b0;
+    core_in_reset = 1'b1;
+    test_mode = 1'b0;
+    #(RESET_NS);
+    rst_n = 1'b1;
+    hresetn = 1'b1;
+    trk_rst_n = 1'b1;
+    fe_release = fe_count;
+    fe_release_exact = 1'b0;
+    repeat (RESET_SYNC_STAGES + 1) @(negedge hclk);
+    bus_release();
+    release_settle("functional mode");
+    reg_write(bias_reg(1, OFS_BASE_FREQ), kept);
+    reg_expect(bias_reg(1, OFS_BASE_FREQ), kept, "BASE_FREQ in functional mode");
+    reg_expect_masked(REG_STATUS, 32'h0, ST_USO, "STATUS clock after test mode");
+  endtask
+
   // Each run is a process of its own, which keeps the compiled code of
   // any one process small.
   bit run_go = 1'b0;
@@ -2415,15 +2923,37 @@ module wareham_acq_tb;
   end
 
   initial begin
+    wait (run_go);
+    if (test_name == "reset_release") begin
+      run_reset_release();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "test_mode") begin
+      run_test_mode();
+      run_done = 1'b1;
+    end
+  end
+
+`include "tb/wareham_acq_cases.svh"
+
+  initial begin
     random_state = 32'h1234_5678;
     if ($value$plusargs("seed=%d", random_state)) random_state = random_state * 32'h9E37_79B9 + 1;
     if (!$value$plusargs("test=%s", test_name)) test_name = "registers";
     if ($test$plusargs("keep_going")) keep_going = 1'b1;
     core_period = 2.0 * sys_half;
+
+    // scan_clk runs with hclk in test mode, at 25 MHz
+    if (test_name == "test_mode") hclk_half = 20.0;
     load_cases();
     note($sformatf("run %s, NUM_DELAYS %0d, hypothesis period %0d cycles", test_name, NUM_DELAYS, PASS_PERIOD));
     power_up();
-    if (!(test_name inside {"registers", "capture", "workload", "clock_switch", "noise", "resets"}))
+    if (!(test_name inside {"registers", "capture", "workload", "clock_switch", "noise", "resets", "collisions",
+                            "reset_release", "test_mode"}))
       fail($sformatf("unknown run %s", test_name));
     run_go = 1'b1;
     wait (run_done);

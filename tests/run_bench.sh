@@ -5,7 +5,8 @@ set -u
 ROOT=$(cd "$(dirname "$0")/.." && pwd)
 cd "$ROOT"
 BUILD=${BENCH_BUILD:-$ROOT/build/bench}
-RUNS=(registers capture workload clock_switch noise resets)
+# Runs named in design.json, unless given
+mapfile -t RUNS < <(python3 -c 'import json; print("\n".join(a.split("=", 1)[1] for a in json.load(open("design.json"))["bench"]["plusargs"] if a.startswith("+test=")))')
 if [ $# -gt 0 ]; then
   RUNS=("$@")
 fi
@@ -28,7 +29,7 @@ envsubst < tests/models/kit_cells.f > "$BUILD/kit_cells.f"
 echo "run_bench: building the testbench in $BUILD"
 if ! verilator --binary --timing -j 4 --top-module wareham_acq_tb \
     -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-SPECIFYIGN \
-    --timescale 1ns/1ps --x-assign unique --x-initial unique \
+    --timescale 1ns/1ps --x-assign unique --x-initial unique -Itb \
     --Mdir "$BUILD/obj" -o wareham_acq_tb \
     -f "$BUILD/kit_cells.f" "${RTL[@]}" tb/wareham_acq_tb.sv > "$BUILD/build.log" 2>&1; then
   tail -n 30 "$BUILD/build.log"
