@@ -23,3 +23,4 @@ check_placed = tools/hooks/check_placed.sh $(1) $(2) $(3)
 reset_xcheck = tools/hooks/reset_xcheck.sh
 scan_shift = tools/hooks/scan_shift.sh
 flat_timing = tools/hooks/flat_timing.sh
+clock_switch_routed = tools/hooks/clock_switch_routed.sh
