@@ -20,8 +20,8 @@ CHANNEL_SDC_FILES := $(foreach mode,$(MODES),constraints/acq_channel_$(mode).sdc
 # Last layout of the CI flow
 CHANNEL_CI_LAYOUT := $(CHANNEL_DIR)/scan_stitch.def
 
-.PHONY: tm2-spacing own-checks unit-tests reset-xcheck scan-shift flat-timing handoff ci-model help synth-channel synth-top bench equiv-channel early early-channel early-top \
-	check-channel-placed check-floorplan ci ci-design signoff signoff-channel signoff-top
+.PHONY: tm2-spacing clock-switch-routed own-checks unit-tests reset-xcheck scan-shift flat-timing handoff ci-model help synth-channel synth-top bench equiv-channel early early-channel early-top \
+	check-channel-placed check-floorplan ci ci-design ci-design-top ci-design-channel ci-layout signoff signoff-channel signoff-top
 
 help:
 	@echo "synth-channel synth-top bench equiv-channel early ci signoff"
@@ -73,24 +73,37 @@ check-floorplan: $(CHANNEL_DIR)/scan_stitch.odb
 	python3 tests/check_floorplan.py acq_channel --def $(CHANNEL_CI_LAYOUT)
 
 # What CI runs
+# The function checks of both levels and the layout steps run side by side,
+# each on four cores.
+CI_CHECKS := lock,design,bench,mutants,coverage
+
 ci-design: | build
-	signoff run signoff/wareham_acq.toml --only lock,design,bench,mutants
+	$(MAKE) -j2 ci-design-top ci-design-channel
+
+ci-design-top: | build
+	signoff run signoff/wareham_acq.toml -j 4 --only $(CI_CHECKS) --out build/signoff/ci-wareham_acq
+
+ci-design-channel: | build
+	signoff run signoff/acq_channel.toml -j 4 --only $(CI_CHECKS) --out build/signoff/ci-acq_channel
 
 ci-model:
 	python3 model/check_model.py
 
-ci: ci-model ci-design
+ci-layout: | build
 	$(MAKE) global-place-channel
 	$(MAKE) check-channel-placed
 	$(MAKE) equiv-channel
 	$(MAKE) early
 	$(MAKE) check-floorplan
 
+ci: ci-model | build
+	$(MAKE) -j3 ci-design-top ci-design-channel ci-layout
+
 # Full sign-off of both levels, then the project's own checks on the
 # netlists and parasitics that sign-off exported
 signoff: signoff-channel signoff-top own-checks
 
-own-checks: unit-tests reset-xcheck scan-shift flat-timing tm2-spacing
+own-checks: unit-tests reset-xcheck scan-shift flat-timing tm2-spacing clock-switch-routed
 
 tm2-spacing: $(TOP_DIR)/final.def
 	python3 tests/check_tm2_spacing.py $(TOP_DIR)/final.def
@@ -110,25 +123,56 @@ scan-shift: $(CHANNEL_DIR)/final.v $(TOP_DIR)/final.v
 flat-timing:
 	$(flat_timing)
 
+clock-switch-routed:
+	$(clock_switch_routed)
+
 # Hand-off views for chip integration
 HANDOFF_DIR := build/handoff
+HANDOFF_WORK := $(HANDOFF_DIR)/work
+HANDOFF_RUN = $(PNR) -threads 4 -no_init -exit
+HANDOFF_EXTRACT = openroad -threads 4 -no_init -exit
+HANDOFF_CORNERS := slow typ fast
+
+# Modes of a level, with scan capture once its constraints exist
+handoff_modes = $(MODES) $(if $(wildcard constraints/$(1)_scan_capture.sdc),scan_capture)
+
+# One session of a hand-off script, its log in the work folder and its summary lines on the screen
+# $(call handoff_session,LEVEL,BUILD,ENV,SCRIPT,LOG)
+handoff_session = echo "$(4) -> $(HANDOFF_WORK)/$(1)/$(5).log"; \
+	LEVEL=$(1) BUILD_DIR=$(2) HANDOFF_DIR=$(HANDOFF_DIR)/$(1) HANDOFF_WORK=$(HANDOFF_WORK)/$(1) $(3) \
+	  $(HANDOFF_RUN) $(4) > $(HANDOFF_WORK)/$(1)/$(5).log 2>&1 || { tail -30 $(HANDOFF_WORK)/$(1)/$(5).log; exit 1; }; \
+	grep -E '^(Mode|Wrote|Power|Total|Leaving|Note)' $(HANDOFF_WORK)/$(1)/$(5).log || true
+
+# Views, netlists, parasitics, constraints, reports and manifest of one level
+# $(call hand_off,LEVEL,BUILD,OTHER_SIGNOFF_REPORTS)
+define hand_off
+	@echo "Hand-off of $(1) from $(2) to $(HANDOFF_DIR)/$(1)"
+	@mkdir -p $(HANDOFF_DIR)/$(1)/reports $(HANDOFF_WORK)/$(1)
+	cp $(2)/final.gds $(HANDOFF_DIR)/$(1)/$(1).gds
+	cp $(2)/$(1).lef $(foreach corner,slow typ fast,$(2)/$(1)_$(corner).lib) $(HANDOFF_DIR)/$(1)/
+	@$(call handoff_session,$(1),$(2),,flow/handoff_netlists.tcl,netlists)
+	@echo "flow/extract.tcl -> $(HANDOFF_WORK)/$(1)/parasitics.log"; \
+	LEVEL=$(1) BUILD_DIR=$(2) DEF_FILE=$(2)/final.def SPEF_STEM=$(HANDOFF_WORK)/$(1)/$(1) CORNERS="$(HANDOFF_CORNERS)" \
+	  $(HANDOFF_EXTRACT) flow/extract.tcl > $(HANDOFF_WORK)/$(1)/parasitics.log 2>&1 || { tail -30 $(HANDOFF_WORK)/$(1)/parasitics.log; exit 1; }; \
+	grep '^Wrote' $(HANDOFF_WORK)/$(1)/parasitics.log
+	mv $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(1)/$(1)_$(corner).spef) $(HANDOFF_DIR)/$(1)/
+	@$(call handoff_session,$(1),$(2),,flow/handoff_estimates.tcl,estimates)
+	@for mode in $(call handoff_modes,$(1)); do for corner in $(HANDOFF_CORNERS); do \
+	  $(call handoff_session,$(1),$(2),MODE=$$mode CORNER=$$corner SDC_FILE=constraints/$(1)_$$mode.sdc,flow/handoff_sdc.tcl,sdc_$${mode}_$$corner); \
+	  $(call handoff_session,$(1),$(2),MODE=$$mode CORNER=$$corner,flow/handoff_timing.tcl,timing_$${mode}_$$corner); \
+	done; done
+	python3 flow/handoff_slack.py $(1) --work $(HANDOFF_WORK)/$(1) --signoff build/signoff/$(1)/report.json \
+	  --modes $(call handoff_modes,$(1)) --corners $(HANDOFF_CORNERS) --out $(HANDOFF_DIR)/$(1)/reports/$(1)_slack.txt
+	@$(call handoff_session,$(1),$(2),MODE=func_hi ACTIVITY=build/signoff/$(1)/activity/activity.tcl \
+	  PARTITION_POWER=$(HANDOFF_WORK)/acq_channel/power_total.txt,flow/handoff_power.tcl,power)
+	python3 flow/handoff_manifest.py $(1) --folder $(HANDOFF_DIR)/$(1) --signoff build/signoff/$(1)/report.json \
+	  $(if $(3),--also $(3))
+endef
+
 handoff: $(TOP_DIR)/final.gds views-top views-channel
-	@mkdir -p $(HANDOFF_DIR)
-	cp $(TOP_DIR)/final.gds $(HANDOFF_DIR)/wareham_acq.gds
-	cp $(TOP_DIR)/wareham_acq.lef $(TOP_DIR)/wareham_acq_slow.lib $(TOP_DIR)/wareham_acq_typ.lib \
-	  $(TOP_DIR)/wareham_acq_fast.lib $(HANDOFF_DIR)/
-	cp $(TOP_DIR)/final.v $(HANDOFF_DIR)/wareham_acq.v
-	cp $(TOP_DIR)/final.spef $(HANDOFF_DIR)/wareham_acq.spef
-	cp $(CHANNEL_DIR)/final.gds $(HANDOFF_DIR)/acq_channel.gds
-	cp $(CHANNEL_DIR)/acq_channel.lef $(CHANNEL_DIR)/acq_channel_slow.lib $(CHANNEL_DIR)/acq_channel_typ.lib \
-	  $(CHANNEL_DIR)/acq_channel_fast.lib $(HANDOFF_DIR)/
-	cp $(CHANNEL_DIR)/final.v $(HANDOFF_DIR)/acq_channel.v
-	cp $(CHANNEL_DIR)/final.spef $(HANDOFF_DIR)/acq_channel.spef
-	for mode in $(MODES); do \
-	  cp constraints/wareham_acq_$$mode.sdc constraints/acq_channel_$$mode.sdc $(HANDOFF_DIR)/; \
-	done
-	cp constraints/wareham_acq_common.sdc constraints/wareham_acq_functional.sdc \
-	  constraints/acq_channel_common.sdc $(HANDOFF_DIR)/
+	rm -rf $(HANDOFF_DIR)
+	$(call hand_off,acq_channel,$(CHANNEL_DIR),build/signoff/wareham_acq/report.json)
+	$(call hand_off,wareham_acq,$(TOP_DIR))
 
 signoff-channel: $(CHANNEL_DIR)/final.gds
 	signoff run signoff/acq_channel.toml
