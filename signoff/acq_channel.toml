@@ -24,6 +24,17 @@ sdc = ["constraints/acq_channel_func_lo.sdc"]
 name = "scan_shift"
 sdc = ["constraints/acq_channel_scan_shift.sdc"]
 
+[[mode]]
+name = "scan_capture"
+sdc = ["constraints/acq_channel_scan_capture.sdc"]
+
+# The tester's capture pulse comes at the scan period, as in scan_shift
+[[timing.clock]]
+name = "clk_core"
+modes = ["scan_capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
+
 # Port budgets of the partition, shared with the top (constraints/acq_channel_common.sdc)
 [[timing.port]]
 name = "*"

@@ -34,10 +34,14 @@ sdc = ["constraints/wareham_acq_func_lo.sdc"]
 name = "scan_shift"
 sdc = ["constraints/wareham_acq_scan_shift.sdc"]
 
-# Scan ports and tester-held ports in scan_shift
+[[mode]]
+name = "scan_capture"
+sdc = ["constraints/wareham_acq_scan_capture.sdc"]
+
+# Scan ports and tester-driven ports in the test modes
 [[timing.port]]
 name = "*"
-modes = ["scan_shift"]
+modes = ["scan_shift", "scan_capture"]
 input_pct = [0, 40]
 output_pct = [0, 40]
 
@@ -66,6 +70,12 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement; the RTL ties scan_out low"
+
+# Lockup latch between the clk_uso flops at the head of a scan chain and the rest of that chain
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "the scan stitcher puts a lockup latch, open while the leading domain's clock is low, where a chain passes from the clock mux's clk_uso synchronizer flops to the clk_fe flops; it holds scan data for half a cycle and is off the functional paths"
 
 # AHB inputs that the slave does not need
 [[allow]]
@@ -108,6 +118,7 @@ reason = "clock mux requests: each is the core's select interlocked with the oth
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "hresetn", "trk_rst_n", "u_ahb_regs.core_soft_reset", "u_ahb_regs.fe_soft_reset", "u_ahb_reset.held", "u_core_reset.held", "u_fe_reset.held", "u_trk_reset.held"]
+modes = ["func_hi", "func_lo"]
 reason = "pin and soft resets assert asynchronously and release through a reset synchronizer in each receiving clock"
 
 [[crossing]]
