@@ -50,7 +50,8 @@ set setup_margin 0.1
 # Repairs after routing
 set eco_design_mode func_hi
 set eco_hold_margin 0.05
-set eco_max_capacitance 0.25
+set eco_slew_margin 20
+set eco_cap_margin 8
 set eco_setup_margin 0.3
 set eco_rounds 2
 

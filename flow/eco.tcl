@@ -8,16 +8,30 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set report [open $build_dir/reports/eco_$mode.rpt w]
 
-# Give each weak driver that is over the load limit on its extracted wire the size 4 cell of its kind,
-# whose own limit is higher. repair_design puts its buffer at the far end of a long routed wire, which
-# leaves the driver loaded. Call it before other edits, while the wires are still the extracted ones.
+# Give each weak driver that is over the load or slew limit on its extracted wire the size 4 cell of
+# its kind, whose own limits are higher. repair_design puts its buffer at the far end of a long routed
+# wire, which leaves the driver loaded. Call it before other edits, while the wires are the extracted ones.
 proc strengthen_overloaded {{count_only 0}} {
   set block [ord::get_db_block]
-  with_output_to_variable overloaded {report_check_types -max_capacitance -violators}
+  with_output_to_variable overloaded {report_check_types -max_capacitance -max_slew -violators}
+  set drivers {}
+  foreach {line pin} [regexp -all -inline -line {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-} $overloaded] {
+    set sta_pin [get_pins -quiet $pin]
+    if {$sta_pin eq ""} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $sta_pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set driver [net_driver [$iterm getNet]]
+    if {$driver ne "NULL" && [lsearch -exact $drivers $driver] < 0} {
+      lappend drivers $driver
+    }
+  }
   set resized 0
-  foreach {line pin} [regexp -all -inline -line {^(\S+)/\S+\s+[0-9.]+\s+[0-9.]+\s+-} $overloaded] {
-    set driver [$block findInst $pin]
-    if {$driver eq "NULL" || ![regexp {^(sg13g2_[a-z0-9]+)_[12]$} [[$driver getMaster] getName] -> family]} {
+  foreach driver $drivers {
+    if {![regexp {^(sg13g2_[a-z0-9]+)_[12]$} [[$driver getMaster] getName] -> family]} {
       continue
     }
     set stronger [[ord::get_db] findMaster ${family}_4]
@@ -36,30 +50,26 @@ set spef $build_dir/reports/eco_$mode
 read_signoff_parasitics $spef {slow fast}
 note_figure $report [format "mode %s before: setup %.3f ns, hold %.3f ns" $mode [sta::worst_slack -max] [sta::worst_slack -min]]
 
-# Repair the last violations, then route the new cells. Load repair runs only in the main mode, whose
-# setup it can see. Its own load limit covers the sign-off extraction at the slow corner, which reads
-# about 11% more capacitance than these rules, since repair_design leaves routed nets under the
-# library limit alone whatever the margin. The setup margin covers the same difference on long wires.
-set cells_before [llength [$block getInsts]]
-if {$mode eq $eco_design_mode} {
-  set_max_capacitance $eco_max_capacitance [current_design]
+# Count the pins over a load or slew limit
+proc load_violations {} {
+  with_output_to_variable overloaded {report_check_types -max_capacitance -max_slew -violators}
+  return [llength [regexp -all -inline -line {^\S+\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+} $overloaded]]
 }
+
+# Repair the last violations, then route the new cells. Setup repair runs in the main mode's first
+# round, and in any round that misses. Loads are repaired in every mode, since each mode's reroute can
+# lengthen a wire, with margins for the few percent by which rerouting moves a load. The setup margin
+# covers the longer wires that rerouting round new cells can give.
+set cells_before [llength [$block getInsts]]
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   global_route -start_incremental
-  if {$mode eq $eco_design_mode} {
-    note_figure $report "weak drivers resized for load: [strengthen_overloaded]"
-  }
-  if {$mode eq $eco_design_mode && $round == 1} {
-    repair_design -slew_margin 20
-  }
-  if {$mode eq $eco_design_mode || [sta::worst_slack -max] < 0.0} {
+  note_figure $report "weak drivers resized for load: [strengthen_overloaded]"
+  if {($mode eq $eco_design_mode && $round == 1) || [sta::worst_slack -max] < 0.0} {
     repair_timing -setup -setup_margin $eco_setup_margin
   }
 
-  # Check the loads again, since setup repair leaves its own new drivers unchecked
-  if {$mode eq $eco_design_mode} {
-    repair_design -slew_margin 20
-  }
+  # Check the loads after setup repair, which leaves its own new drivers unchecked
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 
   repair_timing -hold -hold_margin $eco_hold_margin
   detailed_placement
@@ -71,9 +81,10 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   hold_port_nets $port_nets
 
   read_signoff_parasitics $spef {slow fast}
-  note_figure $report [format "mode %s round %d: setup %.3f ns, hold %.3f ns" $mode $round [sta::worst_slack -max] [sta::worst_slack -min]]
-  set loads_met [expr {$mode ne $eco_design_mode || [strengthen_overloaded 1] == 0}]
-  if {[sta::worst_slack -max] >= 0.0 && [sta::worst_slack -min] >= 0.0 && $loads_met} {
+  set violations [load_violations]
+  note_figure $report [format "mode %s round %d: setup %.3f ns, hold %.3f ns, %d pins over a load or slew limit" \
+    $mode $round [sta::worst_slack -max] [sta::worst_slack -min] $violations]
+  if {[sta::worst_slack -max] >= 0.0 && [sta::worst_slack -min] >= 0.0 && $violations == 0} {
     break
   }
 }

@@ -173,8 +173,11 @@ $(TOP_DIR)/eco_func_lo.odb: $(TOP_DIR)/eco_func_hi.odb flow/eco.tcl $(TOP_DEPS)
 $(TOP_DIR)/eco_scan_shift.odb: $(TOP_DIR)/eco_func_lo.odb flow/eco.tcl $(TOP_DEPS)
 	$(call run_stage,$(TOP_ENV) MODE=scan_shift ECO_INPUT=eco_func_lo SDC_FILE=constraints/wareham_acq_scan_shift.sdc,flow/eco.tcl)
 
-$(TOP_DIR)/final.odb: $(TOP_DIR)/eco_scan_shift.odb flow/finish.tcl $(TOP_DEPS)
-	$(call run_stage,$(TOP_ENV) FINISH_INPUT=eco_scan_shift,flow/finish.tcl)
+$(TOP_DIR)/eco_scan_capture.odb: $(TOP_DIR)/eco_scan_shift.odb flow/eco.tcl $(TOP_DEPS)
+	$(call run_stage,$(TOP_ENV) MODE=scan_capture ECO_INPUT=eco_scan_shift SDC_FILE=constraints/wareham_acq_scan_capture.sdc,flow/eco.tcl)
+
+$(TOP_DIR)/final.odb: $(TOP_DIR)/eco_scan_capture.odb flow/finish.tcl $(TOP_DEPS)
+	$(call run_stage,$(TOP_ENV) FINISH_INPUT=eco_scan_capture,flow/finish.tcl)
 
 $(TOP_DIR)/final.def: $(TOP_DIR)/final.odb ;
 

@@ -299,7 +299,26 @@ set lockup_master [[ord::get_db] findMaster $lockup_latch_cell]
 set tie_master [[ord::get_db] findMaster $lockup_tie_cell]
 set lockups {}
 foreach name $lead_domains {
-  set lead [serpentine [dict get $domains_all $name] $stripe_height]
+  # Keep the lead domain's flops in their data order, so that a synchronizer's first stage feeds its
+  # second alone and the chain leaves the domain from the last stage
+  set lead {}
+  set remaining [dict get $domains_all $name]
+  while {[llength $remaining]} {
+    set next ""
+    foreach inst $remaining {
+      set d_net [[$inst findITerm D] getNet]
+      set driver [expr {$d_net eq "NULL" ? "NULL" : [net_driver $d_net]}]
+      if {$driver eq "NULL" || [lsearch -exact $remaining $driver] < 0} {
+        set next $inst
+        break
+      }
+    }
+    if {$next eq ""} {
+      set next [lindex $remaining 0]
+    }
+    lappend lead $next
+    set remaining [lsearch -all -inline -not -exact $remaining $next]
+  }
   set lead_last [lindex $lead end]
   set nearest -1
   set nearest_distance {}

@@ -70,9 +70,10 @@ set setup_margin 0.1
 # Repairs after routing
 set eco_design_mode func_hi
 set eco_hold_margin 0.05
-set eco_max_capacitance 0.25
-set eco_setup_margin 0.6
-set eco_rounds 2
+set eco_slew_margin 20
+set eco_cap_margin 8
+set eco_setup_margin 0.3
+set eco_rounds 4
 
 # Global route
 set layer_adjustments {Metal2 0.3 Metal3 0.25 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
