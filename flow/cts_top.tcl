@@ -20,6 +20,71 @@ estimate_parasitics -placement
 # Hang the SRAMs on the register tree
 hang_sram_clocks $sram_clocks $report
 
+# Feed the front end's pin registers from a leaf of their own at the clk_fe test mux. They sit beside
+# the south pins, while the tree builder hangs them on a leaf of the tree in the band, so that their clock
+# came back down the channel about 1.4 ns after the pin, and the input paths needed hold delay.
+set pin_registers {}
+foreach end [get_fanout -from [get_ports $front_end_data_ports] -endpoints_only -flat] {
+  set inst [[sta::sta_to_db_pin $end] getInst]
+  if {[$inst findITerm CLK] ne "NULL" && [lsearch -exact $pin_registers $inst] < 0} {
+    lappend pin_registers $inst
+  }
+}
+if {![llength $pin_registers]} {
+  error "no register takes the front-end data ports $front_end_data_ports"
+}
+set mux_net [[[lindex $pin_registers 0] findITerm CLK] getNet]
+set inversions 0
+while 1 {
+  set driver [net_driver $mux_net]
+  if {$driver eq "NULL"} {
+    error "the front end's pin registers hang from no test mux"
+  }
+  set master [[$driver getMaster] getName]
+  if {[string match sg13g2_mux2* $master]} {
+    break
+  }
+  if {[string match sg13g2_inv* $master]} {
+    incr inversions
+  }
+  set mux_net [[$driver findITerm A] getNet]
+}
+if {$inversions % 2} {
+  error "the tree inverts the clock between the test mux and the front end's pin registers"
+}
+set pin_leaf [odb::dbInst_create $block [[ord::get_db] findMaster $front_end_pin_leaf_cell] front_end_pin_leaf]
+set pin_clock [odb::dbNet_create $block front_end_pin_clock]
+$pin_clock setSigType CLOCK
+[$pin_leaf findITerm A] connect $mux_net
+[$pin_leaf findITerm X] connect $pin_clock
+set sum_x 0
+set sum_y 0
+foreach inst $pin_registers {
+  set clock_pin [$inst findITerm CLK]
+  set old_net [$clock_pin getNet]
+  $clock_pin disconnect
+  $clock_pin connect $pin_clock
+  incr sum_x [[$inst getBBox] xMin]
+  incr sum_y [[$inst getBBox] yMin]
+
+  # Take out a leaf driver left with nothing to drive
+  set loads 0
+  foreach iterm [$old_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {!$loads} {
+    set old_driver [net_driver $old_net]
+    odb::dbInst_destroy $old_driver
+    odb::dbNet_destroy $old_net
+  }
+}
+$pin_leaf setLocation [expr {$sum_x / [llength $pin_registers]}] [expr {$sum_y / [llength $pin_registers]}]
+$pin_leaf setPlacementStatus PLACED
+note_figure $report "front-end pin registers on their own leaf: [llength $pin_registers]"
+estimate_parasitics -placement
+
 # Read the constraints again, so that the port budgets count from the built trees
 read_timing_setup tree
 estimate_parasitics -placement

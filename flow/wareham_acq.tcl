@@ -23,6 +23,8 @@ set fences {
   recorder_east {u_recorder_pipe.u_stage_east.*} east
 }
 set front_end_strip {450.0 150.0}
+set front_end_data_ports {fe_i* fe_q*}
+set front_end_pin_leaf_cell sg13g2_buf_4
 
 # Ports by die edge
 set south_ports {clk_sys clk_uso clk_fe scan_clk rst_n fe_i* fe_q*}
