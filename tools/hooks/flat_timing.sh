@@ -27,4 +27,5 @@ exec tclsh tests/flat_timing/run_flat_timing.tcl \
   -sdc func_hi=constraints/wareham_acq_func_hi.sdc \
   -sdc func_lo=constraints/wareham_acq_func_lo.sdc \
   -sdc scan_shift=constraints/wareham_acq_scan_shift.sdc \
+  -sdc scan_capture=constraints/wareham_acq_scan_capture.sdc \
   -work "$build/flat_timing"
