@@ -8,7 +8,7 @@ include tools/tools.mk
 
 CHANNEL_DIR ?= build/acq_channel
 TOP_DIR ?= build/wareham_acq
-MODES := func_hi func_lo scan_shift
+MODES := func_hi func_lo scan_shift scan_capture
 
 # RTL lists, kept in the design files
 json_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
@@ -133,8 +133,8 @@ HANDOFF_RUN = $(PNR) -threads 4 -no_init -exit
 HANDOFF_EXTRACT = openroad -threads 4 -no_init -exit
 HANDOFF_CORNERS := slow typ fast
 
-# Modes of a level, with scan capture once its constraints exist
-handoff_modes = $(MODES) $(if $(wildcard constraints/$(1)_scan_capture.sdc),scan_capture)
+# Modes of a level
+handoff_modes = $(MODES)
 
 # One session of a hand-off script, its log in the work folder and its summary lines on the screen
 # $(call handoff_session,LEVEL,BUILD,ENV,SCRIPT,LOG)

@@ -57,7 +57,7 @@ Units
    * - top
      - `fe_capture`
      - clk_fe
-     - pin registers, decimator, word packing, sample counter and epoch
+     - pin registers, decimator, word packing, `clk_fe` edge counter and epoch
    * - top
      - `snapshot_ctrl`
      - core
@@ -153,6 +153,128 @@ edge. The inputs need up to 1.05 ns of hold at the slow corner against
 about 0.35 ns from a flop on the same leaf, so about 76 inputs a macro
 take hold delay.
 
+Sizes
+-----
+
+The plan sized the partition at 16,000 cells and the top's own logic at
+13,000, before the RTL was written. The first synthesis of the frozen RTL
+gave the counts below, and they are now the planned sizes. Cells are
+counted after synthesis at the slow corner, without buffers and tie cells,
+and the top's count leaves out the partitions. The counts are those of
+sign-off's size check in the last sign-off of each level. Clock tree, hold
+and repair cells come on top of them in the layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - First plan
+     - Planned now (first synthesis)
+     - Registers
+   * - `acq_channel`, `NUM_DELAYS` = 20
+     - 16,000
+     - 16,922
+     - 3,369
+   * - `wareham_acq`, own logic
+     - 13,000
+     - 17,280
+     - 4,672
+   * - whole block, four partitions and the top
+     - 77,000
+     - 84,968
+     - 18,148
+
+No function was padded or cut to move a count. The locked sign-off limits
+keep their own planned sizes, 32,000 cells for the partition and 26,000
+for the top's own logic, which are twice the first plan. Sign-off's size
+check passes both counts.
+
+Partition
+~~~~~~~~~
+
+The partition is 922 cells (5.8%) over the first plan. `NUM_DELAYS` moves
+its size most, but the FFT is a fixed cost, so no value in the accepted
+range of 20 to 32 reaches 16,000. The first synthesis estimates were 19,398
+cells at 32 delays, 18,253 at 26 and 16,743 at 20. `NUM_DELAYS` is
+therefore 20, the value nearest the plan, which gives a delay window of 10
+chips. The rest of the difference comes from the project's synthesis
+settings, which the first estimates did not use. They keep every register
+by name and polarity for the equivalence and RTL checks and name array bits
+flat. The parts below are approximate and come from the first estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells
+   * - `fft32`, independent of `NUM_DELAYS`
+     - about 8,500
+   * - parts that grow with `NUM_DELAYS`, at about 221 cells a delay
+     - about 4,400
+   * - carrier and code NCOs, code generator, grid accumulator, ping-pong
+       and channel control (the remainder)
+     - about 4,000
+   * - total
+     - 16,922
+
+Two exact reductions of the FFT are known and were not tried. Rotation by
+8 + t is a quarter turn followed by rotation by t, which halves the stage 1
+and stage 2 twiddle tables, and the multipliers can be bypassed for the
+exact twiddles 0 and 8.
+
+Top
+~~~
+
+The top's own logic is 4,280 cells (33%) over the first plan, which was an
+estimate made before the interface document fixed the register map, the
+sweep state of each channel and the handoff queue. `core_regs`,
+`bias_ctrl` and `handoff_if` hold 3,319 of the top's 4,672 registers. The
+sizing run puts the core register file at about 2,700 cells, the profile
+interpolator that serves all four channels at about 1,900 and the handoff
+queue at about 1,300. The registers of each unit, counted in the routed
+netlist of the last top layout, are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Main contents
+   * - `bias_ctrl`
+     - 2,036
+     - for each channel the sweep's frequency words, best peak and index,
+       the waiting handoff word and the port registers to the partition,
+       and the profile interpolator of all four channels
+   * - `core_regs`
+     - 912
+     - the channel bias registers of the four channels, CONTROL, and the
+       window and configuration data
+   * - `snapshot_ctrl`
+     - 620
+     - word crossing, snapshot writes and replay
+   * - `handoff_if`
+     - 371
+     - the queue of four words, the port register counted among them, and
+       its pointers
+   * - `recorder_pipe`
+     - 258
+     - two stages of 129 bits, fixed by the interface
+   * - `fe_capture`
+     - 257
+     - pin registers, decimator, word packing and epoch
+   * - `ahb_regs`
+     - 116
+     - AHB-Lite slave, held request and reset control
+   * - `replay_fanout`
+     - 30
+     - replay stages to the partitions
+   * - crossing guards, `clock_mux`, `reset_sync`
+     - 72
+     -
+   * - total
+     - 4,672
+     -
+
 Schedule
 --------
 
@@ -190,40 +312,58 @@ Clocks and modes
      - func_hi
      - func_lo
      - scan_shift
+     - scan_capture
    * - `clk_sys`
      - oscillator pad
      - 115 MHz (8.6957 ns), core
      - 115 MHz, mux input only
+     - not used
      - not used
    * - `clk_uso`
      - USO synthesizer pad
      - 61.38 MHz (16.292 ns), mux input only
      - 61.38 MHz, core
      - not used
+     - not used
    * - `clk_fe`
      - front end
      - 40.92 MHz (24.438 ns)
      - 16.368 MHz (61.095 ns)
+     - replaced by `scan_clk`
      - replaced by `scan_clk`
    * - `clk_trk`
      - tracking
      - 100 MHz (10 ns)
      - 100 MHz
      - replaced by `scan_clk`
+     - replaced by `scan_clk`
    * - `hclk`
      - fabric
      - 50 MHz (20 ns)
      - 50 MHz
+     - replaced by `scan_clk`
      - replaced by `scan_clk`
    * - `scan_clk`
      - tester
      - not used
      - not used
      - 25 MHz (40 ns), every register
+     - 25 MHz (40 ns), every register
 
 All clocks are mutually asynchronous. Setup uncertainty is 3% of each
 clock's period and hold uncertainty 50 ps, with 5% OCV derates at every
 corner.
+
+Both test modes hold `test_mode` at 1. scan_shift holds `scan_en` at 1, so
+the chains shift and the clock gates are open. scan_capture holds `scan_en`
+at 0, so every register takes its functional data on the capture edge and
+the clock gates follow their functional enables. In scan_capture all
+domains run on `scan_clk`, so the paths between the core, front-end, AHB
+and tracking domains, which the functional modes only bound by a maximum
+delay, are timed for setup and hold as paths of one clock. The resets are
+held inactive in both test modes, because `test_mode` takes each pin reset
+past its synchronizer. The partition sees `scan_clk` at `clk_core` in both
+test modes.
 
 The core clock is the output of `clock_mux`. CONTROL bit 0, a core-domain
 register, selects `clk_sys` or `clk_uso`. Each source passes a test mux,
@@ -245,10 +385,12 @@ Resets
 `rst_n` resets the core and front-end domains, `hresetn` the AHB domain and
 `trk_rst_n` the tracking domain. Each is asserted asynchronously and
 released by a `reset_sync` in its own clock. The soft resets come from a
-register in the `hclk` domain. Every crossing is closed on the receiving
-side before its pointer or toggle is cleared, so a reset of one domain
-loses the transfers in flight and never makes a false one. The interface
-document gives the outcome at each port.
+register in the `hclk` domain. The epoch counter in `fe_capture` has a
+`reset_sync` of its own on `rst_n` alone, so that no soft reset moves the
+epoch away from the count that tracking keeps. Every crossing is closed on
+the receiving side before its pointer or toggle is cleared, so a reset of
+one domain loses the transfers in flight and never makes a false one. The
+interface document gives the outcome at each port.
 
 The minimum length of 1.0 us covers the slowest handshake. A reset in the
 front-end domain must cross to the core and back, about three cycles of
@@ -258,10 +400,16 @@ is under 0.5 us.
 Scan and clock gating
 ---------------------
 
-Every register is a scan flop. Chains never mix clock domains, so no
-lock-up latch is needed, and no chain ends on a synchronizer's first stage.
-Each partition has four chains (`scan_in[3:0]`, `scan_out[3:0]`) and the top
-has eight of its own. The scan ports are declared in the RTL, with the
+Every register is a scan flop. A chain holds the flops of one clock domain,
+and it never ends on a synchronizer stage or on a register that a clock
+domain crossing names, because the last flop of a chain also drives a scan
+output in the functional modes. The stitcher finds those registers from the
+netlist: a D input fed from another domain or from a constant, or a Q
+output that reaches another domain or a reset pin. The clock mux's two
+`clk_uso` synchronizer flops hold no other register, so they lead the
+`clk_fe` chain through a lock-up latch (`sg13g2_dllrq_1`, open while
+`clk_uso` is low). Each partition has four chains (`scan_in[3:0]`,
+`scan_out[3:0]`) and the top has eight of its own. The scan ports are declared in the RTL, with the
 outputs tied low, and the layout swaps the flops and stitches the chains by
 location.
 
@@ -275,7 +423,7 @@ from a free register.
 Floorplan
 ---------
 
-The die is about 3,890 x 1,900 um, with its long side east-west along the
+The die is 3,560.16 x 1,776.60 um, with its long side east-west along the
 recorder bus.
 
 .. list-table::
@@ -283,16 +431,17 @@ recorder bus.
 
    * - Region
      - Place
-   * - partitions, 1,870 x 680 um
+   * - partitions, 1,704.96 x 619.92 um
      - the four corners: `u_channel0` south-west (R0), `u_channel1`
        south-east (MY), `u_channel2` north-west (MX), `u_channel3`
        north-east (R180)
-   * - band, full width, 540 um high
+   * - band, full width, 536.76 um high (an even number of rows)
      - between the partition rows: all top logic and top SRAMs
    * - south and north channels, 150 um wide
      - between the partitions. The south one carries the front-end and
-       clock pins and holds `fe_capture`. The north one carries the AHB pins
-       and their port registers.
+       clock pins and the front end's pin registers, with `fe_capture` in a
+       strip of the band 1,050 um wide and 150 um high above it. The north
+       one carries the AHB pins and their port registers.
 
 One partition LEF serves all four orientations. Its ports sit on the
 band-facing edge, on the half nearest the die's vertical centre line, so
@@ -323,9 +472,15 @@ each mode. Each partition's tree is built to a fixed insertion delay, and
 the top tree delivers the partition pins and its own registers so that
 every core register lands within the skew budget. The `clk_trk` tree is
 balanced over the die width so that the recorder's two stages and the
-handoff registers arrive within 300 ps of their mean. The `clk_fe` tree is
-kept under 0.8 ns, because the front-end input has only 1.0 ns of minimum
-delay at the pin.
+handoff registers arrive within 300 ps of their mean. The front end's four
+pin registers take `clk_fe` from a leaf of their own at the `clk_fe` test
+mux, under 0.8 ns from the pin, because the front-end input has only 1.0 ns
+of minimum delay at the pin. The rest of the `clk_fe` tree reaches
+`fe_capture` in the band, about 1.4 ns from the pin. The south channel
+cannot hold `fe_capture`: its edges lie along two partition outlines that
+block every layer, and its mouth carries the wires of the lower partitions'
+pin rows, so front-end cells placed there overflowed the global route
+(`runs/congestion.rst`).
 
 Power
 -----
@@ -337,3 +492,77 @@ joined to the partitions' TopMetal1, and TopMetal1 straps over the band and
 channels. TopMetal2 straps wider than 5 um keep 5 um between them (the
 kit's TM2.bR rule). The static IR drop limit of 3% per rail is shared as
 1.5% in each partition and 1.5% in the top, because the drops add.
+
+Targets
+-------
+
+The targets come from the requirements. Sign-off holds most of them in
+its locked limits, and the project's own checks measure the rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Checked by
+   * - core clock
+     - 115 MHz (8.6957 ns) at the slow corner (1.08 V, 125 C)
+     - sign-off timing
+   * - setup and hold
+     - no negative slack in func_hi, func_lo, scan_shift and scan_capture
+       with 5% OCV, setup at the slow corner and hold at the slow and fast
+       corners
+     - sign-off timing, flat timing of the hierarchy
+   * - clock uncertainty
+     - setup 3% of each clock's period, hold 50 ps
+     - sign-off constraint check
+   * - core skew across the partitions and the top
+     - 0.7 ns in each mode
+     - flat timing
+   * - core insertion delay, from the block pin through the mux
+     - 5.1 ns
+     - flat timing
+   * - phase of the clock mux output
+     - 4.3 ns at least
+     - clock switch simulation, flat timing
+   * - partition starting utilization
+     - 53%
+     - floorplan check
+   * - channel that holds no cells
+     - 60 um wide at most
+     - floorplan check
+   * - static IR drop
+     - 3% per rail, 1.5% in each level
+     - sign-off IR check
+   * - TopMetal2 spacing (TM2.bR)
+     - 5 um between lines where one is wider than 5 um and they run side
+       by side for over 50 um
+     - sign-off DRC, TopMetal2 spacing check
+   * - carrier phase accumulator
+     - one cycle
+     - testbench assertion
+   * - bias loop
+     - 7 core cycles
+     - testbench assertion
+   * - hypothesis period
+     - 34,000 core cycles
+     - testbench workload run, sign-off goal
+   * - size
+     - as in "Sizes"
+     - sign-off size check
+   * - outline of `acq_channel`
+     - die area at most 1,060,000 um2. The die is now 1,704.96 x 619.92 um
+       (1,056,939 um2).
+     - sign-off goal
+   * - outline of `wareham_acq`
+     - die area at most 6,400,000 um2. The die is now 3,560.16 x 1,776.60
+       um (6,324,980 um2).
+     - sign-off goal
+
+The outlines joined the limits at RTL freeze (run record "RTL freeze"). The
+partition's die is the one that the 53% starting utilization gives for the
+frozen netlist, and its goal leaves 3,061 um2, about half a row (1.8 um) of
+height. The top's die is two partitions and one 150.24 um vertical channel
+wide (3,560.16 um), and two partitions and the 536.76 um band high
+(1,776.60 um). Its goal leaves 75,020 um2, room for four more band rows
+(15.12 um), since the band keeps an even row count.

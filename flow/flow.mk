@@ -20,7 +20,7 @@ TOP_ENV = HOOK_DIR=$(HOOK_DIR) LEVEL=wareham_acq BUILD_DIR=$(TOP_DIR) NETLIST=$(
 # $(call run_stage,ENV,SCRIPT)
 run_stage = @echo "$(2) -> $@"; $(1) $(PNR_RUN) $(2) > $(basename $@).log 2>&1 || { tail -30 $(basename $@).log; exit 1; }
 
-MODES := func_hi func_lo scan_shift
+MODES := func_hi func_lo scan_shift scan_capture
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyt
 CHANNEL_SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist
