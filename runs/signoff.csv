@@ -1,28 +1,28 @@
 name,figure,value
 acq_channel,bench_hypothesis_cycles,33474
-acq_channel,cell_area_um2,380806
+acq_channel,cell_area_um2,382280
 acq_channel,core_area_um2,1.05694e+06
 acq_channel,die_area_um2,1.05694e+06
 acq_channel,excepted_endpoints,0
-acq_channel,exceptions,3
-acq_channel,hold_slack_ns,0.086228
+acq_channel,exceptions,4
+acq_channel,hold_slack_ns,0.098925
 acq_channel,period_ns,8.6957
-acq_channel,power_mw,13.3683
-acq_channel,setup_slack_ns,0.902075
+acq_channel,power_mw,13.7472
+acq_channel,setup_slack_ns,0.707246
 acq_channel,synth_cells,17543
-acq_channel,timed_endpoints,22281
-acq_channel,wire_length_um,1.07149e+06
+acq_channel,timed_endpoints,29708
+acq_channel,wire_length_um,1.07407e+06
 wareham_acq,bench_hypothesis_cycles,33474
-wareham_acq,cell_area_um2,511327
+wareham_acq,cell_area_um2,516979
 wareham_acq,core_area_um2,6.32498e+06
 wareham_acq,die_area_um2,6.32498e+06
-wareham_acq,excepted_endpoints,1248
-wareham_acq,exceptions,25
-wareham_acq,hold_slack_ns,0.098308
+wareham_acq,excepted_endpoints,1262
+wareham_acq,exceptions,29
+wareham_acq,hold_slack_ns,0.091201
 wareham_acq,max_delays_ns,8.6957
 wareham_acq,period_ns,8.6957
-wareham_acq,power_mw,87.9232
-wareham_acq,setup_slack_ns,0.024765
-wareham_acq,synth_cells,18521
-wareham_acq,timed_endpoints,37623
-wareham_acq,wire_length_um,4.13133e+06
+wareham_acq,power_mw,90.4217
+wareham_acq,setup_slack_ns,0.431294
+wareham_acq,synth_cells,18599
+wareham_acq,timed_endpoints,48500
+wareham_acq,wire_length_um,4.237e+06
