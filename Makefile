@@ -174,8 +174,11 @@ handoff: $(TOP_DIR)/final.gds views-top views-channel
 	$(call hand_off,acq_channel,$(CHANNEL_DIR),build/signoff/wareham_acq/report.json)
 	$(call hand_off,wareham_acq,$(TOP_DIR))
 
+# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
+
 signoff-channel: $(CHANNEL_DIR)/final.gds
-	signoff run signoff/acq_channel.toml
+	signoff run signoff/acq_channel.toml $(SIGNOFF_FLAGS)
 
 signoff-top: $(TOP_DIR)/final.gds $(CHANNEL_DIR)/acq_channel.lef $(foreach corner,slow typ fast,$(CHANNEL_DIR)/acq_channel_$(corner).lib)
-	signoff run signoff/wareham_acq.toml
+	signoff run signoff/wareham_acq.toml $(SIGNOFF_FLAGS)

@@ -45,6 +45,35 @@ proc strengthen_overloaded {{count_only 0}} {
   return $resized
 }
 
+# Give each clock tree buffer whose routed net is heavy the strongest buffer. The tree was built on
+# placement estimates, and a branch routed round an SRAM came out up to 0.5 ns late.
+proc strengthen_clock_drivers {load_limit strong_cell} {
+  set block [ord::get_db_block]
+  set strong [[ord::get_db] findMaster $strong_cell]
+  set resized 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || [[$driver getMaster] getName] eq $strong_cell
+        || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      continue
+    }
+    # Leave the buffers at the clock mux and test mux outputs, whose load sets the mux's output phases
+    set source [net_driver [[$driver findITerm A] getNet]]
+    if {$source ne "NULL" && ([$source isDoNotTouch] || [string match sg13g2_mux2* [[$source getMaster] getName]])} {
+      continue
+    }
+    if {[get_property [get_nets [$net getName]] capacitance] > $load_limit} {
+      puts "clock driver [$driver getName] resized to $strong_cell"
+      $driver swapMaster $strong
+      incr resized
+    }
+  }
+  return $resized
+}
+
 # Time the routed wires
 set spef $build_dir/reports/eco_$mode
 read_signoff_parasitics $spef {slow fast}
@@ -64,6 +93,9 @@ set cells_before [llength [$block getInsts]]
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   global_route -start_incremental
   note_figure $report "weak drivers resized for load: [strengthen_overloaded]"
+  if {$mode eq $eco_design_mode && $round == 1 && [info exists eco_clock_load]} {
+    note_figure $report "clock drivers resized for load: [strengthen_clock_drivers $eco_clock_load $eco_clock_driver]"
+  }
   if {($mode eq $eco_design_mode && $round == 1) || [sta::worst_slack -max] < 0.0} {
     repair_timing -setup -setup_margin $eco_setup_margin
   }

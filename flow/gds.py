@@ -52,5 +52,8 @@ for index in list(layout.each_top_cell()):
     if index != top.cell_index():
         layout.delete_cell_rec(index)
 
-layout.write(names["out"])
+# Write without time stamps, so that the same layout gives the same file
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(names["out"], options)
 print(f"gds: wrote {names['out']}, {len(list(top.each_child_cell()))} cell masters under {top.name}")

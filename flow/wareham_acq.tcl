@@ -74,6 +74,8 @@ set eco_design_mode func_hi
 set eco_hold_margin 0.05
 set eco_slew_margin 20
 set eco_cap_margin 8
+set eco_clock_load 0.15
+set eco_clock_driver sg13g2_buf_16
 set eco_setup_margin 0.3
 set eco_rounds 4
 
