@@ -198,9 +198,11 @@ Second review
        through reset synchronizers into resets.
      - serious
      - Reset synchronizers pass the pin reset through when ``test_mode`` is
-       1, and soft resets have no effect then. A capture-mode hold check
-       across domains is not built yet.
-     - open: listed in ``signoff/pending``
+       1, and soft resets have no effect then. The scan_capture mode times
+       setup and hold between domains at both levels, with scan_clk on every
+       domain through the test muxes.
+     - sign-off: slack in scan_capture at both corners (``runs/closure-1.rst``);
+       bench: ``test=test_mode`` (soft resets with no effect in test mode)
    * - R2-5
      - A 10,230-chip code wraps mid-pass, and one state per register cannot
        serve both the start chip and the wrap.

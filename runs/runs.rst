@@ -4,23 +4,30 @@ Runs
 One row for each run that decided something. Setup is WNS and TNS is the
 sum of the negative slacks, both at the slow corner in func_hi, and hold is
 WNS at the fast corner. Figures before sign-off come from the flow's own
-timer with the platform's extraction rules; sign-off rows come from
-`signoff run`.
+timer, with the platform's extraction rules up to the first sign-off and,
+from the closure runs on, with the routed layout extracted as sign-off
+extracts it; sign-off rows come from `signoff run`.
 
-============  ===========  ===================  =========  ============  =========  ==========  =====  =============  ==========================
-date          level        stage reached        setup ns   TNS ns        hold ns    overflow    DRC    cell area um2  record
-============  ===========  ===================  =========  ============  =========  ==========  =====  =============  ==========================
-2026-12-25    acq_channel  synthesis x3         n/a        n/a           n/a        n/a         n/a    n/a            `sizing.rst`
-2026-12-25    acq_channel  placed, 32 delays    +0.955     0             -0.594     n/a         n/a    not recorded   `layout-1.rst`
-2026-12-25    wareham_acq  placed, 32 delays    +0.549     0             -0.640     n/a         n/a    not recorded   `layout-1.rst`
-2026-12-25    acq_channel  placed               +0.642     0             n/a        n/a         n/a    368,886        `layout-1.rst`
-2026-12-25    acq_channel  final (GDS)          +0.766     0             +0.095     2 tracks    0      380,806        `layout-1.rst`
-2026-12-25    wareham_acq  global route, first  -4.95      not recorded  n/a        14,947      n/a    not recorded   `layout-1.rst`
-2026-12-25    wareham_acq  final (GDS)          +0.575     0             +0.105     214 tracks  0      517,935        `layout-1.rst`
-2026-12-25    acq_channel  sign-off             +0.902     0             +0.086     n/a         0      380,806        `signoff-1.rst`
-2026-12-25    wareham_acq  sign-off             +0.107     0             +0.125     n/a         0      518,811        `signoff-1.rst`
-2026-12-25    wareham_acq  sign-off, mux fix    +0.025     0             +0.098     n/a         0      511,327        `mux-phase.rst`
-============  ===========  ===================  =========  ============  =========  ==========  =====  =============  ==========================
+==========  ===========  =====================  ========  ============  =======  ==========  ===  =============  ================
+date        level        stage reached          setup ns  TNS ns        hold ns  overflow    DRC  cell area um2  record
+==========  ===========  =====================  ========  ============  =======  ==========  ===  =============  ================
+2026-12-25  acq_channel  synthesis x3           n/a       n/a           n/a      n/a         n/a  n/a            `sizing.rst`
+2026-12-25  acq_channel  placed, 32 delays      +0.955    0             -0.594   n/a         n/a  not recorded   `layout-1.rst`
+2026-12-25  wareham_acq  placed, 32 delays      +0.549    0             -0.640   n/a         n/a  not recorded   `layout-1.rst`
+2026-12-25  acq_channel  placed                 +0.642    0             n/a      n/a         n/a  368,886        `layout-1.rst`
+2026-12-25  acq_channel  final (GDS)            +0.766    0             +0.095   2 tracks    0    380,806        `layout-1.rst`
+2026-12-25  wareham_acq  global route, first    -4.95     not recorded  n/a      14,947      n/a  not recorded   `layout-1.rst`
+2026-12-25  wareham_acq  final (GDS)            +0.575    0             +0.105   214 tracks  0    517,935        `layout-1.rst`
+2026-12-25  acq_channel  sign-off               +0.902    0             +0.086   n/a         0    380,806        `signoff-1.rst`
+2026-12-25  wareham_acq  sign-off               +0.107    0             +0.125   n/a         0    518,811        `signoff-1.rst`
+2026-12-25  wareham_acq  sign-off, mux fix      +0.025    0             +0.098   n/a         0    511,327        `mux-phase.rst`
+2026-12-25  wareham_acq  global route, x9       n/a       n/a           n/a      108-5,676   n/a  not recorded   `congestion.rst`
+2026-12-25  wareham_acq  ECO, 0.25 pF limit     -0.572    not recorded  +0.100   n/a         0    not recorded   `closure-1.rst`
+2026-12-25  wareham_acq  sign-off, partial      -0.003    -0.003        +0.073   n/a         n/a  not recorded   `closure-1.rst`
+2026-12-25  acq_channel  sign-off, release      +0.707    0             +0.099   n/a         0    382,280        `release-1.rst`
+2026-12-25  wareham_acq  global route, release  +0.563    0             +0.103   111 tracks  n/a  not recorded   `release-1.rst`
+2026-12-25  wareham_acq  sign-off, release      +0.439    0             +0.088   n/a         0    517,050        `release-1.rst`
+==========  ===========  =====================  ========  ============  =======  ==========  ===  =============  ================
 
 The hold figures of the placed rows are before the clock tree and hold
 repair. Overflow is the global router's count of tracks over the adjusted

@@ -13,16 +13,16 @@ acq_channel,synth_cells,17543
 acq_channel,timed_endpoints,29708
 acq_channel,wire_length_um,1.07407e+06
 wareham_acq,bench_hypothesis_cycles,33474
-wareham_acq,cell_area_um2,516979
+wareham_acq,cell_area_um2,517050
 wareham_acq,core_area_um2,6.32498e+06
 wareham_acq,die_area_um2,6.32498e+06
 wareham_acq,excepted_endpoints,1262
 wareham_acq,exceptions,29
-wareham_acq,hold_slack_ns,0.091201
+wareham_acq,hold_slack_ns,0.088375
 wareham_acq,max_delays_ns,8.6957
 wareham_acq,period_ns,8.6957
-wareham_acq,power_mw,90.4217
-wareham_acq,setup_slack_ns,0.431294
+wareham_acq,power_mw,90.4734
+wareham_acq,setup_slack_ns,0.438893
 wareham_acq,synth_cells,18599
 wareham_acq,timed_endpoints,48500
-wareham_acq,wire_length_um,4.237e+06
+wareham_acq,wire_length_um,4.23681e+06

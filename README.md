@@ -9,67 +9,88 @@ snapshot epoch. The block is built in IHP SG13G2 for a 115 MHz core at the
 slow corner (1.08 V, 125 C), as four hardened `acq_channel` partitions and
 the top `wareham_acq`.
 
-![Routed top level with its four partitions (wareham_acq)](runs/wareham_acq_routed.png)
+![Routed top level with its four partitions (wareham_acq, release run)](runs/wareham_acq_routed.png)
 
-The design is **not signed off yet**. The partition's last sign-off run
-gave SIGNOFF PASS; the top's last run is open on mutants and two crossing
-items, all on the pending list (`runs/mux-phase.rst`). Both levels reach GDS with clean DRC and LVS,
-and the open items are listed in `signoff/pending` and below.
+## Status: release 1.0, signed off
+
+Release 1.0 (`doc/release-1.0.rst`) is signed off. `make signoff` from a
+clean checkout of commit 6116c69 gave **SIGNOFF PASS** for `acq_channel`
+and for `wareham_acq`, and every own check of `make own-checks` passed
+(`runs/release-1.rst`). Two plan figures are missed and stay open in
+`signoff/pending`; sign-off does not judge either:
+
+* The top's global route ends with 111 tracks over capacity before
+  detailed routing, against none planned. Detailed routing ends with no
+  violations. Nine placement and fence changes were tried
+  (`runs/congestion.rst`).
+* The front end's pin registers take `clk_fe` 0.98 ns after the pin at the
+  slow corner, against the plan's 0.8 ns (`runs/closure-1.rst`).
 
 ## Targets and results
 
-Each figure names the run that made it (records in `runs/`).
+Every figure is from the release run of commit 6116c69 (`runs/release-1.rst`)
+unless the row names another run. Slack is the worst over all endpoints; the
+slow corner is 1.08 V and 125 C with maximum RC, the fast corner 1.32 V and
+-40 C with minimum RC.
 
-| Target | Limit | Partition | Top | Run |
-|---|---|---|---|---|
-| setup, func_hi, slow corner, 5% OCV | >= 0 | +0.902 ns | +0.025 ns; flat -0.130 ns (miss) | sign-off and flat timing (`runs/mux-phase.rst`) |
-| setup, func_lo / scan_shift, slow | >= 0 | +4.505 / +14.462 ns | +0.756 / +17.270 ns | sign-off |
-| hold, fast corner | >= 0 | +0.086 ns | +0.098 ns; flat +0.068 ns | sign-off and flat timing |
-| core skew across partitions and top | 0.7 ns | | 0.360 ns in every mode | flat timing |
-| core insertion, pin through the mux | 5.1 ns | 2.03 ns (partition tree) | 4.286 ns func_hi, 4.329 ns func_lo | flat timing |
-| mux output phase, slow corner | >= 4.3 ns | | high 4.349 ns, low 4.344 ns | flat timing |
-| partition starting utilization | 53% | 52.6% | | floorplan check in CI |
-| cell-free channels | 60 um | widest 20 um | | floorplan check in CI |
-| static IR drop per rail | 1.5% per level | 0.016% | 0.063% | sign-off |
-| hypothesis period | 34,000 cycles | 33,474 cycles | | bench, `test=workload` |
-| bias loop | 7 cycles | 6 edges, checked by assertion | | every bench run |
-| carrier phase accumulator | one cycle | checked by assertion | | every bench run |
-| clock switch, 20 each way, grids bit exact | pass | pass on RTL | | bench, `test=clock_switch` |
-| scan shift through every chain | pass | 4 chains pass | 24 chains pass | `runs/signoff-1.rst` |
-| DRC and LVS | clean | clean | clean (main rules) | sign-off |
-| size | 16,000 / 13,000 cells | 16,922 logic cells | 17,280 logic cells | `runs/sizing.rst` |
+| Target | Limit | `acq_channel` | `wareham_acq` |
+|---|---|---|---|
+| setup, func_hi, slow / fast | >= 0 | +0.707 / +2.741 ns | +0.439 / +3.166 ns |
+| setup, func_lo, slow / fast | >= 0 | +4.679 / +5.931 ns | +1.594 / +3.166 ns |
+| setup, scan_shift, slow / fast | >= 0 | +14.636 / +15.889 ns | +15.928 / +17.664 ns |
+| setup, scan_capture, slow / fast | >= 0 | +14.636 / +15.889 ns | +15.928 / +17.664 ns |
+| hold, every mode, slow / fast | >= 0 | +0.292 / +0.099 ns | +0.241 / +0.088 ns |
+| flat timing across the hierarchy, func_hi slow setup / fast hold | >= 0 | | +0.440 / +0.089 ns |
+| core skew, partitions and top, flat, every mode | 0.7 ns | | 0.614 ns slow, 0.344 ns fast |
+| core insertion, pin through the mux, slow | 5.1 ns | 2.03 ns (partition tree) | func_hi 4.600, func_lo 4.720, scan_shift and scan_capture 4.363 ns |
+| clock mux output phases, slow (flat) | >= 4.3 ns | | high 4.346, low 4.349 ns |
+| clock mux phases, routed netlist, slow-corner delays (simulation) | >= 4.3 ns | | high 4.352, low 4.344 ns |
+| clock switch, 20 each way mid-pass, grids bit exact | pass | | pass on RTL and on the routed netlist |
+| partition starting utilization | 53% | 52.6% | |
+| cell-free channels | 60 um | widest 20 um | |
+| static IR drop per rail | 1.5% per level | VDD 0.034%, VSS 0.019% | VDD 0.060%, VSS 0.046% |
+| hypothesis period | 34,000 cycles | 33,474 cycles | 33,474 cycles |
+| bias loop | 7 cycles | 6 edges, by assertion in every bench run | |
+| carrier phase accumulator | one cycle | by assertion in every bench run | |
+| scan shift through every chain | pass | 4 chains | 24 chains |
+| DRC (main rules) and LVS | clean | clean | clean |
+| outline | 1,060,000 / 6,400,000 um2 | 1,056,939 um2 | 6,324,980 um2 |
+| size, logic cells | planned 16,000 / 13,000 (sign-off ceilings 48,000 / 39,000) | 16,922 | 17,366 |
+| mutants caught (all / control) | 85% / 70% | 86.7% / 90% | 86.7% / 90% |
+| RTL coverage (lines / branches) | 90% | 100% / 100% | 99.6% / 99.2% |
 
-## Status
-
-The RTL is frozen at commit fc589b0 (`runs/freeze.rst`).
+The top's DRC ran with the kit's extra rules off, as its configuration
+states for a die of this size; the main rules ran in full. The planned sizes
+and why the counts differ from them are in `doc/specification.rst`
+("Sizes").
 
 ## What is open
 
-* Mutants at the top: 24 of the 30 drawn are caught, against 26; the
-  survivors are analysed in `signoff/pending`.
-* Two scan chains end on registers that a crossing names (the clock
-  select's synchronizer and a held AHB data register), so sign-off's
-  crossing check fails on them.
-* Flat timing misses setup by 0.130 ns in func_hi at the slow corner.
-* The capture-mode hold check across clock domains (scan capture) is not
-  built.
-* The clock switch simulation on the routed netlist with slow-corner delays
-  has not been run.
-* The `clk_fe` tree is 1.37 ns against the planned 0.8 ns; hold at the
-  front-end pins is met with delay, as the plan allows.
+* Global route overflow before detailed routing (above, and
+  `runs/congestion.rst`).
+* The pin registers' `clk_fe` insertion, 0.98 ns against the plan's 0.8 ns.
+* Four mutant survivors at the top: two equivalent by construction, and two
+  registers without reset that differ only in the first cycles after
+  power-up, which no project check sees (`runs/closure-1.rst`).
+* Cases of the interface's "Requests that meet" table whose exact cycle
+  cannot be chosen from the pins are stated but not tested
+  (`doc/interface.rst`).
 
 ## Using the repository
 
-You need the IHP SG13G2 PDK in `$PDK_ROOT`, OpenROAD, Yosys, Verilator,
-KLayout, Python 3 with NumPy, and the installed `signoff` command, which is
-the project's sign-off. The synthesis, layout, simulation and equivalence
-tools, their versions and the step each one runs are in `tools/README.rst`.
+You need the IHP SG13G2 PDK in `$PDK_ROOT`, OpenROAD with its flow scripts
+in `$FLOW_HOME`, Yosys, Verilator, KLayout, Python 3 with NumPy, and the
+installed `signoff` command, which is the project's sign-off. The synthesis,
+layout, simulation and equivalence tools, their versions and the step each
+one runs are in `tools/README.rst`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design and bench checks, the partition's flow through global placement with its constraint, macro and supply checks, equivalence of that netlist with the RTL, the early sign-off checks of both levels, and the floorplan check |
+| `make ci` | the test command: sign-off's lock, design, bench, mutants and coverage checks of both levels, the partition's flow through global placement with its constraint, macro and supply checks, equivalence of that netlist with the RTL, the early sign-off checks of both levels, and the floorplan check |
 | `make bench` | the top-level testbench, every run |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff run` on the partition and on the top |
+| `make signoff` | every level from a clean checkout to GDS, `signoff run` on the partition and on the top, then `make own-checks` |
+| `make own-checks` | the model and unit tests, the four-state reset check, scan shift through every chain, flat timing across the hierarchy, the TopMetal2 spacing check and the clock switch on the routed netlist |
+| `make handoff` | after `make signoff`: GDS, LEF, Liberty, netlists, SPEF, stand-alone SDC, timing, power and IR reports and a manifest of each level in `build/handoff` |
 | `make synth-channel`, `make synth-top` | synthesis of one level |
 | `make place-channel`, `make place-top` | layout through placement |
 
@@ -78,8 +99,9 @@ is missing.
 
 ## Documents
 
-* `doc/specification.rst`: the design, its clocks, floorplan and budgets
-* `doc/interface.rst`: ports, registers, resets and the bit-exact computation
+* `doc/specification.rst`: the design, its clocks, floorplan, budgets and sizes
+* `doc/interface.rst`: ports, registers, resets, requests that meet and the bit-exact computation
 * `doc/design_review.rst`: review findings and the test or run for each
-* `doc/integration.rst`: views and notes for chip integration
+* `doc/integration.rst`: the chip team's guide to the hand-off
+* `doc/release-1.0.rst`: what release 1.0 holds and how it was signed off
 * `runs/`: the runs table and a record of each run that decided something
