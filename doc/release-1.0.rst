@@ -51,3 +51,10 @@ What is open
   are stated but not tested (`doc/interface.rst`, "Requests that meet").
 
 Both first items are in `signoff/pending`. Sign-off judges neither.
+
+Since the epoch counts `clk_fe` cycles, a profile at the largest
+PROFILE_SHIFT of 24 spans 6.56 s in func_hi and 16.4 s in func_lo, where it
+spanned 13 s and more in decimated samples. The processor reloads
+PROFILE_START and the profile within that span (`doc/interface.rst`, "Bias
+search"). A wider shift would need a wider fraction in `bias_model` and was
+not made.

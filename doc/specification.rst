@@ -439,9 +439,10 @@ recorder bus.
      - between the partition rows: all top logic and top SRAMs
    * - south and north channels, 150 um wide
      - between the partitions. The south one carries the front-end and
-       clock pins and the front end's pin registers, with `fe_capture` in a
-       strip of the band 1,050 um wide and 150 um high above it. The north
-       one carries the AHB pins and their port registers.
+       clock pins and the `clk_fe` test mux, with `fe_capture`, its pin
+       registers included, in a strip of the band 1,050 um wide and 150 um
+       high above it. The north one carries the AHB pins and their port
+       registers.
 
 One partition LEF serves all four orientations. Its ports sit on the
 band-facing edge, on the half nearest the die's vertical centre line, so
@@ -474,8 +475,9 @@ every core register lands within the skew budget. The `clk_trk` tree is
 balanced over the die width so that the recorder's two stages and the
 handoff registers arrive within 300 ps of their mean. The front end's four
 pin registers take `clk_fe` from a leaf of their own at the `clk_fe` test
-mux, under 0.8 ns from the pin, because the front-end input has only 1.0 ns
-of minimum delay at the pin. The rest of the `clk_fe` tree reaches
+mux, because the front-end input has only 1.0 ns of minimum delay at the
+pin. The plan gives them 0.8 ns; the release layout reaches 0.98 ns, with
+the registers in the band. The rest of the `clk_fe` tree reaches
 `fe_capture` in the band, about 1.4 ns from the pin. The south channel
 cannot hold `fe_capture`: its edges lie along two partition outlines that
 block every layer, and its mouth carries the wires of the lower partitions'

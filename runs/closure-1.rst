@@ -132,15 +132,18 @@ The skew is larger than before, and within the 0.7 ns target.
 clk_fe
 ------
 
-The front end's sinks sit in a strip of the band above the south channel,
-and the four pin registers beside the south pins hung on a leaf of that
-tree in the band, so their clock came back down the channel 1.46 ns after
-the pin, and fe_i and fe_q took two delay cells each for hold. They now
-take a buffer of their own at the clk_fe test mux (``flow/cts_top.tcl``),
-and reach 0.98 ns at the slow corner; the rest of the tree reaches the band
-at 1.40 ns. The plan's 0.8 ns assumed the front end in the south channel,
-which ``congestion.rst`` shows the channel cannot hold; the pin registers
-stay 0.18 ns over it, with the test mux 265 um up the channel from the pin.
+The front end's sinks sit in a strip of the band above the south channel.
+In the first layouts the four pin registers stood beside the south pins but
+hung on a leaf of the tree in the band, so their clock came back down the
+channel 1.46 ns after the pin, and fe_i and fe_q took two delay cells each
+for hold. They now take a buffer of their own at the clk_fe test mux
+(``flow/cts_top.tcl``), and reach 0.98 ns at the slow corner; the rest of
+the tree reaches its registers at 1.40 ns on average. In the release layout
+the placer put the pin registers in the band with the rest of the front end
+(x 1,657 um, y 750 um, about 750 um from the pins), with the test mux 514 um
+up the channel. The plan's 0.8 ns assumed the front end in the south
+channel, which ``congestion.rst`` shows the channel cannot hold; a fence of
+their own at the pins for the four registers was not tried.
 
 Scan capture
 ------------

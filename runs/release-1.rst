@@ -67,15 +67,15 @@ Own checks
 
 Flat timing across the hierarchy, from sign-off's netlists and parasitics:
 
-=================  =====  =====  =====  =========  =====  =====
-mode, corner       setup  hold   skew   insertion  high   low
-=================  =====  =====  =====  =========  =====  =====
-func_hi slow       0.440  0.241  0.614  4.600      4.346  4.349
-func_hi fast       3.147  0.089  0.344  2.014      4.351  4.344
-func_lo slow       1.527  0.241  0.614  4.720      8.137  8.154
-scan_shift slow    15.928 0.241  0.614  4.363
-scan_capture slow  15.928 0.241  0.614  4.363
-=================  =====  =====  =====  =========  =====  =====
+=================  ======  =====  =====  =========  =====  =====
+mode, corner       setup   hold   skew   insertion  high   low
+=================  ======  =====  =====  =========  =====  =====
+func_hi slow       0.440   0.241  0.614  4.600      4.346  4.349
+func_hi fast       3.147   0.089  0.344  2.014      4.351  4.344
+func_lo slow       1.527   0.241  0.614  4.720      8.137  8.154
+scan_shift slow    15.928  0.241  0.614  4.363
+scan_capture slow  15.928  0.241  0.614  4.363
+=================  ======  =====  =====  =========  =====  =====
 
 "high" and "low" are the clock mux's output phases; insertion runs from the
 clock pin through the mux to the latest core register.
