@@ -17,8 +17,8 @@ step passed:
    clock_switch_routed: PASS
 
 The clone had no copy of the locked limits beside it, so the lock check had
-nothing to compare ("there is no ../shared/lock"); it passed in the working
-tree on the same commit. The record check wrote the figures to
+nothing to compare and reported N/A; it passed in the working tree on the
+same commit. The record check wrote the figures to
 ``runs/signoff.csv`` rather than comparing them, as ``--record`` does. The
 layouts are the same files as those of the last working runs: the merged
 GDS of both levels had the same SHA-256 in the clone and in the working
