@@ -5,6 +5,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 -include flow/flow.mk
+include eco/profile_span/profile_span.mk
 
 CHANNEL_DIR ?= build/acq_channel
 TOP_DIR ?= build/wareham_acq

@@ -1,12 +1,7 @@
 # Wareham-ACQ top level
-include = "signoff/wareham_acq.limits.toml"
+include = ["signoff/wareham_acq.limits.toml", "signoff/wareham_acq.common.toml"]
 design = "design.json"
 patience = 3
-
-# The kit's extra DRC rules run on one core and take over an hour on a die
-# of this size; the main rules still run in full.
-[decks]
-extra_rules = false
 
 # Partition views, which a run can take from elsewhere with -D channel=FOLDER
 [vars]
@@ -16,134 +11,3 @@ channel = "build/acq_channel"
 synth = "build/wareham_acq/synth.v"
 def = "build/wareham_acq/final.def"
 gds = "build/wareham_acq/final.gds"
-
-# The layout uses the PDK's own technology and cell LEF, whose TopVia1
-# generate rule the power grid needs.
-[platform]
-lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
-
-[[mode]]
-name = "func_hi"
-sdc = ["constraints/wareham_acq_func_hi.sdc"]
-
-[[mode]]
-name = "func_lo"
-sdc = ["constraints/wareham_acq_func_lo.sdc"]
-
-[[mode]]
-name = "scan_shift"
-sdc = ["constraints/wareham_acq_scan_shift.sdc"]
-
-[[mode]]
-name = "scan_capture"
-sdc = ["constraints/wareham_acq_scan_capture.sdc"]
-
-# Scan ports and tester-driven ports in the test modes
-[[timing.port]]
-name = "*"
-modes = ["scan_shift", "scan_capture"]
-input_pct = [0, 40]
-output_pct = [0, 40]
-
-# Unread chain outputs in the functional modes
-[[timing.port]]
-name = "scan_out*"
-modes = ["func_hi", "func_lo"]
-output_ns = [0.0, 1.0]
-
-# Snapshot and profile memories
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-
-# Hardened search channel
-[[macro]]
-name = "acq_channel"
-lef = "$channel/acq_channel.lef"
-gds = "$channel/final.gds"
-lib = { slow = "$channel/acq_channel_slow.lib", typical = "$channel/acq_channel_typ.lib", fast = "$channel/acq_channel_fast.lib" }
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement; the RTL ties scan_out low"
-
-# Lockup latch between the clk_uso flops at the head of a scan chain and the rest of that chain
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "the scan stitcher puts a lockup latch, open while the leading domain's clock is low, where a chain passes from the clock mux's clk_uso synchronizer flops to the clk_fe flops; it holds scan data for half a cycle and is off the functional paths"
-
-# AHB inputs that the slave does not need
-[[allow]]
-what = "unread_input"
-names = ["haddr[31]", "haddr[30]", "haddr[29]", "haddr[28]", "haddr[27]", "haddr[26]", "haddr[25]", "haddr[24]", "haddr[23]", "haddr[22]", "haddr[21]", "haddr[20]", "haddr[19]", "haddr[18]", "haddr[17]", "haddr[16]", "haddr[1]", "haddr[0]", "hburst", "hprot", "htrans[0]"]
-reason = "haddr[31:16] is ignored and every access is a word, bursts are taken beat by beat as single transfers, protection is not checked, and NONSEQ and SEQ are treated alike"
-
-# Clock domain crossings
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_access_guard_ahb.closed", "u_access_guard_core.closed", "u_capture_guard_core.closed", "u_capture_guard_fe.closed", "u_handoff_guard_core.closed", "u_handoff_guard_trk.closed"]
-reason = "closed flags of the crossing guards, each taken into the other side by a two-flop synchronizer before that side clears its pointer or toggle"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ahb_regs.request_toggle", "u_core_regs.ack_toggle", "u_fe_capture.word_toggle", "u_snapshot_ctrl.capture_request", "u_fe_capture.u_request_sync.q"]
-reason = "request, acknowledge and word toggles of the AHB, capture and front-end handshakes, each through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_handoff_if.read_gray", "u_handoff_if.write_gray"]
-reason = "Gray-coded pointers of the four-entry handoff FIFO, one bit changing per write or read"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core_regs.decimation"]
-reason = "decimation setting, written only while no capture runs and applied by the decimator at the next sum boundary"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core_regs.irq"]
-reason = "level interrupt, synchronized into hclk"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core_regs.clock_select", "u_clock_mux.u_sys_sync.q", "u_clock_mux.u_uso_sync.q"]
-gated_by = ["u_core_regs.clock_select", "u_clock_mux.u_sys_sync.q", "u_clock_mux.u_uso_sync.q"]
-reason = "clock mux requests: each is the core's select interlocked with the other source's enable, both from the core's clock while that source runs it, into the source's two-flop synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "hresetn", "trk_rst_n", "u_ahb_regs.core_soft_reset", "u_ahb_regs.fe_soft_reset", "u_ahb_reset.held", "u_core_reset.held", "u_fe_reset.held", "u_trk_reset.held"]
-modes = ["func_hi", "func_lo"]
-reason = "pin and soft resets assert asynchronously and release through a reset synchronizer in each receiving clock"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_fe_capture.word", "u_fe_capture.epoch"]
-reason = "front-end word and snapshot epoch are held until the next word toggle, which the core synchronizes before it reads them"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ahb_regs.request_write", "u_ahb_regs.request_wdata", "u_ahb_regs.request_addr"]
-reason = "AHB request is held in the hclk domain until the core's acknowledge returns, and the core reads it after the synchronized request toggle"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_core_regs.response_error", "u_core_regs.response_rdata"]
-reason = "core response is held until the next request, and the AHB side reads it after the synchronized acknowledge toggle"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_handoff_if.entry"]
-reason = "handoff FIFO entries are written before the Gray write pointer moves, and read in clk_trk only behind the synchronized pointer"
-
-[[crossing]]
-scheme = "other"
-from = ["*"]
-to = ["scan_out"]
-modes = ["func_hi", "func_lo"]
-reason = "chain ends of the top's own chains in clk_fe, hclk and clk_trk reach scan_out, which is timed on the core clock but read only in scan_shift"
