@@ -2,10 +2,11 @@ Design review
 =============
 
 The plan was reviewed before design work by reading it against the
-requirements, with concrete cases worked through it. A second review of
-the plan added cases R2-1 to R2-6. Each row gives the failing case, its
-severity, the fix, and the test or run that covers it. Bench runs are named
-by their plusargs (``test=...``) in ``tb/wareham_acq_tb.sv`` and
+requirements, with concrete cases worked through it. A second review of the
+plan added cases R2-1 to R2-6, and the review of the profile span change
+after release 1.0 added DR-17 to DR-22. Each row gives the failing case,
+its severity, the fix, and the test or run that covers it. Bench runs are
+named by their plusargs (``test=...``) in ``tb/wareham_acq_tb.sv`` and
 ``tb/wareham_acq_cases.svh``, and the check that shows a case is named by
 its task or by the text of its failure message.
 
@@ -224,3 +225,97 @@ Second review
        EPOCH is the count at the edge that takes the snapshot's first input
        sample at the pins. The RTL was changed for this after the freeze.
      - bench: ``test=capture``
+
+Profile span change
+-------------------
+
+Release 1.1 widens the range of PROFILE_SHIFT from 0 to 24 into 0 to 28,
+as an ECO on the routed release 1.0 top (specification, "Profile
+interpolation"). Its plan was reviewed against the requirements and the
+release design in the same way. The rows below name the
+checks that cover each case. They run on the ECO's patched copy and
+layout, and no run of them is recorded in ``runs/`` yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-17
+     - The patch moves the shift limit from 24 to 28, so the release's
+       gates that compare the shift with 24 and force it to 24 are
+       replaced, and the old gates of the fraction and multiplier cones are
+       left driving only replaced registers. The ECO takes them out as dead
+       gates, which removes release cells, and the frozen placement check
+       fails on every removed cell while the except list holds only the
+       new flops.
+     - serious
+     - The ECO configuration's except list also names the removed dead
+       gates and the fill cells that new cells displace, each with its
+       reason. The ECO's goal is that no release cell moves and none is
+       removed beyond those.
+     - the frozen check of ``signoff/wareham_acq_profile_span.toml``, its
+       except list and its cells_removed figure
+   * - DR-18
+     - Clock leaves were built to 8 sinks, which is the kit's fanout limit.
+       Below the multiply clock gate the 61 sinks (product 32, multiplier
+       24, steps 5) become 65, more than eight leaves can take, so a new
+       flop hung on its neighbour's leaf breaks the limit on a clock net
+       that repair does not buffer. The reset and ``scan_en`` nets gain
+       pins as well.
+     - serious
+     - The ECO stage finds, by query, a nearby leaf of the flop's branch
+       that drives fewer than 8 sinks. Where no leaf has room it adds one
+       leaf buffer on the branch's parent net, listed in the except list.
+       The reset and ``scan_en`` nets get fanout, slew and load repair like
+       any changed net.
+     - sign-off's electrical check on the ECO layout; flat timing's skew
+       and insertion in every mode
+   * - DR-19
+     - A model word takes s + 11 cycles, so 39 at shift 28, where the
+       change's plan counted 35. Four sweeps started together wait longer
+       than the plan stated.
+     - minor
+     - The documents give s + 11 core cycles and 4 x 39 cycles for four
+       sweeps started together at shift 28. Only the first pass of a sweep
+       waits.
+     - the ECO bench run ``test=profile_span``, which starts four sweeps
+       together at shift 28
+   * - DR-20
+     - At shift 28 no clamp can act, because j never exceeds 15. With
+       PROFILE_START 40,920,000 edges (one second in func_hi) ahead of the
+       epoch, delta is 4,254,047,296 and E comes from segment 15 at 0.848
+       of its length, not the end value that the interface gave for an
+       epoch before PROFILE_START. The profile repeats after 104.96 s in
+       func_hi.
+     - minor
+     - The interface states that at shift 28 there is no clamp and the
+       profile repeats every 2^32 edges, and what an epoch before
+       PROFILE_START gives.
+     - the ECO bench run ``test=profile_span``: the case at shift 28 whose
+       delta wraps modulo 2^32
+   * - DR-21
+     - Bench cases at shifts 24, 25, 27, 28 and 31 pass an RTL whose limit
+       compare is off by one, which uses shift 29 as it stands and takes
+       only 30 and 31 as 28. Cases in segments 0 and 15 pass a clamp
+       branch whose multiplier stays 24 bits wide, yet at shift 25 with
+       slope 2^20 and delta 2^32 - 1 it gives 524,287 in place of
+       1,048,575.
+     - minor
+     - Cases at every shift from 24 to 31, and a delta past segment 15 at
+       shifts 25 and 27.
+     - the ECO bench run ``test=profile_span``: shifts 24 to 31, and the
+       deltas past segment 15 at 25 and 27
+   * - DR-22
+     - The top smoke test writes shift 30 and predicts the model word with
+       a clamp of its own at 24, so against the patched RTL it expects
+       about 16 times the excess that the RTL forms.
+     - minor
+     - A test that predicts with its own clamp at 24 is changed in the
+       patch or marked as a release 1.0 test.
+     - the patched top smoke test and the patched release bench runs, run
+       on the patched copy

@@ -6,6 +6,10 @@ Wareham-ACQ (`wareham_acq`) and of its search-channel partition
 (`acq_channel`). You can build a testbench or a reference model from it
 alone. All numbers are exact unless they are marked as typical.
 
+It covers release 1.0 and release 1.1. The two differ only in the range of
+PROFILE_SHIFT that the profile interpolation uses, and in what follows from
+it (Bias search).
+
 Conventions
 -----------
 
@@ -393,19 +397,59 @@ the model frequency word
   Fm = BASE_FREQ + E
 
 where E interpolates the channel's profile at the snapshot epoch. With
-delta = EPOCH - PROFILE_START (modulo 2^32), s = PROFILE_SHIFT (0 to 24),
-j = delta >> s and f = delta - (j << s): if j > 15, j = 15 and
-f = 2^s - 1. Profile entry 16 c + j holds V (bits [31:0], signed) and
-slope (bits [63:32], signed), and
+delta = EPOCH - PROFILE_START (modulo 2^32), s = PROFILE_SHIFT limited to
+the release's largest shift (table below), j = delta >> s and
+f = delta - (j << s). If j > 15, the clamp sets j = 15 and f = 2^s - 1.
+Profile entry 16 c + j holds V (bits [31:0], signed) and slope (bits
+[63:32], signed), and
 
   E = V + ((slope x f) >> s)   (signed, taken modulo 2^32)
 
 PROFILE_START is an epoch count, so a segment is 2^s cycles of `clk_fe`
-and the slope is the change of E over one segment. At s = 24 a channel's
-16 segments span 2^28 cycles, which is 6.56 s at 40.92 MHz and 16.4 s at
-16.368 MHz. Past the end of segment 15, and before PROFILE_START, E holds
-the end value of segment 15, so you must move PROFILE_START and reload the
-profile before the epoch leaves the span.
+and the slope is the change of E over one segment. The largest shift and
+the span of a channel's 16 segments at that shift depend on the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 26 36
+
+   * - Release
+     - s
+     - Clamp
+     - Span at the largest s
+   * - 1.0
+     - 0 to 24, PROFILE_SHIFT above 24 is taken as 24
+     - at every s, when j > 15
+     - 2^28 cycles: 6.56 s at 40.92 MHz (func_hi), 16.4 s at 16.368 MHz
+       (func_lo)
+   * - 1.1
+     - 0 to 28, PROFILE_SHIFT above 28 is taken as 28
+     - at s = 0 to 27, when j > 15. None at s = 28, where j never
+       exceeds 15.
+     - 2^32 cycles, the whole wrap of the epoch counter: 104.96 s in
+       func_hi, 262.40 s in func_lo
+
+Where the clamp acts, E holds the end value of segment 15 past the end of
+segment 15, and also before PROFILE_START, where delta wraps to a count
+near 2^32. You must move PROFILE_START and reload the profile before the
+epoch leaves the span, which in release 1.0 means at least once every
+6.56 s in func_hi and every 16.4 s in func_lo.
+
+At s = 28 in release 1.1 there is no clamp, and the profile repeats every
+2^32 edges of `clk_fe`. An epoch before PROFILE_START falls in a late
+segment and does not hold the end value. For example, with PROFILE_START
+40,920,000 edges (one second in func_hi) ahead of the epoch, delta is
+4,254,047,296, so j = 15 and f = 227,515,456 (0.848 of the segment). Set
+PROFILE_START at or before the first epoch that the profile must serve. An
+occultation that lasts longer than 104.96 s in func_hi still needs one
+move of PROFILE_START and a reload of the profile.
+
+The interpolator in `bias_ctrl` forms the model word of one sweep at a
+time and takes s + 11 core cycles for it: at most 35 in release 1.0 and
+39 in release 1.1. Sweeps started together are served in turn, so four
+sweeps started together at s = 28 take 4 x 39 = 156 cycles in all. The
+word is formed once, at the start, so only the first pass of a sweep waits
+for it.
 
 The bias of index i is o(i) = 0, +1, -1, +2, -2 and so on (i odd gives
 +(i+1)/2, i even gives -(i/2)), and the pass of index i runs at
@@ -473,7 +517,9 @@ offset  name           type  bits
 0x0C    THRESHOLD      RW    [31:0]
 0x10    PRN            RW    [5:0]
 0x14    PROFILE_START  RW    [31:0]
-0x18    PROFILE_SHIFT  RW    [4:0] (values above 24 are taken as 24)
+0x18    PROFILE_SHIFT  RW    [4:0]; the interpolator takes values above 24
+                             as 24 in release 1.0, and above 28 as 28 in
+                             release 1.1
 0x1C    SWEEP_CMD      WO    [0] start, [1] stop
 0x20    SWEEP_STATUS   RO    [0] running, [1] detected, [2] no detection,
                              [13:8] index of the current or last pass
@@ -781,7 +827,10 @@ names the bench run that shows the case.
    * - Replay, interpolator
      - Replay start while started sweeps still wait for their bias 0 words
      - The first pass waits until every started sweep has loaded bias 0.
-     - ``test=collisions``
+       The interpolator serves the sweeps in turn, s + 11 core cycles
+       each (Bias search).
+     - ``test=collisions``; in release 1.1 at s = 28, the ECO bench run
+       ``test=profile_span``
    * - Replay, `bias_load`
      - Sweep start while a replay runs
      - The passes keep their period and do not wait. The channel runs the

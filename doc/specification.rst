@@ -16,6 +16,14 @@ memories of its own.
 The RTL is frozen at commit fc589b0. A later RTL change needs a reason from
 a report, a review or a failing test, named in its commit.
 
+Release 1.1 widens the profile shift in `bias_model` (see "Profile
+interpolation") as an ECO on the routed release 1.0 top. Its RTL and test
+changes are patches in `eco/profile_span/` that make applies to a copy, so
+the RTL in `rtl/` stays that of release 1.0 and make still rebuilds the
+release 1.0 layout. The ECO places its new cells in free sites and moves
+no release cell, and it has its own sign-off configuration,
+`signoff/wareham_acq_profile_span.toml`.
+
 What you see at the ports and registers, and the exact computation of the
 grid, are in the interface document (`doc/interface.rst`). This document
 gives the structure, clocking, floorplan and budgets.
@@ -300,6 +308,50 @@ timing") and takes 6 edges from the last grid write to the first
 accumulate with the new word, against 7 allowed. The model Doppler and the
 next bias word are formed during the pass, so the loop holds only a
 compare and a mux.
+
+Profile interpolation
+~~~~~~~~~~~~~~~~~~~~~
+
+The model word of a sweep is formed once, when the sweep starts, by one
+interpolator in `bias_ctrl` (`bias_model`) that serves the four channels
+in turn. It splits the epoch's distance from PROFILE_START into a segment
+and a fraction, reads the segment's profile entry, and multiplies the
+slope by the fraction in a shift-add multiplier that takes one cycle a
+bit. A word takes s + 11 core cycles at shift s. Only the first
+pass of a sweep waits for it, and the bias loop does not include it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Shift s
+     - Segment clamp
+     - Fraction and multiplier
+     - Cycles a word, at the largest s
+     - Four sweeps started together, at the largest s
+   * - 1.0
+     - 0 to 24 (PROFILE_SHIFT above 24 taken as 24)
+     - at every s
+     - 24 bits
+     - 35
+     - 4 x 35 = 140
+   * - 1.1
+     - 0 to 28 (PROFILE_SHIFT above 28 taken as 28)
+     - at s up to 27, none at 28
+     - 28 bits
+     - 39
+     - 4 x 39 = 156
+
+The product stays 32 bits in both releases, because (slope x f) >> s is
+no larger in magnitude than the slope for f < 2^s. At the largest shift of
+release 1.0 a channel's 16 segments span 2^28 `clk_fe` cycles (6.56 s in
+func_hi, 16.4 s in func_lo), and the clamp holds the end value of segment
+15 outside that span. At 28 they span 2^32 cycles, the whole wrap of the
+epoch counter (104.96 s in func_hi, 262.40 s in func_lo), so no clamp is
+in effect there and the profile repeats every 2^32 edges. The interface
+document ("Bias search") gives what this means for an epoch before
+PROFILE_START. The register map, the interpolation formula, the bias loop
+and the hypothesis period are the same in both releases.
 
 Clocks and modes
 ----------------

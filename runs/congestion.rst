@@ -76,4 +76,10 @@ SRAMs, and the rows round the profile SRAM, whose outline blocks the lower
 metals across 790 um of the band's middle. Both are fixed by the
 floorplan of the specification; moving the profile SRAM or widening the
 end strips would change the outline, and the partitions' pin rows would
-need their own layout run. Neither was tried in this session.
+need their own layout run.
+
+The nine runs above changed only the front end's region and density and
+the placer's mode. Neither floorplan change was tried: the profile SRAM,
+the end strips, the outline and the partitions' pin rows stayed as the
+specification places them in every run, and the release layout keeps them
+so.

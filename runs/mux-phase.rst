@@ -47,4 +47,4 @@ Both are in `signoff/pending`. The sign-off verdict of this run:
   SIGNOFF FAIL wareham_acq (not signed off): 28 passed; failed: crossings; open: mutants
 
 It fails only on the new crossing item, which is listed with this commit.
-The flat setup path was not traced to its cause in this session.
+The flat setup path was not traced to its cause in this run.
