@@ -21,8 +21,8 @@ CHANNEL_SDC_FILES := $(foreach mode,$(MODES),constraints/acq_channel_$(mode).sdc
 # Last layout of the CI flow
 CHANNEL_CI_LAYOUT := $(CHANNEL_DIR)/scan_stitch.def
 
-.PHONY: tm2-spacing clock-switch-routed own-checks unit-tests reset-xcheck scan-shift flat-timing handoff ci-model help synth-channel synth-top bench equiv-channel early early-channel early-top \
-	check-channel-placed check-floorplan ci ci-design ci-design-top ci-design-channel ci-layout signoff signoff-channel signoff-top
+.PHONY: tm2-spacing clock-switch-routed own-checks unit-tests reset-xcheck scan-shift flat-timing handoff handoff-1.0 ci-model help synth-channel synth-top bench equiv-channel early early-channel early-top \
+	check-channel-placed check-floorplan ci ci-design ci-design-top ci-design-channel ci-design-eco ci-layout signoff signoff-channel signoff-top
 
 help:
 	@echo "synth-channel synth-top bench equiv-channel early ci signoff"
@@ -87,6 +87,11 @@ ci-design-top: | build
 ci-design-channel: | build
 	signoff run signoff/acq_channel.toml -j 4 --only $(CI_CHECKS) --out build/signoff/ci-acq_channel
 
+# The patched copy of the profile span ECO
+ci-design-eco: eco-check-patches
+	$(MAKE) eco-patches
+	signoff run signoff/wareham_acq_profile_span.toml -j 3 --only $(CI_CHECKS) --out build/signoff/ci-wareham_acq_profile_span
+
 ci-model:
 	python3 model/check_model.py
 
@@ -98,11 +103,11 @@ ci-layout: | build
 	$(MAKE) check-floorplan
 
 ci: ci-model | build
-	$(MAKE) -j3 ci-design-top ci-design-channel ci-layout
+	$(MAKE) -j4 ci-design-top ci-design-channel ci-design-eco ci-layout
 
 # Full sign-off of both levels, then the project's own checks on the
 # netlists and parasitics that sign-off exported
-signoff: signoff-channel signoff-top own-checks
+signoff: signoff-channel signoff-top own-checks signoff-eco own-checks-eco
 
 own-checks: unit-tests reset-xcheck scan-shift flat-timing tm2-spacing clock-switch-routed
 
@@ -129,7 +134,7 @@ clock-switch-routed:
 
 # Hand-off views for chip integration
 HANDOFF_DIR := build/handoff
-HANDOFF_WORK := $(HANDOFF_DIR)/work
+HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_RUN = $(PNR) -threads 4 -no_init -exit
 HANDOFF_EXTRACT = openroad -threads 4 -no_init -exit
 HANDOFF_CORNERS := slow typ fast
@@ -144,8 +149,9 @@ handoff_session = echo "$(4) -> $(HANDOFF_WORK)/$(1)/$(5).log"; \
 	  $(HANDOFF_RUN) $(4) > $(HANDOFF_WORK)/$(1)/$(5).log 2>&1 || { tail -30 $(HANDOFF_WORK)/$(1)/$(5).log; exit 1; }; \
 	grep -E '^(Mode|Wrote|Power|Total|Leaving|Note)' $(HANDOFF_WORK)/$(1)/$(5).log || true
 
-# Views, netlists, parasitics, constraints, reports and manifest of one level
-# $(call hand_off,LEVEL,BUILD,OTHER_SIGNOFF_REPORTS)
+# Views, netlists, parasitics, constraints, reports and manifest of one level, with its sign-off
+# run under build/signoff/SIGNOFF_NAME (the level's name unless given)
+# $(call hand_off,LEVEL,BUILD,OTHER_SIGNOFF_REPORTS,SIGNOFF_NAME)
 define hand_off
 	@echo "Hand-off of $(1) from $(2) to $(HANDOFF_DIR)/$(1)"
 	@mkdir -p $(HANDOFF_DIR)/$(1)/reports $(HANDOFF_WORK)/$(1)
@@ -162,15 +168,22 @@ define hand_off
 	  $(call handoff_session,$(1),$(2),MODE=$$mode CORNER=$$corner SDC_FILE=constraints/$(1)_$$mode.sdc,flow/handoff_sdc.tcl,sdc_$${mode}_$$corner); \
 	  $(call handoff_session,$(1),$(2),MODE=$$mode CORNER=$$corner,flow/handoff_timing.tcl,timing_$${mode}_$$corner); \
 	done; done
-	python3 flow/handoff_slack.py $(1) --work $(HANDOFF_WORK)/$(1) --signoff build/signoff/$(1)/report.json \
+	python3 flow/handoff_slack.py $(1) --work $(HANDOFF_WORK)/$(1) --signoff build/signoff/$(or $(4),$(1))/report.json \
 	  --modes $(call handoff_modes,$(1)) --corners $(HANDOFF_CORNERS) --out $(HANDOFF_DIR)/$(1)/reports/$(1)_slack.txt
-	@$(call handoff_session,$(1),$(2),MODE=func_hi ACTIVITY=build/signoff/$(1)/activity/activity.tcl \
+	@$(call handoff_session,$(1),$(2),MODE=func_hi ACTIVITY=build/signoff/$(or $(4),$(1))/activity/activity.tcl \
 	  PARTITION_POWER=$(HANDOFF_WORK)/acq_channel/power_total.txt,flow/handoff_power.tcl,power)
-	python3 flow/handoff_manifest.py $(1) --folder $(HANDOFF_DIR)/$(1) --signoff build/signoff/$(1)/report.json \
+	python3 flow/handoff_manifest.py $(1) --folder $(HANDOFF_DIR)/$(1) --signoff build/signoff/$(or $(4),$(1))/report.json \
 	  $(if $(3),--also $(3))
 endef
 
-handoff: $(TOP_DIR)/final.gds views-top views-channel
+# Release 1.1, the top from the profile span ECO's layout, and release 1.0
+handoff: $(ECO_DIR)/final.gds views-eco views-channel
+	rm -rf $(HANDOFF_DIR)
+	$(call hand_off,acq_channel,$(CHANNEL_DIR),build/signoff/wareham_acq_profile_span/report.json)
+	$(call hand_off,wareham_acq,$(ECO_DIR),,wareham_acq_profile_span)
+
+handoff-1.0: HANDOFF_DIR := build/handoff-1.0
+handoff-1.0: $(TOP_DIR)/final.gds views-top views-channel
 	rm -rf $(HANDOFF_DIR)
 	$(call hand_off,acq_channel,$(CHANNEL_DIR),build/signoff/wareham_acq/report.json)
 	$(call hand_off,wareham_acq,$(TOP_DIR))
