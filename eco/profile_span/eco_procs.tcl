@@ -796,8 +796,16 @@ proc write_change_lists {removed_gates report} {
     puts $handle ""
     close $handle
   }
-  note_figure $report "cells added [llength $added], removed [expr {[llength $removed_gates] + [llength $::removed_fill]}] ([llength $removed_gates] dead gates and diodes, [llength $::removed_fill] fill), leaf buffers added [llength $::leaf_buffers]"
-  note_figure $report "leaves used: [lsort -unique $::leaves_used]"
+  set fill 0
+  foreach name $added {
+    if {[string match sg13g2_fill* [[[$block findInst $name] getMaster] getName]]} {
+      incr fill
+    }
+  }
+  note_figure $report "cells added [expr {[llength $added] - $fill}] and fill cells added $fill, cells removed [llength $removed_gates] (dead gates and diodes) and fill cells removed [llength $::removed_fill], leaf buffers added [llength $::leaf_buffers]"
+  if {[llength $::leaves_used]} {
+    note_figure $report "leaves used: [lsort -unique $::leaves_used]"
+  }
 }
 
 # Report, for each changed register's cone, how far its cells went from their targets and what
