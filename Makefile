@@ -118,6 +118,7 @@ unit-tests:
 	python3 model/check_model.py
 	tests/clock_mux/run.sh
 	tests/channel/run.sh
+	tests/top/run.sh
 
 reset-xcheck:
 	$(reset_xcheck)

@@ -1159,7 +1159,7 @@ diff -ruN a/tests/gen_cases.py b/tests/gen_cases.py
 diff -ruN a/tests/top/top_smoke_tb.sv b/tests/top/top_smoke_tb.sv
 --- a/tests/top/top_smoke_tb.sv
 +++ b/tests/top/top_smoke_tb.sv
-@@ -290,8 +290,8 @@
+@@ -304,8 +304,8 @@
      longint segment;
      longint fraction;
      longint product;

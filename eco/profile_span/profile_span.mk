@@ -96,13 +96,18 @@ eco-layout: $(ECO_DIR)/final.gds $(ECO_DIR)/routed.png
 ECO_SIGNOFF := build/signoff/wareham_acq_profile_span
 CHANNEL_SIGNOFF := build/signoff/acq_channel
 
-.PHONY: signoff-eco own-checks-eco reset-xcheck-eco scan-shift-eco flat-timing-eco tm2-spacing-eco clock-switch-routed-eco
+.PHONY: signoff-eco own-checks-eco unit-tests-eco reset-xcheck-eco scan-shift-eco flat-timing-eco tm2-spacing-eco clock-switch-routed-eco
 
 signoff-eco: eco-except-check $(ECO_DIR)/final.gds $(ECO_DIR)/design.json $(CHANNEL_DIR)/acq_channel.lef $(foreach corner,slow typ fast,$(CHANNEL_DIR)/acq_channel_$(corner).lib)
 	signoff run signoff/wareham_acq_profile_span.toml $(SIGNOFF_FLAGS)
 
 # Own checks on the ECO layout and the patched RTL, from the netlist and parasitics that its sign-off exported
-own-checks-eco: reset-xcheck-eco scan-shift-eco flat-timing-eco tm2-spacing-eco clock-switch-routed-eco
+own-checks-eco: unit-tests-eco reset-xcheck-eco scan-shift-eco flat-timing-eco tm2-spacing-eco clock-switch-routed-eco
+
+# The model's checks and the top smoke test of the patched copy, run inside it
+unit-tests-eco: $(ECO_SRC)/applied
+	cd $(ECO_SRC) && python3 model/check_model.py
+	cd $(ECO_SRC) && BUILD_DIR=$(CURDIR)/$(ECO_DIR)/top_smoke tests/top/run.sh
 
 reset-xcheck-eco: $(ECO_SRC)/applied
 	BUILD_DIR=$(ECO_DIR) $(reset_xcheck) $(ECO_SRC)/rtl/top/bias_model.sv

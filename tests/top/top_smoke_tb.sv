@@ -205,22 +205,31 @@ module top_smoke_tb;
     end while ((data & mask) !== (value & mask));
   endtask
 
-  // front-end samples, recorded by rising edge after the release of rst_n
-  logic [3:0] raw [0:262143];
-  int fe_edges = 0;
+  // drive the front-end pins
   int unsigned fe_seed = 32'h1234_5678;
 
   always @(negedge clk_fe) begin
     fe_seed = fe_seed * 1103515245 + 12345;
     {fe_i, fe_q} = fe_seed[19:16];
-    if (rst_n && fe_edges < 262144) begin
-      raw[fe_edges] = fe_seed[19:16];
-    end
   end
+
+  // Keep the epoch count as tracking does, 0 up to the second rising edge
+  // of clk_fe after rst_n rises and n - 2 after edge n, and file each pin
+  // sample under the count after the edge that takes it.
+  localparam int TAKEN_DEPTH = 524288;
+  logic [3:0] taken [0:TAKEN_DEPTH-1];
+  int fe_edges = 0;
+  int fe_count = 0;
 
   always @(posedge clk_fe) begin
     if (rst_n) begin
       fe_edges++;
+      if (fe_edges >= 2) begin
+        fe_count = fe_edges - 2;
+      end
+      if (fe_count < TAKEN_DEPTH) begin
+        taken[fe_count] = {fe_i, fe_q};
+      end
     end
   end
 
@@ -228,14 +237,19 @@ module top_smoke_tb;
     return (bits[0] ? 3 : 1) * (bits[1] ? -1 : 1);
   endfunction
 
-  // decimated sample k for a decimator that starts at edge start, factor 2
-  function automatic logic [3:0] decimated(input int start, input int k);
+  // sample k of a snapshot at factor 2, whose inputs have the counts epoch + 2 k and one more
+  function automatic logic [3:0] decimated(input logic [31:0] epoch, input int k);
     int sum_i;
     int sum_q;
+    longint first;
     logic [3:0] a;
     logic [3:0] b;
-    a = raw[start + 2 * k];
-    b = raw[start + 2 * k + 1];
+    first = longint'(epoch) + 2 * k;
+    if (first < 0 || first + 1 >= TAKEN_DEPTH) begin
+      return 4'bxxxx;
+    end
+    a = taken[first];
+    b = taken[first + 1];
     sum_i = component(a[3:2]) + component(b[3:2]);
     sum_q = component(a[1:0]) + component(b[1:0]);
     return {sum_i < 0, (sum_i < 0 ? -sum_i : sum_i) >= 4, sum_q < 0, (sum_q < 0 ? -sum_q : sum_q) >= 4};
@@ -311,20 +325,86 @@ module top_smoke_tb;
     return (entry == 16) ? 32'h7FFF_FFF3 : 32'(-(entry + 1) * 4096);
   endfunction
 
-  // run
+  // Check a snapshot against the samples driven. Its first input was taken
+  // after the capture command and its last before the capture was seen done.
+  // A mismatch also reports the nearest EPOCH at which the words would match.
   logic [63:0] snapshot_cache [0:2047];
+
+  task automatic check_snapshot(input string name, input logic [31:0] epoch,
+                                input int command_count, input int done_count);
+    logic [31:0] low;
+    logic [31:0] high;
+    int mismatches;
+    int first_word;
+    int first_nibble;
+    int offset_found;
+    bit offset_matches;
+
+    if (longint'(epoch) <= longint'(command_count)) begin
+      fail($sformatf("%s: EPOCH %0d is not after the count %0d at the capture command", name, epoch, command_count));
+    end
+    if (longint'(epoch) + 2 * 32768 - 1 > longint'(done_count)) begin
+      fail($sformatf("%s: EPOCH %0d leaves no room for 65,536 inputs before the count %0d at capture done",
+                     name, epoch, done_count));
+    end
+
+    // read every word, first sample in the low nibble
+    for (int word_index = 0; word_index < 2048; word_index++) begin
+      read_reg(32'h8000 + 32'(word_index) * 8, low);
+      read_reg(32'h8000 + 32'(word_index) * 8 + 4, high);
+      snapshot_cache[word_index] = {high, low};
+    end
+
+    mismatches = 0;
+    first_word = -1;
+    first_nibble = -1;
+    for (int word_index = 0; word_index < 2048; word_index++) begin
+      for (int nibble = 0; nibble < 16; nibble++) begin
+        if (snapshot_cache[word_index][4 * nibble +: 4] !== decimated(epoch, 16 * word_index + nibble)) begin
+          if (mismatches == 0) begin
+            first_word = word_index;
+            first_nibble = nibble;
+          end
+          mismatches++;
+        end
+      end
+    end
+    if (mismatches == 0) begin
+      $display("%t  %s: 32768 samples match the inputs from epoch %0d on", $time, name, epoch);
+      return;
+    end
+
+    // look for an offset that would explain the words
+    offset_found = 0;
+    for (int offset = -16; offset <= 16 && offset_found == 0; offset++) begin
+      offset_matches = (offset != 0);
+      for (int word_index = 0; word_index < 2048 && offset_matches; word_index += 97) begin
+        for (int nibble = 0; nibble < 16; nibble++) begin
+          if (snapshot_cache[word_index][4 * nibble +: 4] !== decimated(epoch + 32'(offset), 16 * word_index + nibble)) begin
+            offset_matches = 1'b0;
+            break;
+          end
+        end
+      end
+      if (offset_matches) begin
+        offset_found = offset;
+      end
+    end
+    fail($sformatf("%s: %0d of 32768 samples differ from the inputs at EPOCH %0d, first in word %0d nibble %0d (read %h, expected %h)%s",
+                   name, mismatches, epoch, first_word, first_nibble,
+                   snapshot_cache[first_word][4 * first_nibble +: 4], decimated(epoch, 16 * first_word + first_nibble),
+                   offset_found != 0 ? $sformatf(", the words match EPOCH %0d", int'(epoch) + offset_found) : ""));
+  endtask
+
+  // run
   logic [31:0] data;
   logic [31:0] epoch_value;
-  logic [31:0] high_word;
-  logic [31:0] low_word;
   logic [31:0] expected;
   logic [31:0] saved;
   logic [63:0] word;
   bit error;
-  int start_match;
-  int matched_words;
-  int word_index;
-  int checked_words [6] = '{0, 1, 2, 511, 1500, 2047};
+  int command_count;
+  int done_count;
 
   initial begin
     $timeformat(-9, 0, " ns", 12);
@@ -358,9 +438,11 @@ module top_smoke_tb;
 
     // capture through the front-end pins
     $display("%t  capture", $time);
+    command_count = fe_count;
     write_reg(COMMAND, 32'h1);
     expect_reg(STATUS, 32'h3, 32'h1, "STATUS while capturing");
     wait_reg(STATUS, 32'h3, 32'h2, 3000, "capture done");
+    done_count = fe_count;
     if (!irq) begin
       fail("irq is low after the capture");
     end
@@ -370,35 +452,12 @@ module top_smoke_tb;
     read_reg(EPOCH, epoch_value);
     $display("%t  epoch %0d", $time, epoch_value);
 
-    // snapshot against the samples driven
-    start_match = -1;
-    for (int start = 0; start < 24; start++) begin
-      matched_words = 0;
-      foreach (checked_words[position]) begin
-        word_index = checked_words[position];
-        if (start == 0) begin
-          read_reg(32'h8000 + 32'(word_index) * 8, low_word);
-          read_reg(32'h8000 + 32'(word_index) * 8 + 4, high_word);
-          snapshot_cache[word_index] = {high_word, low_word};
-        end
-        word = snapshot_cache[word_index];
-        matched_words++;
-        for (int nibble = 0; nibble < 16; nibble++) begin
-          if (word[4 * nibble +: 4] !== decimated(start, int'(epoch_value) + 16 * word_index + nibble)) begin
-            matched_words--;
-            break;
-          end
-        end
-      end
-      if (matched_words == 6) begin
-        start_match = start;
-      end
+    // After rst_n alone the decimator takes its first input at count 3, so
+    // at factor 2 every sample starts at an odd count.
+    if (epoch_value[0] !== 1'b1) begin
+      fail($sformatf("EPOCH %0d is even, but the decimator starts at count 3 after rst_n", epoch_value));
     end
-    if (start_match < 0) begin
-      fail("snapshot words match no alignment of the driven samples");
-    end else begin
-      $display("%t  snapshot matches the driven samples, decimator start at edge %0d", $time, start_match);
-    end
+    check_snapshot("snapshot", epoch_value, command_count, done_count);
 
     // snapshot window write of one half
     read_reg(32'h8000 + 2047 * 8 + 4, saved);
@@ -487,7 +546,7 @@ module top_smoke_tb;
       expect_reg(32'h4000 + 32'h3000 + 4 * 1, 32'hFFFF_FFFF, 32768, "samples a pass");
       expected = 32'd0;
       for (int sample = 0; sample < 32768; sample++) begin
-        expected = expected * 32'd31 + 32'(decimated(start_match, int'(epoch_value) + sample)) + 32'd1;
+        expected = expected * 32'd31 + 32'(decimated(epoch_value, sample)) + 32'd1;
       end
       expect_reg(32'h4000 + 32'h3000, 32'hFFFF_FFFF, expected, "replayed samples");
     end
@@ -525,9 +584,17 @@ module top_smoke_tb;
     write_reg(COMMAND, 32'h2);
     expect_reg(STATUS, 32'h10, 32'h10, "replay refused after the abort");
     write_reg(IRQ_STATUS, 32'hFF);
+    command_count = fe_count;
     write_reg(COMMAND, 32'h1);
     wait_reg(STATUS, 32'h0B, 32'h02, 3000, "capture after the abort");
+    done_count = fe_count;
     expect_reg(STATUS, 32'h10, 32'h00, "refused flag cleared");
+
+    // The front-end soft reset leaves the epoch counter running, so the
+    // new snapshot still lines up with the count kept since rst_n.
+    read_reg(EPOCH, epoch_value);
+    $display("%t  epoch %0d after the front-end reset", $time, epoch_value);
+    check_snapshot("snapshot after the front-end reset", epoch_value, command_count, done_count);
 
     // (b) a waiting word when the core resets
     $display("%t  core soft reset with a word waiting", $time);
@@ -558,6 +625,7 @@ module top_smoke_tb;
     handoff_ready = 1'b0;
     write_reg(COMMAND, 32'h1);
     wait_reg(STATUS, 32'h03, 32'h02, 3000, "capture for the tracking case");
+    read_reg(EPOCH, epoch_value);
     write_reg(IRQ_STATUS, 32'hFF);
     write_reg(bias_reg(2, SWEEP_CMD), 32'h1);
     write_reg(COMMAND, 32'h2);
@@ -586,6 +654,9 @@ module top_smoke_tb;
       word = words.pop_front();
       if (word[57:56] != 2'd2) begin
         fail("the word after the tracking reset is not channel 2");
+      end
+      if (word[31:0] != epoch_value) begin
+        fail($sformatf("the word after the tracking reset carries epoch %0d, EPOCH is %0d", word[31:0], epoch_value));
       end
     end
 
