@@ -38,7 +38,7 @@ Decimation
 
 `fe_capture` sums D consecutive input values of each component (D is 2,
 8 or 20, from `CONTROL.decimation`). The sum S becomes one decimated
-component: sign = (S < 0), magnitude = (|S| >= 2 D). The decimator runs
+component: sign = (S < 0), magnitude = (abs(S) >= 2 D). The decimator runs
 without a break from the release of the front-end reset. It is held for
 three `clk_fe` edges after the release, so that its first sum already uses
 the synchronized decimation factor. A change of `CONTROL.decimation` takes
@@ -203,7 +203,7 @@ those multiplies.
 Magnitude and grid
 ~~~~~~~~~~~~~~~~~~
 
-M = max(|Xr|, |Xi|) + (min(|Xr|, |Xi|) >> 1).
+M = max(abs(Xr), abs(Xi)) + (min(abs(Xr), abs(Xi)) >> 1).
 
 The grid entry of delay d and Doppler bin k (0 to 31) is the sum of M over
 the four blocks. Grid word d 16 + (k mod 16) holds the entry of bin k in
@@ -502,8 +502,8 @@ offset  name             type  bits
                                [7:4] sweep done, channel 0 to 3
 0x018   IRQ_ENABLE       RW    as IRQ_STATUS
 0x01C   HANDOFF_STATUS   RO    [3:0] words waiting, channel 0 to 3
-0x100   channel 0 bias   see below, channel c at 0x100 + 0x40 c
-0x400   channel 0 cfg    WO, cfg_addr a at 0x400 + 0x40 c + 4 a
+0x100   channel 0 bias   RW    see below, channel c at 0x100 + 0x40 c
+0x400   channel 0 cfg    WO    cfg_addr a at 0x400 + 0x40 c + 4 a
 ======  ===============  ====  ==============================================
 
 Channel bias registers, at 0x100 + 0x40 c:
@@ -555,13 +555,13 @@ capture, then replay start.
 Memory windows
 ~~~~~~~~~~~~~~
 
-==============  ======================================================
-offset          contents
-==============  ======================================================
-0x4000 + 0x1000 c + 4 (32 d + k)   grid entry (d, k) of channel c, RO
-0x8000 + 8 w (+4)                  snapshot word w, bits [31:0] (+4: [63:32]), RW
-0xC000 + 8 j (+4)                  profile entry j, bits [31:0] (+4: [63:32]), RW
-==============  ======================================================
+================================  ===============================================
+offset                            contents
+================================  ===============================================
+0x4000 + 0x1000 c + 4 (32 d + k)  grid entry (d, k) of channel c, RO
+0x8000 + 8 w (+4)                 snapshot word w, bits [31:0] (+4: [63:32]), RW
+0xC000 + 8 j (+4)                 profile entry j, bits [31:0] (+4: [63:32]), RW
+================================  ===============================================
 
 A grid read while the channel is busy, and a snapshot access while a
 capture or a replay runs, end with ERROR. A profile access waits while

@@ -24,17 +24,17 @@ stopped the scan clock stage, which buffers their scan inputs
 Result
 ------
 
-=================================  ==========  ==========
-figure                             before      after
-=================================  ==========  ==========
-mux high / low phase, func_hi slow 4.397 /     4.349 /
-                                   4.297 ns    4.344 ns
-core skew, func_hi slow (flat)     0.663 ns    0.360 ns
-insertion, func_hi slow (flat)     4.600 ns    4.286 ns
-setup, func_hi slow (flat)         -0.013 ns   -0.130 ns
-setup, func_hi slow (sign-off)     +0.107 ns   +0.025 ns
-hold, fast (sign-off)              +0.125 ns   +0.098 ns
-=================================  ==========  ==========
+====================================  ==========  ==========
+figure                                before      after
+====================================  ==========  ==========
+mux high / low phase, func_hi slow    4.397 /     4.349 /
+                                      4.297 ns    4.344 ns
+core skew, func_hi slow (flat)        0.663 ns    0.360 ns
+insertion, func_hi slow (flat)        4.600 ns    4.286 ns
+setup, func_hi slow (flat)            -0.013 ns   -0.130 ns
+setup, func_hi slow (sign-off)        +0.107 ns   +0.025 ns
+hold, fast (sign-off)                 +0.125 ns   +0.098 ns
+====================================  ==========  ==========
 
 The phase now meets its limit, with 44 ps of margin. The layout moved
 with the change: flat setup got worse, and the hclk scan chain now ends on
