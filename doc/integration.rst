@@ -8,13 +8,102 @@ five SRAMs, and the four search-channel partitions (`u_channel0` to
 You place it as a macro, feed it from its TopMetal2 straps and connect its
 501 signal pins on the four die edges.
 
-The block is signed off. The release run (`runs/release-1.rst`) rebuilt
-both levels from a clean checkout of commit 6116c69 with `make signoff`.
-Sign-off gave SIGNOFF PASS for `acq_channel` and then for `wareham_acq`,
-and the project's own checks passed in the same run. Every figure in this
-guide comes from the release run, or from `make handoff` on its build,
-unless the text names another source. Two items of the plan stay open.
-Neither is a sign-off check, and both are described under "Open items".
+This guide describes release 1.1, which is the block you integrate. It is
+the routed top of release 1.0 with one functional change, the profile
+span, put in by a scripted ECO (`doc/release-1.1.rst`). The pins, outline,
+clocks, power grid and partitions are those of release 1.0, so a chip
+floorplan made for release 1.0 takes release 1.1 as it is.
+
+The block is signed off. The release run of release 1.1
+(`runs/release-1.1.rst`) ran `make signoff` from a clean clone of commit
+e29fac9. It rebuilt release 1.0 and the ECO and gave SIGNOFF PASS for
+`acq_channel`, for `wareham_acq` (the release 1.0 top) and for
+`wareham_acq_profile_span` (the release 1.1 top). Two items of the plan
+stay open. Neither is a sign-off check, and both are described under
+"Open items".
+
+The top's figures in this guide come from `make signoff-eco`,
+`make handoff` and the project's own checks on the ECO layout, run in the
+working tree on commit e29fac9, whose layout the release run rebuilt from
+its clean clone. Their files are sign-off's report
+`build/signoff/wareham_acq_profile_span/report.json` with its timing
+reports, the hand-off folder `build/handoff/wareham_acq/`, and the own
+checks' logs in `build/wareham_acq_profile_span/`. The partition's figures
+are those of release 1.0, and the release 1.1 hand-off
+(`build/handoff/acq_channel/`) gives the same values. Figures of release
+1.0 are quoted from its release run (`runs/release-1.rst`) and are marked
+as such. Each section names its source.
+
+Release 1.1 against release 1.0
+-------------------------------
+
+Only the top's logic changed. In `bias_model` the interpolation fraction
+and multiplier grew from 24 to 28 bits, and PROFILE_SHIFT now takes 0 to
+28, with 29 to 31 read as 28. At 28 a channel's 16 profile segments span
+the whole 2^32-edge wrap of the epoch (104.96 s in func_hi), and there is
+no clamp. The interface document gives the behaviour of both releases
+(section "Bias search"). The register map, the bias loop and the
+hypothesis period are unchanged, and so is everything else that you see
+at the pins and registers.
+
+In the layout the ECO added 130 cells beside `bias_model` in the band,
+eight scan flops among them, and removed 28 gates that no longer drove
+anything. The new cells took the place of 242 filler cells, 216 filler
+cells were added in the gaps left around them, and 370 nets were
+rerouted. No release cell moved (sign-off's frozen check), and each new
+flop went on an existing clock leaf, so the clock tree gained no buffer
+(`runs/profile-span-eco.rst`, which also counts the filler).
+
+The views that change are those of the top: GDS, netlist, parasitics,
+Liberty, constraints and reports. The LEF keeps every pin with the same
+name, layer, shape and place. Sign-off's frozen check found no change to
+the pins, their order or the outline, and the pin section of the ECO's DEF
+is identical to that of the release 1.0 DEF. The partition's views are
+identical, and its GDS has the same SHA-256 (b05d61cd...) as in the
+release 1.0 run.
+
+The table compares the top's main figures. Release 1.0 is from
+`runs/release-1.rst` and the figures that run recorded in
+`runs/signoff.csv`. Release 1.1 is from sign-off's report of the ECO
+layout, its flat timing and its scan shift check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - setup slack, func_hi, slow (sign-off)
+     - +0.439 ns
+     - +0.436 ns
+   * - setup slack, func_lo, slow (sign-off)
+     - +1.594 ns
+     - +1.595 ns
+   * - hold slack, fast (sign-off)
+     - +0.088 ns
+     - +0.088 ns
+   * - setup slack, func_hi, slow (flat timing)
+     - +0.440 ns
+     - +0.437 ns
+   * - core skew, slow (flat timing)
+     - 0.614 ns
+     - 0.615 ns
+   * - core insertion, func_hi / func_lo, slow (flat timing)
+     - 4.600 / 4.720 ns
+     - 4.601 / 4.721 ns
+   * - scan flops of the top, in chain 18
+     - 4,706, 784
+     - 4,714, 792
+   * - placed cells, cell area
+     - 28,698, 517,050 um2
+     - 28,800, 518,309 um2
+   * - workload power, typical (sign-off)
+     - 90.47 mW
+     - 90.45 mW
+   * - SHA-256 of the top's GDS
+     - f0c9684a...
+     - 3e72909f...
 
 Pins
 ----
@@ -25,7 +114,8 @@ shape is 0.20 x 0.72 um. The north and south pins lie in the 150.24 um
 vertical channel between the partitions (x = 1,704.96 to 1,855.20 um), and
 the west and east pins on the band between the partition rows
 (y = 619.92 to 1,156.68 um). The LEF gives every position. The table counts
-the pins of the release layout.
+the pins of the release 1.1 LEF (`build/handoff/wareham_acq/wareham_acq.lef`),
+which are the pins of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -129,8 +219,10 @@ routes outside the block matched.
 
 The clocks reach the registers after the insertion delays below. The port
 budgets of the next sections count from the mean arrival of each clock at
-the block's registers of that clock, as sign-off measures it. The core
-figures are from flat timing of the whole hierarchy, which runs at the slow
+the block's registers of that clock, as sign-off measures it. The means are
+from the release 1.1 sign-off (its clock arrival figures, and its register
+arrivals for the split of `clk_fe`). The core figures are from flat timing
+of the whole hierarchy on the release 1.1 layout, which runs at the slow
 and fast corners only.
 
 .. list-table::
@@ -144,7 +236,7 @@ and fast corners only.
      - Fast (ns)
    * - `hclk` (func_hi)
      - 128 `hclk` registers, mean
-     - 0.614
+     - 0.613
      - 0.389
      - 0.261
    * - `clk_trk` (func_hi)
@@ -163,23 +255,24 @@ and fast corners only.
      - 0.855
      - 0.541
    * - core, `clk_sys` through the mux (func_hi)
-     - 17,394 core registers of the top and the partitions, range
-     - 3.986 to 4.600
+     - 17,402 core registers of the top and the partitions, range
+     - 3.986 to 4.601
      - not run
      - 1.669 to 2.014
    * - `scan_clk` (scan_shift)
-     - the top's 4,706 registers and its lockup latch, mean
-     - 3.937
-     - 2.478
-     - 1.656
+     - the top's 4,714 registers and its lockup latch, mean
+     - 3.939
+     - 2.480
+     - 1.657
 
 The core range meets the specification's 5.1 ns insertion limit in every
-mode (func_lo reaches 4.720 ns), and its spread of 0.614 ns at the slow
-corner meets the 0.7 ns skew limit. At the slow corner the 91 AHB port
-registers lie within 0.005 ns of the `hclk` mean and the 335 handoff and
-recorder port registers within 0.056 ns of the `clk_trk` mean, against the
-specification's 300 ps. In scan_shift the 444 scan port registers lie
-within 0.852 ns of the `scan_clk` mean, inside sign-off's 1.2 ns.
+mode (func_lo reaches 4.721 ns), and its spread of 0.615 ns at the slow
+corner meets the 0.7 ns skew limit. In sign-off's clock check at the slow
+corner, the 91 AHB port registers lie within 0.005 ns of the `hclk` mean
+and the 335 handoff and recorder port registers within 0.056 ns of the
+`clk_trk` mean, against the specification's 300 ps. In scan_shift the 444
+scan port registers lie within 0.851 ns of the `scan_clk` mean, inside
+sign-off's 1.2 ns.
 
 The four front-end pin registers take `clk_fe` straight from the `clk_fe`
 test mux through a buffer of their own. The rest of the `clk_fe` tree
@@ -209,8 +302,8 @@ No high or low phase of the core clock is shorter than 4.3 ns, during a
 switch or at any other time. Each source has a latch-based gate whose
 enable changes only while that source is low, and the two gated sources
 are combined by two cells of one size whose rise and fall delays cancel.
-Flat timing of the release layout in func_hi measured the mux output as
-follows.
+Flat timing of the release 1.1 layout in func_hi measured the mux output
+as follows, the same phases as on release 1.0.
 
 ========  ==========  =========  ========
 Corner    High (ns)   Low (ns)   Margin
@@ -228,13 +321,15 @@ longer, which leaves ample margin.
 
 The testbench switches the core clock 20 times each way during a search
 and matches the grids bit for bit, with an assertion on every phase of the
-mux output. It passes on the RTL. The release run repeated the switch on
-the routed netlist of the whole block with slow-corner delays from the
-extracted parasitics (`make clock-switch-routed`, described in
-`tests/clock_switch_routed/README.rst`). It passed. Over 134,987 phases the
-shortest at the mux output was 4.352 ns high and 4.344 ns low, the four
-sweep results and the grids of channels 0 and 1 matched the model, and
-timing checks fired only at the first stages of synchronizers.
+mux output. It passes on the RTL. The switch was repeated on the routed
+netlist of the whole block with slow-corner delays from the extracted
+parasitics (described in `tests/clock_switch_routed/README.rst`), and the
+release run passed it on both top layouts. On the release 1.1 layout
+(`build/wareham_acq_profile_span/clock_switch_routed/`) the shortest of
+134,987 phases at the mux output was 4.352 ns high and 4.344 ns low, as on
+release 1.0. The four sweep results and the grids of channels 0 and 1
+matched the model, and after reset the timing checks fired only at the
+first stages of synchronizers.
 
 Resets
 ------
@@ -296,8 +391,8 @@ reset pins straight through and the soft resets have no effect.
 The testbench runs each reset alone, in mid-traffic and at the 1.0 us
 minimum, and a four-state simulation from an unknown start checks that no
 control output is unknown after the three pin resets. Both passed on the
-RTL in the release run, and sign-off ran the testbench on the synthesized
-and routed netlists as well.
+patched RTL of release 1.1, and sign-off ran the testbench on its
+synthesized and routed ECO netlists as well.
 
 Timing at the pins
 ------------------
@@ -311,10 +406,10 @@ wire. The front-end inputs are source-synchronous and count from the
 `clk_fe` pin. Inputs are assumed to be driven by an `sg13g2_buf_2` and
 outputs to drive 20 fF.
 
-The slacks are from the top's sign-off in the release run, in func_hi, with
-setup at the slow corner and hold at the worse of the slow and fast
-corners. func_lo gives the same figures apart from front-end setup, which
-is 47.966 ns at 16.368 MHz.
+The slacks are from the timing reports of the release 1.1 top's sign-off,
+in func_hi, with setup at the slow corner and hold at the worse of the
+slow and fast corners. func_lo gives the same figures apart from
+front-end setup, which is 47.966 ns at 16.368 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -360,7 +455,7 @@ is 47.966 ns at 16.368 MHz.
      - `handoff_data`, `handoff_valid` (out)
      - `clk_trk`
      - 4.0 / 0
-     - 2.917
+     - 2.916
      - 0.372
    * - recorder
      - west
@@ -374,7 +469,7 @@ is 47.966 ns at 16.368 MHz.
      - `recorder_out` (out)
      - `clk_trk`
      - 5.5 / 0
-     - 1.594
+     - 1.595
      - 0.345
 
 Recorder bus
@@ -390,7 +485,7 @@ next to the `recorder_out` pins. The two pin groups lie at the same height
 Each side of the block has 5.5 ns outside, counted from the mean `clk_trk`
 arrival. With the 10 ns period and 0.3 ns of setup uncertainty, 4.2 ns
 remain inside for each boundary path, which the layout meets with the
-slacks above. The 3,560 um path between the stages has 2.559 ns of setup
+slacks above. The 3,560 um path between the stages has 2.556 ns of setup
 slack at the slow corner. Both stages hold zero while the tracking domain
 is in reset.
 
@@ -463,9 +558,10 @@ supply is at its nominal value at the block's TopMetal2 straps. Any drop in
 your grid up to the straps comes on top and belongs in the chip's own
 supply budget.
 
-The figures below come from the two sign-offs of the release run, at the
-workload's power at the typical corner (1.20 V). The workload draws
-90.47 mW in the whole block, of which each partition takes 13.75 mW.
+The figures below come from the partition's sign-off and the release 1.1
+top's sign-off, at the workload's power at the typical corner (1.20 V).
+The workload draws 90.45 mW in the whole block, of which each partition
+takes 13.75 mW. The top's IR drop is the same as in release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -485,7 +581,7 @@ workload's power at the typical corner (1.20 V). The workload draws
      - 1.5%
      - 0.0603% (0.724 mV)
      - 0.0456% (0.547 mV)
-     - top sign-off
+     - release 1.1 top sign-off
    * - both levels
      - 3%
      - 0.0944% (1.133 mV) at most
@@ -514,13 +610,13 @@ than 5.0 um and they run side by side for more than 50.0 um. The straps
 are 10 um wide, with 6.0 um inside a pair and 24 um between pairs, so they
 meet the rule with 1.0 um to spare.
 
-On the release layout the rule passed in sign-off's DRC, and the project's
-own check (`tests/check_tm2_spacing.py`, on the final DEF) passed on its 71
-TopMetal2 shapes, all of them wider than 5 um. Outside the outline your
-TopMetal2 is at least 7.5 um from the lowest strap and 9.1 um from the
-highest, so it meets the rule against the block wherever it runs. Strap
-extensions that keep the block's widths and centre lines keep the 6.0 um
-gap.
+On the release 1.1 layout the rule passed in sign-off's DRC, and the
+project's own check (`tests/check_tm2_spacing.py`, on the ECO's final DEF)
+passed on its 71 TopMetal2 shapes, all of them wider than 5 um, as on
+release 1.0. Outside the outline your TopMetal2 is at least 7.5 um from
+the lowest strap and 9.1 um from the highest, so it meets the rule against
+the block wherever it runs. Strap extensions that keep the block's widths
+and centre lines keep the 6.0 um gap.
 
 The straps cover 40% of the block's area in TopMetal2 (71 x 10 um over
 1,776.6 um), inside the kit's global density window of 25% to 70%
@@ -547,10 +643,13 @@ first `clk_fe` flop, so the chain shifts correctly although the two
 branches of `scan_clk` arrive at different times. The latch adds no shift
 cycle.
 
-The tables give the chains of the release layout, from its scan chain
-reports. The netlist names each flop by its register with a suffix for the
-cell (`$_DFF_P_`, for example), and the hand-off netlist holds the full
-order.
+The tables give the chains of the release 1.1 layout, from the scan shift
+check on its routed netlist (`build/wareham_acq_profile_span/scan_shift/`).
+The eight flops that release 1.1 adds (`fraction[27:24]` and
+`multiplier[27:24]` of `bias_model`) lie inside chain 18, so only its
+length differs from release 1.0. The netlist names each flop by its
+register with a suffix for the cell (`$_DFF_P_`, for example), and the
+hand-off netlist holds the full order.
 
 .. list-table:: Chains of each partition (chain 4 c + k of the block)
    :header-rows: 1
@@ -606,7 +705,7 @@ order.
      - 834.54
    * - 18
      - core
-     - 784
+     - 792
      - `u_bias_ctrl.g_channel[2].u_port.peak_value[11]`
      - `u_bias_ctrl.g_channel[0].u_port.peak_valid`
      - 826.14
@@ -642,10 +741,10 @@ order.
      - 821.10
 
 The core domain runs on `clk_sys` or `clk_uso` through the mux in the
-functional modes. The block holds 4,706 scan flops of the top's own and
+functional modes. The block holds 4,714 scan flops of the top's own and
 3,369 in each partition. The longest chain sets the shift length, 843
-cycles or 33.72 us at 25 MHz. The scan shift simulation of the release run
-shifted a pattern through all 24 chains of the block, and through the
+cycles or 33.72 us at 25 MHz. The scan shift simulation shifted a pattern
+through all 24 chains of the release 1.1 block, and through the
 partition's four on their own, with no wrong bit.
 
 On the east edge the pins of chains 0 to 7 lie at y = 625 to 632 um, those
@@ -695,17 +794,18 @@ them past their synchronizers straight to the flops.
 Both test modes are signed off at both levels with the 40 ns period. In
 scan_capture every domain runs on `scan_clk`, so the paths between the
 core, front-end, AHB and tracking domains are timed for setup and hold as
-paths of one clock. The top has 15.928 ns of setup slack at the slow corner
-and 0.088 ns of hold slack at the fast corner in this mode, and the
-partition 14.636 ns and 0.099 ns.
+paths of one clock. The release 1.1 top has 15.927 ns of setup slack at the
+slow corner and 0.088 ns of hold slack at the fast corner in this mode,
+and the partition 14.636 ns and 0.099 ns (sign-off of each level).
 
 In both test modes the scan inputs and the functional inputs may settle up
 to 16 ns (40% of the period) after the clock edge, counted from the mean
-`scan_clk` arrival at the top's registers (3.937 ns after the pin at the
-slow corner). The outputs leave the same 16 ns outside for the tester. The
-scan inputs meet this with 17.832 ns of setup and 0.118 ns of hold slack,
-and the scan outputs with 16.542 ns and 0.447 ns. In the functional modes
-hold `test_mode`, `scan_en` and `scan_clk` low.
+`scan_clk` arrival at the top's registers (3.939 ns after the pin at the
+slow corner). The outputs leave the same 16 ns outside for the tester. In
+the release 1.1 top's sign-off the scan inputs meet this with 17.826 ns of
+setup and 0.118 ns of hold slack, and the scan outputs with 16.539 ns and
+0.446 ns. In the functional modes hold `test_mode`, `scan_en` and
+`scan_clk` low.
 
 No test patterns were generated for the block, so its fault coverage is
 not known. The scan shift simulation shows only that every chain shifts.
@@ -713,11 +813,20 @@ not known. The scan shift simulation shows only that every chain shifts.
 Hand-off files
 --------------
 
-`make handoff`, run after `make signoff`, writes one folder for each level,
-`build/handoff/wareham_acq/` and `build/handoff/acq_channel/`. You need the
-top's folder to integrate. The partition's folder serves flat timing of the
-hierarchy and checks of your own, since the top's GDS already contains the
-partitions. None of these files are committed.
+`make signoff` builds and signs off both releases. After it,
+`make handoff` writes the views of release 1.1 into one folder for each
+level, `build/handoff/wareham_acq/` and `build/handoff/acq_channel/`. The
+top's views come from the ECO layout in `build/wareham_acq_profile_span/`
+and its sign-off in `build/signoff/wareham_acq_profile_span/`. If you need
+release 1.0, `make handoff-1.0` writes its views in the same way into
+`build/handoff-1.0/`, with the top from `build/wareham_acq/` and its
+sign-off in `build/signoff/wareham_acq/`. Each target first empties its
+own folder. The partition's views are the same in both, and in both the
+top's files are named `wareham_acq`.
+
+You need the top's folder to integrate. The partition's folder serves flat
+timing of the hierarchy and checks of your own, since the top's GDS
+already contains the partitions. None of these files are committed.
 
 .. list-table::
    :header-rows: 1
@@ -758,18 +867,25 @@ partitions. None of these files are committed.
 
 The working SDCs of the project count each port delay from the mean
 arrival of its clock at the registers, and that arrival differs at each
-corner (`hclk` at 0.614 ns slow and 0.261 ns fast, for example). A
+corner (`hclk` at 0.613 ns slow and 0.261 ns fast, for example). A
 stand-alone file must therefore give each port delay against a fixed
 register, the one nearest the mean arrival at its corner
 (`-reference_pin`), so each corner has a file of its own. Time each corner
 with its own file. `make handoff` reads the working and the hand-off
 constraints of every mode and corner on the routed layout, and it fails if
 their worst setup or hold slack differs by more than 1 ps. On the release
-build all 24 comparisons of each level matched exactly.
+1.1 build all 24 comparisons of each level matched exactly
+(`reports/<level>_slack.txt`).
 
-The manifests of the release name commit 6116c69 with the mark "dirty",
-because the sign-off run wrote its figures into `runs/signoff.csv`. No
-other file of the checkout was changed.
+The hand-off that this guide quotes was built in the working tree on
+commit e29fac9, and both manifests name that commit. Note that the top's
+manifest and its sign-off summary (`reports/wareham_acq_signoff.txt`) give
+the ECO's sign-off run as SIGNOFF FAIL. The only check that failed there is
+the record check, which found no row for `wareham_acq_profile_span` in
+`runs/signoff.csv`, because that run was made without `--record`. Every
+other check passed. The release run ran with `--record`, so its record
+check wrote the figures instead, and it gave SIGNOFF PASS. Check the
+verdict in the manifest of any hand-off that you build.
 
 Estimates
 ~~~~~~~~~
@@ -783,13 +899,18 @@ of the full layout. Treat them as estimates. Each folder's
   enter or leave a partition (`clk_sys`, `clk_uso`, `rst_n`, `scan_clk`,
   `scan_en`, `test_mode`, `scan_in[15:0]` and `scan_out[15:0]`) and every
   path that starts or ends inside a partition. In func_hi at the slow
-  corner the top signs off with +0.439 ns of setup this way, and flat
-  timing of the whole hierarchy gives +0.440 ns.
+  corner the release 1.1 top signs off with +0.436 ns of setup this way,
+  and flat timing of the whole hierarchy gives +0.437 ns.
 * The SRAMs' fast Liberty view is characterized at -55 C, while the cells'
   fast corner is at -40 C.
-* The top's power counts each partition at the 13.75 mW of the partition's
-  own run. The activity comes from a simulation without cell delays, so
-  glitch power is left out.
+* Sign-off's power of the top counts each partition at the 13.75 mW of
+  the partition's own sign-off. The hand-off's power report
+  (`reports/wareham_acq_power.rpt`), computed again in the router's timer
+  on the hand-off parasitics with the same activity, gives less: 27.05 mW
+  for the top's own cells and 9.79 mW for each partition, 66.19 mW in all.
+  The cause of the difference has not been traced, so budget with
+  sign-off's 90.45 mW. The activity comes from a simulation without cell
+  delays, so glitch power is left out of both.
 * The IR-drop figures leave out the drop along the TopMetal2 straps (see
   "IR drop").
 
@@ -799,7 +920,10 @@ rests on a typical-only model.
 What was run
 ------------
 
-The release run and the hand-off on its build gave these results.
+The release run of release 1.1 gave the verdicts below. The figures of the
+release 1.1 top are those of the working-tree build on the same commit,
+and those of the release 1.0 top are from its row in the table of runs
+(`runs/runs.rst`).
 
 .. list-table::
    :header-rows: 1
@@ -810,29 +934,40 @@ The release run and the hand-off on its build gave these results.
    * - sign-off of `acq_channel`
      - SIGNOFF PASS. Setup +0.707 ns (func_hi, slow), hold +0.099 ns
        (fast), IR drop 0.034%.
-   * - sign-off of `wareham_acq`
+   * - sign-off of `wareham_acq`, the release 1.0 top
      - SIGNOFF PASS. Setup +0.439 ns (func_hi, slow), hold +0.088 ns
-       (fast), IR drop 0.060%.
-   * - flat timing of the hierarchy, four modes, slow and fast corners
-     - pass. Setup +0.440 ns (func_hi, slow), hold +0.084 ns (scan modes,
-       fast), core skew 0.614 ns, core insertion 4.720 ns at most
+       (fast).
+   * - sign-off of `wareham_acq_profile_span`, the release 1.1 top
+     - SIGNOFF PASS. Setup +0.436 ns (func_hi, slow), hold +0.088 ns
+       (fast), IR drop 0.060%. The ECO netlist is equivalent to the
+       patched RTL. No release cell moved, 130 cells were added and 28
+       removed, against goals of at most 284 and 28.
+   * - flat timing of the release 1.1 hierarchy, four modes, slow and
+       fast corners
+     - pass. Setup +0.437 ns (func_hi, slow), hold +0.084 ns (scan modes,
+       fast), core skew 0.615 ns, core insertion 4.721 ns at most
        (func_lo, slow), mux phases as above.
-   * - clock switch on the routed netlist, slow-corner delays
-     - pass, 40 switches, shortest mux output phase 4.344 ns
-   * - scan shift, both levels
+   * - clock switch on the routed netlist, slow-corner delays, both top
+       layouts
+     - pass, 40 switches, shortest mux output phase 4.344 ns on release
+       1.1
+   * - scan shift, partition and both top layouts
      - pass, every chain shifts with no wrong bit
-   * - TopMetal2 spacing
+   * - TopMetal2 spacing, both top layouts
      - pass
    * - four-state reset check, reference model checks, clock mux and
-       channel unit tests
+       channel unit tests, and the top smoke test of the patched RTL
      - pass
    * - hand-off constraints against the working constraints, both levels
      - pass, equal worst slack in every mode and corner
 
 Not run: flat timing at the typical corner, the kit's extra DRC rules on
 the top, density checks on either level, and any generation of test
-patterns. The SRAMs are black boxes in DRC and LVS, and each
-partition is a black box in the top's DRC and LVS, having passed its own.
+patterns. The kit's antenna deck in its stricter form ran on the GDS of
+both releases and found no violation (`runs/release-1.rst`,
+`runs/profile-span-eco.rst`). The SRAMs are black
+boxes in DRC and LVS, and each partition is a black box in the top's DRC
+and LVS, having passed its own.
 
 Open items
 ----------
@@ -841,13 +976,16 @@ Two items of the plan stay on the project's pending list. Neither is a
 sign-off check, and sign-off passes with both.
 
 * The top's global route does not end at zero overflow. On the release
-  layout it ends 111 tracks over capacity on 111 gcell edges, and 60 after
-  the reroute that follows hold repair. Most of it sits at the two ends of
-  the profile SRAM in the middle of the band, and the rest in the end
-  strips. Detailed routing ends with no violations, and the routed layout
+  1.0 layout it ends 111 tracks over capacity on 111 gcell edges
+  (`runs/release-1.rst`), and 60 after the reroute that follows hold
+  repair. Most of it sits at the two ends of the profile SRAM in the
+  middle of the band, and the rest in the end strips. The ECO of release
+  1.1 rerouted only its own nets, incrementally, and did not change this
+  figure. Detailed routing ends with no violations, and the routed layout
   passes DRC and LVS.
 * The front end's four pin registers take `clk_fe` 0.98 ns after the pin
-  at the slow corner, against the plan's 0.8 ns. They sit in the band about
-  750 um above the south pins, and the `clk_fe` test mux stands in the
-  south channel 514 um above the pin, because the front end cannot be
-  placed in the channel. The inputs meet hold with 0.676 ns to spare.
+  at the slow corner in both releases, against the plan's 0.8 ns. They sit
+  in the band about 750 um above the south pins, and the `clk_fe` test mux
+  stands in the south channel 514 um above the pin, because the front end
+  cannot be placed in the channel. The inputs meet hold with 0.676 ns to
+  spare.

@@ -27,8 +27,15 @@ date        level        stage reached          setup ns  TNS ns        hold ns 
 2026-12-25  acq_channel  sign-off, release      +0.707    0             +0.099   n/a         0    382,280        `release-1.rst`
 2026-12-25  wareham_acq  global route, release  +0.563    0             +0.103   111 tracks  n/a  not recorded   `release-1.rst`
 2026-12-25  wareham_acq  sign-off, release      +0.439    0             +0.088   n/a         0    517,050        `release-1.rst`
+2026-12-25  wareham_acq  ECO, first routed      +0.437    0             +0.089   n/a         100  not recorded   `profile-span-eco.rst`
+2026-12-25  wareham_acq  ECO, final (GDS)       +0.437    0             +0.089   n/a         0    not recorded   `profile-span-eco.rst`
+2026-12-25  wareham_acq  sign-off, ECO          +0.436    0             +0.088   n/a         0    518,309        `profile-span-eco.rst`
+2026-12-25  acq_channel  sign-off, release 1.1  +0.707    0             +0.099   n/a         0    382,280        `release-1.1.rst`
+2026-12-25  wareham_acq  sign-off, release 1.1  +0.439    0             +0.088   n/a         0    517,050        `release-1.1.rst`
+2026-12-25  wareham_acq  sign-off, ECO, 1.1     +0.436    0             +0.088   n/a         0    518,309        `release-1.1.rst`
 ==========  ===========  =====================  ========  ============  =======  ==========  ===  =============  ================
 
 The hold figures of the placed rows are before the clock tree and hold
-repair. Overflow is the global router's count of tracks over the adjusted
+repair. The ECO rows are the profile span ECO on the release 1.0 top; its
+sign-off configuration is `wareham_acq_profile_span`. Overflow is the global router's count of tracks over the adjusted
 capacity; DRC is the router's own count after detailed routing.

@@ -26,3 +26,17 @@ wareham_acq,setup_slack_ns,0.438893
 wareham_acq,synth_cells,18599
 wareham_acq,timed_endpoints,48500
 wareham_acq,wire_length_um,4.23681e+06
+wareham_acq_profile_span,bench_hypothesis_cycles,33473
+wareham_acq_profile_span,cell_area_um2,518309
+wareham_acq_profile_span,core_area_um2,6.32498e+06
+wareham_acq_profile_span,die_area_um2,6.32498e+06
+wareham_acq_profile_span,excepted_endpoints,1262
+wareham_acq_profile_span,exceptions,29
+wareham_acq_profile_span,hold_slack_ns,0.088402
+wareham_acq_profile_span,max_delays_ns,8.6957
+wareham_acq_profile_span,period_ns,8.6957
+wareham_acq_profile_span,power_mw,90.4498
+wareham_acq_profile_span,setup_slack_ns,0.436088
+wareham_acq_profile_span,synth_cells,18601
+wareham_acq_profile_span,timed_endpoints,48580
+wareham_acq_profile_span,wire_length_um,4.25317e+06
