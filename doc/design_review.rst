@@ -234,7 +234,8 @@ as an ECO on the routed release 1.0 top (specification, "Profile
 interpolation"). Its plan was reviewed against the requirements and the
 release design in the same way. The rows below name the
 checks that cover each case. They run on the ECO's patched copy and
-layout, and no run of them is recorded in ``runs/`` yet.
+layout, and all passed in the release run of release 1.1
+(``runs/release-1.1.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -283,8 +284,10 @@ layout, and no run of them is recorded in ``runs/`` yet.
      - The documents give s + 11 core cycles and 4 x 39 cycles for four
        sweeps started together at shift 28. Only the first pass of a sweep
        waits.
-     - the ECO bench run ``test=profile_span``, which starts four sweeps
-       together at shift 28
+     - the ECO bench run ``test=collisions``, which starts four sweeps and
+       the replay together at shift 28 and finds the first pass 2 x 39 core
+       cycles later than with two, within 3 cycles; the ECO's
+       ``test=workload``, whose later passes keep the hypothesis period
    * - DR-20
      - At shift 28 no clamp can act, because j never exceeds 15. With
        PROFILE_START 40,920,000 edges (one second in func_hi) ahead of the
@@ -317,5 +320,6 @@ layout, and no run of them is recorded in ``runs/`` yet.
      - minor
      - A test that predicts with its own clamp at 24 is changed in the
        patch or marked as a release 1.0 test.
-     - the patched top smoke test and the patched release bench runs, run
-       on the patched copy
+     - the patched top smoke test (``make unit-tests-eco``) and the
+       patched release bench runs, on the patched copy, in the release run
+       of release 1.1 (``runs/release-1.1.rst``)

@@ -829,8 +829,10 @@ names the bench run that shows the case.
      - The first pass waits until every started sweep has loaded bias 0.
        The interpolator serves the sweeps in turn, s + 11 core cycles
        each (Bias search).
-     - ``test=collisions``; in release 1.1 at s = 28, the ECO bench run
-       ``test=profile_span``
+     - ``test=collisions``; in release 1.1 the ECO's ``test=collisions``
+       times four starts at s = 28 against two (2 x 39 core cycles
+       later), and its ``test=workload`` starts four sweeps at s = 28
+       with the replay and checks the period of the later passes
    * - Replay, `bias_load`
      - Sweep start while a replay runs
      - The passes keep their period and do not wait. The channel runs the
