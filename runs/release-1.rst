@@ -59,8 +59,8 @@ router violations       0                0
 DRC / LVS               clean / clean    clean / clean
 ======================  ===============  ================
 
-The top's power counts each partition through its Liberty view; the
-SRAMs take 55.0 mW of it.
+The top's power counts each partition at the 13.75 mW of the partition's
+own sign-off run, 55.0 mW for the four.
 
 Own checks
 ----------
