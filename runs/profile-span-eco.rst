@@ -75,7 +75,9 @@ flops, and no chain ends on a new register. 238 nets gained or lost pins.
 Repair of slew, load, fanout, setup and hold ran on those nets alone, with
 every other net and every release cell held, and 226 nets were rerouted
 incrementally. The router ended with no violations, and the later modes
-needed no repair.
+needed no repair. The finish stage checks the antenna rule and would
+repair it on the ECO's nets, with the diodes placed by the same query; no
+net broke it, so no diode was added.
 
 Results
 -------

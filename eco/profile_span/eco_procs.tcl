@@ -707,7 +707,11 @@ proc route_changed {report} {
   connect_supplies
   set drc_file $build_dir/reports/eco_route_drc.rpt
   detailed_route -output_drc $drc_file -bottom_routing_layer Metal1 -top_routing_layer $max_signal_layer -verbose 1
-  note_figure $report "router violations: [count_violations $drc_file]"
+  set violations [count_violations $drc_file]
+  note_figure $report "router violations: $violations"
+  if {$violations > 0} {
+    error "the router left $violations violations, listed in $drc_file"
+  }
 }
 
 proc count_violations {drc_file} {
