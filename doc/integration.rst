@@ -16,16 +16,15 @@ floorplan made for release 1.0 takes release 1.1 as it is.
 
 The block is signed off. The release run of release 1.1
 (`runs/release-1.1.rst`) ran `make signoff` from a clean clone of commit
-e29fac9. It rebuilt release 1.0 and the ECO and gave SIGNOFF PASS for
+ea1f5d9. It rebuilt release 1.0 and the ECO and gave SIGNOFF PASS for
 `acq_channel`, for `wareham_acq` (the release 1.0 top) and for
 `wareham_acq_profile_span` (the release 1.1 top). Two items of the plan
 stay open. Neither is a sign-off check, and both are described under
 "Open items".
 
-The top's figures in this guide come from `make signoff-eco`,
-`make handoff` and the project's own checks on the ECO layout, run in the
-working tree on commit e29fac9, whose layout the release run rebuilt from
-its clean clone. Their files are sign-off's report
+The top's figures in this guide come from the release run's sign-off of
+the ECO layout, its own checks on that layout, and `make handoff` on its
+build. Their files are sign-off's report
 `build/signoff/wareham_acq_profile_span/report.json` with its timing
 reports, the hand-off folder `build/handoff/wareham_acq/`, and the own
 checks' logs in `build/wareham_acq_profile_span/`. The partition's figures
@@ -877,15 +876,10 @@ their worst setup or hold slack differs by more than 1 ps. On the release
 1.1 build all 24 comparisons of each level matched exactly
 (`reports/<level>_slack.txt`).
 
-The hand-off that this guide quotes was built in the working tree on
-commit e29fac9, and both manifests name that commit. Note that the top's
-manifest and its sign-off summary (`reports/wareham_acq_signoff.txt`) give
-the ECO's sign-off run as SIGNOFF FAIL. The only check that failed there is
-the record check, which found no row for `wareham_acq_profile_span` in
-`runs/signoff.csv`, because that run was made without `--record`. Every
-other check passed. The release run ran with `--record`, so its record
-check wrote the figures instead, and it gave SIGNOFF PASS. Check the
-verdict in the manifest of any hand-off that you build.
+The hand-off that this guide quotes was built from the release run's
+build, and both manifests name commit ea1f5d9 and quote the sign-off runs
+as SIGNOFF PASS. Check the verdict in the manifest of any hand-off that
+you build.
 
 Estimates
 ~~~~~~~~~

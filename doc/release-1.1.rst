@@ -42,7 +42,7 @@ How it was signed off
 ---------------------
 
 `make signoff SIGNOFF_FLAGS=--record` ran from a clean clone of commit
-e29fac9, with the locked limits beside it and an empty build folder
+ea1f5d9, with the locked limits beside it and an empty build folder
 (`runs/release-1.1.rst`). It rebuilt release 1.0 from the RTL to GDS, then
 the ECO, and gave SIGNOFF PASS for `acq_channel`, `wareham_acq` and
 `wareham_acq_profile_span`, each with its lock check judged. The own checks
@@ -61,9 +61,9 @@ What is open
 * The front end's pin registers take `clk_fe` 0.98 ns after the pin at the
   slow corner, against the plan's 0.8 ns (`runs/closure-1.rst`).
 * Four mutants survive at the top, as in release 1.0.
-* The bench's ten runs took 56 s in all in the release run, on a machine
-  that ran other jobs, over sign-off's 40 s note (44 s for release 1.0's
-  nine).
+* The bench's ten runs took 41 s in all in the release run, over
+  sign-off's 40 s note (39 s for release 1.0's nine), and up to 56 s on a
+  machine that ran other jobs.
 * The four-start wait at 28 is timed to within 3 cycles, which cannot tell
   s + 10 from s + 11 cycles a computation.
 

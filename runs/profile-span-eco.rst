@@ -7,8 +7,9 @@ synthesized with the release's synthesis script and constraints, and the
 fan-in cones of the registers that the patch changes were copied from that
 netlist into a copy of the top's routed database. No release cell moved.
 The figures below are from ``make eco-layout`` and ``make signoff-eco`` in
-the working tree on commit e29fac9, whose layout is the one that the release
-run rebuilt (``runs/release-1.1.rst``).
+the working tree on commit e29fac9. The release run of commit ea1f5d9
+(``runs/release-1.1.rst``) rebuilt the same layout, with the same SHA-256
+of its GDS, and the same sign-off figures.
 
 The patch
 ---------

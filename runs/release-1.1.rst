@@ -2,12 +2,12 @@ Release run of release 1.1
 ==========================
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran from a clean clone of commit
-e29fac9, with an empty build folder and the locked limits beside the clone,
+ea1f5d9, with an empty build folder and the locked limits beside the clone,
 on 2026-12-25. It built the partition and the release 1.0 top from the RTL
 to GDS, ran ``signoff run`` on both and the own checks on the release 1.0
 top, then built the profile span ECO on that top, ran ``signoff run`` on it
-and the own checks on the ECO layout and the patched copy. It took 63 min
-19 s on 15 cores. Every step passed:
+and the own checks on the ECO layout and the patched copy. It took 58 min
+43 s on 15 cores. Every step passed:
 
 ::
 
@@ -67,15 +67,16 @@ IR drop VDD / VSS       0.034 / 0.019%    0.060 / 0.046%    0.060 / 0.046%
 workload power (typ)    13.7 mW           90.5 mW           90.4 mW
 mutants all / control   86.7 / 90%        86.7 / 90%        86.7 / 90%
 coverage lines / br.    100 / 100%        99.6 / 99.2%      99.6 / 99.2%
-bench runs, in all      32 s              44 s              56 s
+bench runs, in all      32 s              39 s              41 s
 cells added / removed   n/a               n/a               130 / 28
 cells moved / resized   n/a               n/a               0 / 0
 router violations       0                 0                 0
 DRC / LVS               clean / clean     clean / clean     clean / clean
 ======================  ================  ================  ================
 
-The bench times are sign-off's, on a machine that ran other jobs; the ECO's
-bench has ten runs to the release's nine.
+The bench times are sign-off's; the ECO's bench has ten runs to the
+release's nine. An earlier run of the same layouts on a machine that ran
+other jobs took 44 s and 56 s.
 
 Own checks
 ----------
@@ -105,11 +106,13 @@ Hand-off
 --------
 
 ``make handoff`` (release 1.1) and ``make handoff-1.0`` then built both
-releases' views from this run in 2 min 0 s and 1 min 48 s
-(``doc/integration.rst``). Their slack comparisons gave 0.00 ps between the
-working and the hand-off constraints in every mode and corner. Their
-manifests name the commit as e29fac9 with "-dirty", because the record had
-changed ``runs/signoff.csv`` in the clone.
+releases' views from this run (``doc/integration.rst``). Their slack
+comparisons gave 0.00 ps between the working and the hand-off constraints
+in every mode and corner. Their manifests name the commit as ea1f5d9. The
+record left ``runs/signoff.csv`` as committed, because an earlier run of
+commit e29fac9, whose layouts had the same SHA-256, had written the same
+figures; ea1f5d9 adds to it only the ECO's antenna repair branch, which
+this layout does not need, and a stop on router violations.
 
 Not run
 -------

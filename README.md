@@ -18,7 +18,7 @@ Release 1.1 (`doc/release-1.1.rst`) widens PROFILE_SHIFT from 0 to 24 into
 func_hi). It is a functional ECO on the routed release 1.0 top: the RTL and
 test changes are patches in `eco/profile_span/`, and `make` still rebuilds
 release 1.0 bit for bit. The release run (`runs/release-1.1.rst`) ran
-`make signoff` from a clean clone of commit e29fac9 with the locked limits
+`make signoff` from a clean clone of commit ea1f5d9 with the locked limits
 beside it. It gave **SIGNOFF PASS** for `acq_channel`, `wareham_acq`
 (release 1.0) and `wareham_acq_profile_span` (release 1.1), and every own
 check passed on both top layouts.
@@ -35,7 +35,7 @@ releases; sign-off judges neither:
 
 ## Targets and results
 
-Every figure is from the release run of commit e29fac9
+Every figure is from the release run of commit ea1f5d9
 (`runs/release-1.1.rst`) unless the row names another run. The 1.1 column is
 the ECO layout; a 1.0 figure is given where it differs, from the same run.
 Slack is the worst over all endpoints; the slow corner is 1.08 V and 125 C
@@ -86,9 +86,9 @@ and why the counts differ from them are in `doc/specification.rst`
 * Cases of the interface's "Requests that meet" table whose exact cycle
   cannot be chosen from the pins are stated but not tested
   (`doc/interface.rst`).
-* The bench's runs took 44 s in all for release 1.0 and 56 s for release 1.1
-  in the release run, on a machine that ran other jobs, over the 40 s that
-  sign-off's note asks for.
+* The bench's runs took 41 s in all for release 1.1 in the release run
+  (39 s for release 1.0), over the 40 s that sign-off's note asks for; on a
+  machine that ran other jobs they took up to 56 s.
 * The bench times the four-start wait at shift 28 to within 3 cycles, so it
   cannot tell s + 10 from s + 11 cycles a computation.
 
