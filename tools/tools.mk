@@ -24,3 +24,10 @@ reset_xcheck = tools/hooks/reset_xcheck.sh
 scan_shift = tools/hooks/scan_shift.sh
 flat_timing = tools/hooks/flat_timing.sh
 clock_switch_routed = tools/hooks/clock_switch_routed.sh
+
+# Registers whose next state differs between two netlists of one level
+# $(call changed_registers,TOP,RELEASE,PATCHED,WORK,OUT,CLOCKS,LIBERTY...)
+changed_registers = tools/eqcheck/changed_registers.sh $(1) $(2) $(3) $(4) $(5) "$(6)" $(7)
+
+# Equivalence of release 1.2's enable-gated modules with release 1.1
+prove_gated = tools/eqcheck/prove_gated.sh
