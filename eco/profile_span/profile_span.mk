@@ -44,12 +44,13 @@ eco-synth: $(ECO_DIR)/synth.v
 
 # Registers whose next state the patch changes, proved against the release netlist
 ECO_KIT_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-$(ECO_DIR)/changed_registers.txt: $(ECO_DIR)/synth.v $(TOP_DIR)/synth.v $(CHANNEL_DIR)/acq_channel_slow.lib eco/profile_span/changed_registers.tcl
-	@echo "eco/profile_span/changed_registers.tcl -> $@"
-	@CELL_LIB=$(ECO_KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	  BLACKBOX_LIBS="$(foreach sram,$(TOP_SRAMS),$(ECO_KIT_LIB)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib) $(CHANNEL_DIR)/acq_channel_slow.lib" \
-	  RELEASE_NETLIST=$(TOP_DIR)/synth.v PATCHED_NETLIST=$(ECO_DIR)/synth.v OUT=$@ TMPDIR=/tmp \
-	  yosys -q -l $(ECO_DIR)/changed_registers.log -c eco/profile_span/changed_registers.tcl > /dev/null || { tail -20 $(ECO_DIR)/changed_registers.log; exit 1; }
+ECO_CLOCKS := clk_sys clk_uso clk_fe clk_trk hclk scan_clk
+$(ECO_DIR)/changed_registers.txt: $(ECO_DIR)/synth.v $(TOP_DIR)/synth.v $(CHANNEL_DIR)/acq_channel_slow.lib tools/eqcheck/changed_registers.sh
+	@echo "changed registers -> $@"
+	@$(call changed_registers,wareham_acq,$(TOP_DIR)/synth.v,$(ECO_DIR)/synth.v,$(ECO_DIR)/changed_registers,$@,$(ECO_CLOCKS),\
+	  $(ECO_KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  $(foreach sram,$(TOP_SRAMS),$(ECO_KIT_LIB)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib) \
+	  $(CHANNEL_DIR)/acq_channel_slow.lib) > $(ECO_DIR)/changed_registers.log 2>&1 || { tail -20 $(ECO_DIR)/changed_registers.log; exit 1; }
 	@grep '^changed_registers:' $(ECO_DIR)/changed_registers.log
 
 # Cones of those registers from the patched netlist
@@ -108,6 +109,7 @@ own-checks-eco: unit-tests-eco reset-xcheck-eco scan-shift-eco flat-timing-eco t
 unit-tests-eco: $(ECO_SRC)/applied
 	cd $(ECO_SRC) && python3 model/check_model.py
 	cd $(ECO_SRC) && BUILD_DIR=$(CURDIR)/$(ECO_DIR)/top_smoke tests/top/run.sh
+	BUILD_DIR=$(ECO_DIR)/reset_hold tests/reset_hold/run.sh --mutants $(ECO_SRC)
 
 reset-xcheck-eco: $(ECO_SRC)/applied
 	BUILD_DIR=$(ECO_DIR) $(reset_xcheck) $(ECO_SRC)/rtl/top/bias_model.sv
