@@ -6,6 +6,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 -include flow/flow.mk
 include eco/profile_span/profile_span.mk
+include eco/low_power/low_power.mk
 
 CHANNEL_DIR ?= build/acq_channel
 TOP_DIR ?= build/wareham_acq
@@ -13,15 +14,18 @@ MODES := func_hi func_lo scan_shift scan_capture
 
 # RTL lists, kept in the design files
 json_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
-TOP_RTL := $(call json_list,design.json)
-CHANNEL_RTL := $(call json_list,designs/acq_channel.json)
+TOP_JSON ?= design.json
+CHANNEL_JSON ?= designs/acq_channel.json
+TOP_RTL := $(call json_list,$(TOP_JSON))
+CHANNEL_RTL := $(call json_list,$(CHANNEL_JSON))
 
 CHANNEL_SDC_FILES := $(foreach mode,$(MODES),constraints/acq_channel_$(mode).sdc)
 
 # Last layout of the CI flow
 CHANNEL_CI_LAYOUT := $(CHANNEL_DIR)/scan_stitch.def
 
-.PHONY: tm2-spacing clock-switch-routed own-checks unit-tests reset-xcheck scan-shift flat-timing handoff handoff-1.0 ci-model help synth-channel synth-top bench equiv-channel early early-channel early-top \
+.PHONY: tm2-spacing clock-switch-routed own-checks unit-tests reset-xcheck scan-shift flat-timing power-func-lo handoff handoff-1.1 handoff-1.0 ci-model help \
+	ci-design-low-power ci-design-top-low-power ci-design-channel-low-power ci-layout-low-power synth-channel synth-top bench equiv-channel early early-channel early-top \
 	check-channel-placed check-floorplan ci ci-design ci-design-top ci-design-channel ci-design-eco ci-layout signoff signoff-channel signoff-top
 
 help:
@@ -34,11 +38,11 @@ build:
 	@[ -d build ] || mkdir build
 
 # Synthesis
-$(CHANNEL_DIR)/synth.v: $(CHANNEL_RTL) $(wildcard constraints/acq_channel_*.sdc) designs/acq_channel.json tools/synth.tcl | build
+$(CHANNEL_DIR)/synth.v: $(CHANNEL_RTL) $(wildcard constraints/acq_channel_*.sdc) $(CHANNEL_JSON) tools/synth.tcl | build
 	@mkdir -p $(CHANNEL_DIR)
 	$(call synthesize,acq_channel,$(CHANNEL_DIR),constraints/acq_channel_func_hi.sdc,,rst_core_n,$(CHANNEL_RTL))
 
-$(TOP_DIR)/synth.v: $(TOP_RTL) $(wildcard constraints/wareham_acq_*.sdc) design.json tools/synth.tcl | build
+$(TOP_DIR)/synth.v: $(TOP_RTL) $(wildcard constraints/wareham_acq_*.sdc) $(TOP_JSON) tools/synth.tcl | build
 	@mkdir -p $(TOP_DIR)
 	$(call synthesize,wareham_acq,$(TOP_DIR),constraints/wareham_acq_func_hi.sdc,acq_channel,rst_n hresetn trk_rst_n,$(TOP_RTL))
 
@@ -92,6 +96,20 @@ ci-design-eco: eco-check-patches
 	$(MAKE) eco-patches
 	signoff run signoff/wareham_acq_profile_span.toml -j 3 --only $(CI_CHECKS) --out build/signoff/ci-wareham_acq_profile_span
 
+# Release 1.2 copy: both levels' function checks, and its partition placed and checked early
+ci-design-low-power: lp-check-patches
+	$(MAKE) lp-patches
+	$(MAKE) ci-design-top-low-power ci-design-channel-low-power ci-layout-low-power
+
+ci-design-top-low-power: | build
+	signoff run signoff/wareham_acq_low_power.toml -j 4 --only $(CI_CHECKS) --out build/signoff/ci-wareham_acq_low_power
+
+ci-design-channel-low-power: | build
+	signoff run signoff/acq_channel_low_power.toml -j 4 --only $(CI_CHECKS) --out build/signoff/ci-acq_channel_low_power
+
+ci-layout-low-power: lp-patches
+	$(MAKE) early-channel-low-power
+
 ci-model:
 	python3 model/check_model.py
 
@@ -103,11 +121,11 @@ ci-layout: | build
 	$(MAKE) check-floorplan
 
 ci: ci-model | build
-	$(MAKE) -j4 ci-design-top ci-design-channel ci-design-eco ci-layout
+	$(MAKE) -j7 ci-design-top ci-design-channel ci-design-eco ci-layout ci-design-low-power
 
 # Full sign-off of both levels, then the project's own checks on the
 # netlists and parasitics that sign-off exported
-signoff: signoff-channel signoff-top own-checks signoff-eco own-checks-eco
+signoff: signoff-channel signoff-top own-checks signoff-eco own-checks-eco signoff-low-power own-checks-low-power
 
 own-checks: unit-tests reset-xcheck scan-shift flat-timing tm2-spacing clock-switch-routed
 
@@ -130,6 +148,17 @@ scan-shift: $(CHANNEL_DIR)/final.v $(TOP_DIR)/final.v
 flat-timing:
 	$(flat_timing)
 
+# Workload power in func_lo, from the netlists and parasitics that sign-off exported.
+# Release 1.1 by default; give another release's sources, sign-off runs and partition views.
+POWER_SOURCE ?= $(ECO_DIR)/src
+POWER_TOP_SIGNOFF ?= build/signoff/wareham_acq_profile_span
+POWER_CHANNEL_SIGNOFF ?= build/signoff/acq_channel
+POWER_CHANNEL_VIEWS ?= $(CHANNEL_DIR)
+POWER_WORK ?= build/power_func_lo
+
+power-func-lo:
+	tests/power_func_lo/run.sh $(POWER_SOURCE) $(POWER_TOP_SIGNOFF) $(POWER_CHANNEL_SIGNOFF) $(POWER_CHANNEL_VIEWS) $(POWER_WORK)
+
 clock-switch-routed:
 	$(clock_switch_routed)
 
@@ -138,16 +167,20 @@ HANDOFF_DIR := build/handoff
 HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_RUN = $(PNR) -threads 4 -no_init -exit
 HANDOFF_EXTRACT = openroad -threads 4 -no_init -exit
+# The power report runs in the open timer, as sign-off's does. The router's timer counts a cell pin's
+# internal power group without a when condition only in states that no conditional group covers, so
+# it gave each flop about half of sign-off's clock pin power (9.785 mW for the partition, not 13.747).
+HANDOFF_POWER = openroad -threads 4 -no_init -exit
 HANDOFF_CORNERS := slow typ fast
 
 # Modes of a level
 handoff_modes = $(MODES)
 
 # One session of a hand-off script, its log in the work folder and its summary lines on the screen
-# $(call handoff_session,LEVEL,BUILD,ENV,SCRIPT,LOG)
+# $(call handoff_session,LEVEL,BUILD,ENV,SCRIPT,LOG[,PROGRAM])
 handoff_session = echo "$(4) -> $(HANDOFF_WORK)/$(1)/$(5).log"; \
 	LEVEL=$(1) BUILD_DIR=$(2) HANDOFF_DIR=$(HANDOFF_DIR)/$(1) HANDOFF_WORK=$(HANDOFF_WORK)/$(1) $(3) \
-	  $(HANDOFF_RUN) $(4) > $(HANDOFF_WORK)/$(1)/$(5).log 2>&1 || { tail -30 $(HANDOFF_WORK)/$(1)/$(5).log; exit 1; }; \
+	  $(or $(6),$(HANDOFF_RUN)) $(4) > $(HANDOFF_WORK)/$(1)/$(5).log 2>&1 || { tail -30 $(HANDOFF_WORK)/$(1)/$(5).log; exit 1; }; \
 	grep -E '^(Mode|Wrote|Power|Total|Leaving|Note)' $(HANDOFF_WORK)/$(1)/$(5).log || true
 
 # Views, netlists, parasitics, constraints, reports and manifest of one level, with its sign-off
@@ -172,13 +205,20 @@ define hand_off
 	python3 flow/handoff_slack.py $(1) --work $(HANDOFF_WORK)/$(1) --signoff build/signoff/$(or $(4),$(1))/report.json \
 	  --modes $(call handoff_modes,$(1)) --corners $(HANDOFF_CORNERS) --out $(HANDOFF_DIR)/$(1)/reports/$(1)_slack.txt
 	@$(call handoff_session,$(1),$(2),MODE=func_hi ACTIVITY=build/signoff/$(or $(4),$(1))/activity/activity.tcl \
-	  PARTITION_POWER=$(HANDOFF_WORK)/acq_channel/power_total.txt,flow/handoff_power.tcl,power)
+	  PARTITION_POWER=$(HANDOFF_WORK)/acq_channel/power_total.txt,flow/handoff_power.tcl,power,$(HANDOFF_POWER))
 	python3 flow/handoff_manifest.py $(1) --folder $(HANDOFF_DIR)/$(1) --signoff build/signoff/$(or $(4),$(1))/report.json \
 	  $(if $(3),--also $(3))
 endef
 
-# Release 1.1, the top from the profile span ECO's layout, and release 1.0
-handoff: $(ECO_DIR)/final.gds views-eco views-channel
+# Release 1.2, the new layout of both levels; release 1.1, the top from the profile span ECO's
+# layout; and release 1.0
+handoff: layout-low-power
+	rm -rf $(HANDOFF_DIR)
+	$(call hand_off,acq_channel,$(LP_CHANNEL_DIR),build/signoff/wareham_acq_low_power/report.json,acq_channel_low_power)
+	$(call hand_off,wareham_acq,$(LP_TOP_DIR),,wareham_acq_low_power)
+
+handoff-1.1: HANDOFF_DIR := build/handoff-1.1
+handoff-1.1: $(ECO_DIR)/final.gds views-eco views-channel
 	rm -rf $(HANDOFF_DIR)
 	$(call hand_off,acq_channel,$(CHANNEL_DIR),build/signoff/wareham_acq_profile_span/report.json)
 	$(call hand_off,wareham_acq,$(ECO_DIR),,wareham_acq_profile_span)

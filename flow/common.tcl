@@ -45,6 +45,11 @@ set lockup_tie_pin L_HI
 
 source $flow_dir/$level.tcl
 
+# Settings of a later release, which that release's own make run names
+if {[info exists ::env(RELEASE_FLOW)]} {
+  source [file join $::env(RELEASE_FLOW) $level.tcl]
+}
+
 # The SRAM views give their output load limit in farads, which reads as almost nothing in the
 # library's picofarads, so repair gives up on every SRAM output. Read a copy with the limit in picofarads.
 proc sram_liberty {path} {
@@ -451,4 +456,42 @@ proc keep_supply_pins_on {layer_name} {
       }
     }
   }
+}
+
+# Place every signal port where an earlier release's DEF placed it, so that the abstracts match
+proc place_pins_as {def_file} {
+  set handle [open $def_file]
+  set text [read $handle]
+  close $handle
+  if {![regexp {UNITS DISTANCE MICRONS (\d+)} $text -> units]} {
+    error "no units in $def_file"
+  }
+  set start [string first "\nPINS " $text]
+  set end [string first "\nEND PINS" $text]
+  if {$start < 0 || $end < 0} {
+    error "no PINS section in $def_file"
+  }
+  set placed 0
+  foreach entry [split [string range $text $start $end] ";"] {
+    if {![regexp {\n\s*- (\S+) \+ NET} $entry -> name] || [regexp {USE (POWER|GROUND)} $entry]} {
+      continue
+    }
+    set shapes [regexp -all -inline {LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $entry]
+    if {[llength $shapes] != 6 || ![regexp {PLACED \( (-?\d+) (-?\d+) \) N\s*$} $entry -> x y]} {
+      error "port $name in $def_file is not one shape placed north"
+    }
+    lassign $shapes -> layer x0 y0 x1 y1
+    set center [list [expr {($x + ($x0 + $x1) / 2.0) / $units}] [expr {($y + ($y0 + $y1) / 2.0) / $units}]]
+    set size [list [expr {($x1 - $x0) / double($units)}] [expr {($y1 - $y0) / double($units)}]]
+    place_pin -pin_name $name -layer $layer -location $center -pin_size $size
+    foreach bpin [[[ord::get_db_block] findBTerm $name] getBPins] {
+      $bpin setPlacementStatus PLACED
+    }
+    incr placed
+  }
+  set ports [llength [ports_matching *]]
+  if {$placed != $ports} {
+    error "$def_file places $placed ports, the design has $ports"
+  }
+  puts "Placed $placed ports as in $def_file"
 }

@@ -35,6 +35,11 @@ if {$width < $min_width} {
   set width $min_width
   set height [expr {round($core_area / $width / $row_height) * $row_height}]
 }
+
+# Keep the outline of an earlier release, whose abstract this one replaces
+if {[info exists fixed_outline]} {
+  lassign $fixed_outline width height
+}
 puts [format "Standard cells %.0f um2, blocked %.0f um2, outline %.2f x %.2f um" \
   $cell_area $blocked_area $width $height]
 

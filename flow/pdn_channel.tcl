@@ -38,8 +38,12 @@ foreach net_name {VDD VSS} {
   }
 }
 puts "Ports kept off [expr {[llength $excluded] / 2}] via stacks on the north edge"
-set_io_pin_constraint -pin_names [ports_matching *] -region top:[expr {$width / 2 + 10.0}]-[expr {$width - 10.0}]
-place_pins -hor_layers $port_layer_horizontal -ver_layers $port_layer_vertical -min_distance $port_spacing {*}$excluded
+if {[info exists pin_source]} {
+  place_pins_as $pin_source
+} else {
+  set_io_pin_constraint -pin_names [ports_matching *] -region top:[expr {$width / 2 + 10.0}]-[expr {$width - 10.0}]
+  place_pins -hor_layers $port_layer_horizontal -ver_layers $port_layer_vertical -min_distance $port_spacing {*}$excluded
+}
 
 # Keep only the TopMetal1 supply pins, since pdngen also pins rails and straps that touch the edge
 keep_supply_pins_on TopMetal1

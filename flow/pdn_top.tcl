@@ -112,7 +112,11 @@ foreach port [ports_matching *] {
 if {$unassigned ne ""} {
   error "ports with no edge: $unassigned"
 }
-place_pins -hor_layers $port_layers_horizontal -ver_layers $port_layers_vertical {*}$excluded
+if {[info exists pin_source]} {
+  place_pins_as $pin_source
+} else {
+  place_pins -hor_layers $port_layers_horizontal -ver_layers $port_layers_vertical {*}$excluded
+}
 
 # Feed the top only at the TopMetal2 strap ends
 keep_supply_pins_on TopMetal2

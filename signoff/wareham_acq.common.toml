@@ -52,6 +52,7 @@ name = "acq_channel"
 lef = "$channel/acq_channel.lef"
 gds = "$channel/final.gds"
 lib = { slow = "$channel/acq_channel_slow.lib", typical = "$channel/acq_channel_typ.lib", fast = "$channel/acq_channel_fast.lib" }
+report = "$channel_signoff/report.json"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -6,6 +6,7 @@ patience = 3
 # Release views of the partition, which the ECO does not change
 [vars]
 channel = "build/acq_channel"
+channel_signoff = "build/signoff/acq_channel"
 
 # The netlist of the patched RTL, and the ECO layout
 [files]
