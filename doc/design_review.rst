@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed before design work by reading it against the
 requirements, with concrete cases worked through it. A second review of the
-plan added cases R2-1 to R2-6, and the review of the profile span change
-after release 1.0 added DR-17 to DR-22. Each row gives the failing case,
+plan added cases R2-1 to R2-6, the review of the profile span change
+after release 1.0 added DR-17 to DR-22, and the review of the activity
+clock gating of release 1.2 added DR-23 to DR-27. Each row gives the failing case,
 its severity, the fix, and the test or run that covers it. Bench runs are
 named by their plusargs (``test=...``) in ``tb/wareham_acq_tb.sv`` and
 ``tb/wareham_acq_cases.svh``, and the check that shows a case is named by
@@ -323,3 +324,100 @@ layout, and all passed in the release run of release 1.1
      - the patched top smoke test (``make unit-tests-eco``) and the
        patched release bench runs, on the patched copy, in the release run
        of release 1.1 (``runs/release-1.1.rst``)
+
+Activity clock gating
+---------------------
+
+Release 1.2 gates register groups to the cycles in which they load or work,
+at both levels, with no change of function, cycle timing, register map or
+pins (specification, "Clock gating in release 1.2"). Its plan and the RTL
+of the change were reviewed against the requirements and release 1.1 in
+the same way. The locked bench is the release 1.1 bench with the profile
+span bench patch, unchanged. The checks below run on the release 1.2
+patched copy and layouts, and on release 1.1 where a row says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-23
+     - The FFT gate of release 1.1 also clocks ``pingpong_ctrl`` and both
+       ping-pong SRAMs. If it opens only from a block hand-over until the
+       FFT has drained (about 680 cycles a pass at 20 delays), the end of
+       segment 0 in block 0 comes at count 256 with the gate closed.
+       ``write_active`` never rises, all 32 dumps of block 0 are lost (30 of
+       32 in blocks 1 to 3), the FFT reads the data of the previous
+       hypothesis, and the grid no longer matches the model.
+     - serious
+     - ``pingpong_ctrl`` and the two ping-pong SRAMs move to a buffer gate of
+       their own, which is open for every dump write, block read and
+       clear. Only ``fft32`` stays behind the FFT gate and follows its
+       activity. The specification's gate table names the gate of every
+       instance.
+     - the locked bench, whose grids are bit exact in every run, in
+       sign-off's bench and gate-level simulation of
+       ``acq_channel_low_power`` and ``wareham_acq_low_power``; the
+       idle-gate assertions in ``rtl/channel/acq_channel.sv`` of the
+       patched copy
+   * - DR-24
+     - A gate forced open during reset clocks registers that have no reset
+       and feed a crossing. ``request_wdata`` then loads ``hwdata`` on every
+       ``hclk`` edge of ``hresetn``, while the core still takes a write
+       launched just before the reset about 17 ns later, so it writes data
+       that the processor never wrote. In the same way a core soft reset
+       with a detection queued loads ``detection_word[0]`` into every
+       handoff entry, and a ``take`` on one of the three ``clk_trk`` edges
+       before ``trk_open`` falls sends tracking the result of another
+       channel.
+     - serious
+     - Only a group with a synchronous reset would have its gate forced
+       open in reset, and release 1.2 has none. Registers without reset
+       and every crossing source keep their value through a reset of
+       either domain.
+     - ``tests/reset_hold`` on both releases (``make unit-tests-eco`` for
+       1.1, ``make unit-tests-low-power`` for 1.2), cases ``write_hold``
+       and ``handoff_hold``, with two faulty copies that must fail
+   * - DR-25
+     - ``address_hold``, ``write_hold`` and ``hrdata`` load on ``transfer``, which
+       is decoded from ``hsel``, ``htrans`` and ``hready`` in the address phase
+       itself, and ``core_regs`` loads on the synchronized request. A
+       registered enable would need these a cycle early, so the gate
+       would stay open or the AHB access would gain a cycle. The kit also
+       marks ``sg13g2_slgcp_1`` as not to be used.
+     - minor
+     - These gates take a combinational enable, timed at the gate's clock
+       pin, and a register whose condition cannot be timed that way stays
+       ungated. Every gate is an instance of the ``clock_gate`` wrapper,
+       and synthesis infers none.
+     - sign-off timing, with its gating checks at the clock gates; the
+       locked bench's register tests; ``make equiv-gated-low-power``,
+       where the equivalence checker proves the enable-gated modules equal
+       to release 1.1
+   * - DR-26
+     - The plan counted 1,024 FFT points and 1,024 grid updates a
+       hypothesis, as for 32 delays. With ``NUM_DELAYS`` at 20 a hypothesis
+       has four passes of 640 points and 320 word updates, so a window
+       closed at the plan's count keeps the FFT gate open 384 cycles too
+       long in every block.
+     - minor
+     - The windows in ``channel_ctrl`` are derived from ``NUM_DELAYS`` and the
+       pipeline latencies, and so are the activity figures.
+     - the windows in ``channel_ctrl`` and the idle-gate assertions in
+       ``rtl/channel/acq_channel.sv`` of the patched copy; the activity
+       table of ``runs/low-power-1.2.rst``
+   * - DR-27
+     - The hand-off power script reads sign-off's toggle rates, and
+       sign-off simulates the workload at the func_hi periods only. A
+       func_lo figure taken that way repeats the func_hi activity, and
+       release 1.1 has no func_lo figure to compare with.
+     - minor
+     - The locked workload is simulated with the core at 61.38 MHz and
+       ``clk_fe`` at 16.368 MHz (decimation 8) on the final netlists of both
+       releases, and both func_lo figures come from that activity.
+     - ``make power-func-lo`` (``tests/power_func_lo``);
+       ``runs/power-func-lo-1.1.rst`` and ``runs/low-power-1.2.rst``

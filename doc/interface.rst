@@ -6,9 +6,11 @@ Wareham-ACQ (`wareham_acq`) and of its search-channel partition
 (`acq_channel`). You can build a testbench or a reference model from it
 alone. All numbers are exact unless they are marked as typical.
 
-It covers release 1.0 and release 1.1. The two differ only in the range of
-PROFILE_SHIFT that the profile interpolation uses, and in what follows from
-it (Bias search).
+It covers releases 1.0, 1.1 and 1.2. Releases 1.0 and 1.1 differ only in
+the range of PROFILE_SHIFT that the profile interpolation uses, and in what
+follows from it (Bias search). Release 1.2 adds clock gating and changes
+nothing that is seen at the ports or registers, so every statement about
+release 1.1 also holds for release 1.2.
 
 Conventions
 -----------
@@ -388,6 +390,17 @@ channel (one word a channel) and enters when space is free. A later
 detection of the same channel replaces its waiting word. HANDOFF_STATUS
 shows the waiting words.
 
+A core reset closes the port only once it has crossed into `clk_trk`. After
+the core soft reset is set, words that were already queued can still be
+transferred on up to four rising edges of `clk_trk`. The last such transfer
+came 37.2 ns after the `hclk` edge that set RESET_CONTROL bit 0 in the
+``handoff_hold`` case of the reset hold test (`tests/reset_hold`), on
+releases 1.1 and 1.2. Every word transferred then is a queued word, in
+queue order, and each is transferred once. After that `handoff_valid` stays
+low until the core domain has left reset, and the words still queued are
+lost. `rst_n` reaches the tracking side through the same synchronizer, but
+that case was not measured. This holds for every release.
+
 Bias search
 -----------
 
@@ -610,11 +623,14 @@ Each crossing (front-end words, AHB requests, handoff queue) is reset from
 both sides. When one side enters reset, the other side first closes in its
 own clock (it stops presenting or taking transfers), and only then is the
 shared pointer or toggle cleared. Transfers in flight are lost. While the
-logic behind a port is in reset, that port takes no transfer:
+logic behind a port is in reset, that port takes no transfer, with one
+exception at the handoff port:
 
 * AHB accesses to core registers and windows end with ERROR, a waiting one
   too;
-* `handoff_valid` stays low;
+* `handoff_valid` stays low while the tracking domain is in reset. After
+  the core domain enters reset, queued words can still be taken until the
+  reset has crossed into `clk_trk` (Handoff port);
 * front-end samples are dropped;
 * the recorder stages hold zero.
 
@@ -870,6 +886,13 @@ names the bench run that shows the case.
        in the first cycle after the clearing write waits and completes (see
        Resets).
      - ``test=resets``
+   * - Handoff port, core soft reset
+     - `handoff_ready` high, with words queued, around the edge that sets
+       the core soft reset
+     - The queued words can still leave while the reset crosses into
+       `clk_trk`, in queue order and once each (Handoff port). No other
+       word is sent.
+     - ``tests/reset_hold`` (``handoff_hold``)
    * - AHB port, `rst_n`
      - `rst_n` asserted while a core access waits
      - ERROR, or OKAY with the value from before the reset if the core had

@@ -24,6 +24,20 @@ release 1.0 layout. The ECO places its new cells in free sites and moves
 no release cell, and it has its own sign-off configuration,
 `signoff/wareham_acq_profile_span.toml`.
 
+Release 1.2 adds clock gating by activity to both levels to cut the
+workload power ("Workload power"). Function, cycle timing, register map
+and pins are those of release 1.1. The RTL change is the patch
+`eco/low_power/rtl.patch`, which make applies to a copy of the release 1.1
+sources in `build/low_power/src`, and both levels are laid out anew from
+that copy in build folders of their own. The layout settings of release
+1.2 are `eco/low_power/acq_channel.tcl` and `eco/low_power/wareham_acq.tcl`.
+They keep the release 1.1 outlines, pin positions, macro placements and
+power grid, so the release 1.2 abstracts can replace those of release 1.1.
+The sign-off configurations `signoff/acq_channel_low_power.toml` and
+`signoff/wareham_acq_low_power.toml` include the locked limits of each
+level unchanged and add a power goal. Make still rebuilds releases 1.0 and
+1.1 as they were.
+
 What you see at the ports and registers, and the exact computation of the
 grid, are in the interface document (`doc/interface.rst`). This document
 gives the structure, clocking, floorplan and budgets.
@@ -169,7 +183,8 @@ The plan sized the partition at 16,000 cells and the top's own logic at
 gave the counts below, and they are now the planned sizes. Cells are
 counted after synthesis at the slow corner, without buffers and tie cells,
 and the top's count leaves out the partitions. The counts are those of
-sign-off's size check in the last sign-off of each level. Clock tree, hold
+sign-off's size check in the last sign-off of each level in releases 1.0
+and 1.1. Clock tree, hold
 and repair cells come on top of them in the layout.
 
 .. list-table::
@@ -240,7 +255,7 @@ sweep state of each channel and the handoff queue. `core_regs`,
 sizing run puts the core register file at about 2,700 cells, the profile
 interpolator that serves all four channels at about 1,900 and the handoff
 queue at about 1,300. The registers of each unit, counted in the routed
-netlist of the last top layout, are these.
+netlist of the release 1.1 top layout, are these.
 
 .. list-table::
    :header-rows: 1
@@ -307,7 +322,8 @@ The bias loop is registered at each boundary (interface document, "Pass
 timing") and takes 6 edges from the last grid write to the first
 accumulate with the new word, against 7 allowed. The model Doppler and the
 next bias word are formed during the pass, so the loop holds only a
-compare and a mux.
+compare and a mux. Release 1.2 keeps this schedule, and no clock gate lies
+on the bias loop.
 
 Profile interpolation
 ~~~~~~~~~~~~~~~~~~~~~
@@ -466,11 +482,15 @@ outputs tied low, and the layout swaps the flops and stitches the chains by
 location.
 
 Clock gates are `sg13g2_slgcp_1` behind `clock_gate`, with the test enable
-on `scan_en`. In each channel the correlator bank, the FFT and the grid
-logic are gated, so a channel's datapath stops while it is idle. The port
+on `scan_en`. Every gate is an instance of that wrapper in the RTL. In
+releases 1.0 and 1.1 each channel gates the correlator bank, the FFT and
+the grid logic, so its datapath stops while the channel is idle. The FFT
+gate also clocks `pingpong_ctrl` and both ping-pong SRAMs. The port
 registers, `channel_ctrl`, the configuration registers and the NCO
-frequency register stay on the free `clk_core`, and every gate enable comes
-from a free register.
+frequency register stay on the free `clk_core`, and every gate enable
+comes from a free register. Release 1.2 narrows the channel's gates to the
+cycles in which their groups work and adds gates at both levels ("Clock
+gating in release 1.2").
 
 Floorplan
 ---------
@@ -496,7 +516,8 @@ recorder bus.
        high above it. The north one carries the AHB pins and their port
        registers.
 
-One partition LEF serves all four orientations. Its ports sit on the
+Release 1.2 keeps this floorplan at both levels. One partition LEF serves
+all four orientations. Its ports sit on the
 band-facing edge, on the half nearest the die's vertical centre line, so
 all partition ports and clock pins meet in the middle of the band next to
 `bias_ctrl`, `replay_fanout` and `clock_mux`. Inside the partition the two
@@ -536,8 +557,14 @@ block every layer, and its mouth carries the wires of the lower partitions'
 pin rows, so front-end cells placed there overflowed the global route
 (`runs/congestion.rst`).
 
+Release 1.2 rebuilds both trees for its added gates, with each gate placed
+beside its sinks, to the same skew and insertion budgets.
+
 Power
 -----
+
+Supply grid
+~~~~~~~~~~~
 
 Partitions have Metal1 rails, Metal5 straps over the SRAMs (whose supply
 pins are on Metal4) and TopMetal1 vertical straps that are the partition's
@@ -547,11 +574,345 @@ channels. TopMetal2 straps wider than 5 um keep 5 um between them (the
 kit's TM2.bR rule). The static IR drop limit of 3% per rail is shared as
 1.5% in each partition and 1.5% in the top, because the drops add.
 
+Workload power
+~~~~~~~~~~~~~~
+
+In release 1.1 most register groups are clocked in every cycle of a search
+while they hold their value, so the registers and the clock trees take most
+of the workload power. Release 1.2 gates each such group to the cycles in
+which it loads or works. Its power goals are given in "Targets". Sign-off
+measures the workload power from the locked workload run at the func_hi
+periods. Because sign-off's activity is that of func_hi, the func_lo power
+of both releases is taken from the same workload simulated on each
+release's final netlists with the core at 61.38 MHz and `clk_fe` at
+16.368 MHz (decimation 8), by `make power-func-lo` (`tests/power_func_lo`).
+The figures of both releases, and the gate activity measured on the
+workload, are in the README and in `runs/low-power-1.2.rst`.
+
+The kit's SRAM Liberty gives almost no energy per access. Every power
+figure of the project therefore leaves the true access power of the 17
+SRAMs out and rests on that model, and you must read it as an estimate of
+the logic and clock tree power.
+
+Clock gating in release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 has gates of two kinds. An enable gate stands in front of a
+group whose next state equals its present state unless a load condition is
+true, and it opens on that condition. The group then holds the values of
+release 1.1 in every cycle, and `make equiv-gated-low-power` proves every
+module that holds enable gates equal to its release 1.1 RTL. An idle gate
+stands in front of a datapath group and opens only while the group works.
+While it is closed, the group keeps stale values that release 1.1 would
+have shifted on, so this kind is not equivalent to release 1.1 register by
+register. Each idle gate has a condition under which the group's outputs
+are unused while it is closed, and assertions that check it (table below).
+
+A gate enable is a flop wherever the load condition is known a cycle
+ahead, computed from the `_next` form of the condition, so no path gains a
+cycle. Some load conditions come from pins or from a synchronizer output
+in the same cycle: the AHB address phase (`transfer`), and the outputs of
+the request, queue pointer and word toggle synchronizers. A registered enable would need them
+a cycle early, so it would either keep the gate open or add a cycle at an
+interface. These gates take a combinational enable, and sign-off's timing
+checks it at the gate's clock pin. They are `u_transfer_gate`,
+`u_request_gate`, `u_entry_gate`, `u_port_gate` and the `u_word_gate` of
+`snapshot_ctrl`.
+
+No register behind a gate has a synchronous reset, so no gate is forced
+open in reset at either level. Every enable flop resets to 0, which closes
+its gate while its domain is in reset, and the gated registers have an
+asynchronous reset or none. A register without a reset, and every register
+that a clock domain crossing names as its source, keeps its value through
+a reset of either domain, as in release 1.1. Two cases depend on this. The
+AHB launch gate stays closed during `hresetn`, so a write launched just
+before the reset still gives the core the data that the processor wrote.
+The handoff entry gate opens only on a push, and a core reset clears the
+waiting words, so a core soft reset with words queued loads no entry.
+
+The bias loop never waits for a gate. In `bias_ctrl` the `load`,
+`sweep_done` and `detection` registers stay on the free core clock, as do
+`bias_port` and `replay_fanout`. In the partition the port registers and
+the counters of `channel_ctrl` stay on the free `clk_core`. The
+configuration and NCO frequency registers are gated on their own write
+strobe, so a configuration write, a `bias_load` or a `replay_start` reaches
+a channel whatever its idle gates do. The clock mux lies upstream of every
+gate, so a clock switch never gives a gate a shortened pulse.
+
+Registers that load in every cycle have no load condition to gate on and
+stay on their free clock: `cfg_rdata` and `irq_status` in `core_regs`,
+`profile_data`, `sram_wdata`, `next_word` and `more` in `bias_ctrl`, the
+`bias_freq` words and the peak capture of `bias_port`, `sum_epoch`, the
+recorder stages and the partition's input registers. `fe_capture`
+also stays ungated. Gates on its packing and word registers were tried and
+taken out again, because they failed sign-off's port skew check on
+`clk_fe` and on `scan_clk`.
+
+Partition gates
+^^^^^^^^^^^^^^^
+
+Flop counts are those of the routed release 1.2 partition netlist. The free
+`clk_core` keeps 127 flops (port registers, counters and events, and the
+enable flops). In release 1.1 `u_gate_fft` clocked `pingpong_ctrl`,
+`fft32` and both ping-pong SRAMs (1,438 flops and 2 SRAMs) and was open
+while the channel was busy or clearing, and the grid gate was open while
+the channel was busy, clearing or reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 10 30 12
+
+   * - Gate (clock)
+     - Behind it
+     - Flops
+     - Enable
+     - Kind
+   * - `u_gate_correlator` (`clk_correlator`)
+     - carrier NCO phase and wipe-off, code NCO, code generator, code
+       delay, `correlator_bank`
+     - 1,218
+     - `correlator_enable`, registered from `busy_next`, as in release 1.1
+     - idle
+   * - `u_gate_buffer` (`clk_buffer`)
+     - `pingpong_ctrl`, `u_pingpong0`, `u_pingpong1`
+     - 133 and 2 SRAMs
+     - `buffer_enable`, registered: dump window or block read window while
+       running, or `clear_next`
+     - idle, new
+   * - `u_gate_fft` (`clk_fft`)
+     - `fft32`
+     - 1,305
+     - `fft_enable`, registered: FFT window while running
+     - idle
+   * - `u_gate_grid` (`clk_grid`)
+     - `grid_accum` with its peak and best registers, `u_grid`
+     - 383 and 1 SRAM
+     - `grid_enable`, registered: grid window while running,
+       `clear_next`, `read_now` or `host_read`
+     - idle
+   * - `u_gate_config` (`clk_config`)
+     - CODE_MODE, CODE_RATE, START_CHIP, the start and zero states,
+       `host_word`
+     - 140
+     - `cfg_write_q`, the partition's input register, which is the write
+       strobe registered a cycle ahead
+     - enable, new
+   * - `u_gate_read_data` (`clk_read_data`)
+     - `cfg_rdata`
+     - 32
+     - `read_pipe[2]`, the flop that is the load condition
+     - enable, new
+   * - `u_gate_frequency` (`clk_frequency`)
+     - NCO frequency register
+     - 32
+     - `bias_load_q`, the partition's input register
+     - enable, new
+
+The idle windows are counted in `channel_ctrl` from the edge on which
+`fft_start` or `grid_start` acts, and they are derived from `NUM_DELAYS`.
+A block holds READS = 32 x `NUM_DELAYS` FFT points, and a segment's dumps
+are written as PAIRS = (`NUM_DELAYS` + 1) / 2 pairs. The latencies are
+READ_LATENCY = 3 edges from `fft_start` to the FFT's first input sample,
+FFT_LATENCY = 36 edges through the five stages, each of which holds its
+span and an output register (17 + 9 + 5 + 3 + 2), and WRITE_LATENCY = 5
+edges from a grid point to its grid write. The values below are those of
+`NUM_DELAYS` = 20.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 30 30
+
+   * - Gate
+     - Open
+     - Outputs unused while closed, because
+     - Assertions
+   * - `u_gate_buffer`
+     - on each `segment_end` edge and the PAIRS write edges after it (11
+       edges), for each block read from `fft_start` for READS + 2 edges
+       (642), and on every clear
+     - `write_active`, `read_active` and `first_pipe` are 0, so no SRAM
+       access is pending. The FFT input words are stale, but the grid
+       never takes an FFT output made from them.
+     - A `segment_end`, a clear or a buffer SRAM access finds the gate
+       open. A buffer word reaches the FFT only if the gate was open on
+       the 2 edges after its read.
+   * - `u_gate_fft`
+     - from the block's first input sample (`since_fft` = READ_LATENCY)
+       to the edge that makes its last output (`since_fft` = READ_LATENCY
+       + FFT_LATENCY + READS - 2 = 677), 675 edges a block
+     - The grid takes no FFT output. `in_first` restarts the position
+       count at each block's first sample, and a frame's outputs depend
+       only on its own samples.
+     - The grid takes an FFT output only if the gate was open on the 36
+       edges before.
+   * - `u_gate_grid`
+     - from `grid_start` to the block's last grid write (READS +
+       WRITE_LATENCY - 1 = 644 edges), on the two edges of a host read,
+       and on every clear
+     - No grid SRAM access is pending. `peak_*` hold the last pass's
+       result, `best_*` change only on the writes of block 3, and
+       `grid_word` is taken only two edges after a host read.
+     - A grid point, a grid SRAM access or a clear finds the gate open. A
+       grid write needs the gate open on the 5 edges before, `peak_valid`
+       on the 644 edges before, and a host read word on the 2 edges
+       before.
+
+A hypothesis therefore opens the FFT gate for 4 x 675 = 2,700 edges and
+the grid gate for 4 x 644 = 2,576 edges plus host reads and clears. The
+buffer gate opens for at most 128 x 11 + 4 x 642 = 3,976 edges, fewer
+where dump and read windows overlap. In release 1.1 both the FFT and grid
+gates were open for nearly the whole hypothesis.
+
+The assertions are in `rtl/channel/acq_channel.sv` of the patched copy,
+outside synthesis, so every bench run on the RTL evaluates them. Each was
+seen to fail in the channel unit bench (`tests/channel`) when its gate
+window was moved by one cycle. A check starts after a reset only once the
+groups that it reads have been seen idle. This is needed because a gate
+that is closed while the reset is held from time 0 gives its group no
+reset event in simulation, so the group keeps its power-up state until it
+runs, while the cells reset it at once.
+
+Top gates
+^^^^^^^^^
+
+Every gate at the top is an enable gate, with its test enable on
+`scan_en`. The register counts are bits of the RTL. `u_multiply_gate` in
+`bias_model` and `u_data_gate` in `snapshot_ctrl` are the gates of release
+1.1 and are unchanged. Assertions check the enables of the configuration
+gates in `core_regs`, the sweep gate in `bias_channel` and the launch gate
+in `ahb_regs` against the load conditions that they stand for. Each was
+seen to fail when its gate was narrowed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 17 24 26 20
+
+   * - Module
+     - Gate (clock)
+     - Behind it (bits)
+     - Enable
+     - Reset
+   * - `core_regs`
+     - `u_request_gate` (`clk_request`)
+     - `offset`, `write`, `wdata` (49)
+     - `request_seen`: state IDLE, open, and `request_sync` differs from
+       `ack_toggle`. Combinational, from the synchronizer output.
+     - core. `offset` and `write` reset asynchronously, `wdata` has no
+       reset and keeps its value.
+   * - `core_regs`
+     - `u_access_gate` (`clk_access`)
+     - `response_rdata`, `response_error`, snapshot and profile window
+       address and write, `cfg_addr`, `cfg_wdata`, `grid_timer` (96)
+     - flop `access_active`, set a cycle ahead while a request is seen or
+       served
+     - core. The response registers are crossing sources without reset
+       and keep their value. The enable flop is 0 in reset.
+   * - `core_regs`
+     - `g_config[0..3].g_group[0..3].u_config_gate` (`clk_config`)
+     - BASE_FREQ, BIAS_STEP, THRESHOLD or PROFILE_START of one channel, 16
+       gates of 32
+     - flops `config_enable`, decoded a cycle ahead
+     - core, asynchronous
+   * - `core_regs`
+     - `g_config[0..3].g_group[4].u_config_gate` (`clk_config`)
+     - BIAS_COUNT, PRN and PROFILE_SHIFT of one channel, 4 gates of 17
+     - as above
+     - core, asynchronous
+   * - `core_regs`
+     - `u_control_gate` (`clk_control`)
+     - clock select, decimation, IRQ_ENABLE (11)
+     - flop `control_enable`
+     - core, asynchronous
+   * - `ahb_regs`
+     - `u_transfer_gate` (`clk_transfer`)
+     - `hrdata`, `address_hold`, `write_hold` (47)
+     - `transfer`, or state WAIT with `ack_sync` equal to
+       `request_toggle`. Combinational, from the address-phase pins and
+       the synchronizer.
+     - `hclk`. `hrdata` resets asynchronously, the holds have no reset.
+   * - `ahb_regs`
+     - `u_launch_gate` (`clk_launch`)
+     - `request_addr`, `request_write`, `request_wdata` (47)
+     - flop `launching`, state LAUNCH, a cycle ahead
+     - `hclk`. Crossing sources without reset. The enable is 0 during
+       `hresetn`, so a launched write keeps its data.
+   * - `handoff_if`
+     - `u_order_gate` (`clk_order`)
+     - `older` (16)
+     - any `detection` bit, an OR of 4 flops
+     - core, asynchronous
+   * - `handoff_if`
+     - `u_entry_gate` (`clk_entry`)
+     - `entry`, 4 x 64 (256)
+     - `push`. Combinational, from the full flag of the read pointer
+       synchronizer.
+     - core. Crossing source without reset. `push` is false in reset,
+       because reset clears the waiting words.
+   * - `handoff_if`
+     - `u_port_gate` (`clk_port`, on `clk_trk`)
+     - `handoff_data` (64)
+     - `take`. Combinational, from the write pointer synchronizer.
+     - `clk_trk`, asynchronous
+   * - `snapshot_ctrl`
+     - `u_word_gate` (`clk_word`)
+     - `word_hold` (64)
+     - `word_arrived`. Combinational, from the toggle synchronizer.
+     - core, no reset
+   * - `snapshot_ctrl`
+     - `u_epoch_gate` (`clk_epoch`)
+     - `epoch` (32)
+     - flop `word_strobe`
+     - core, asynchronous
+   * - `snapshot_ctrl`
+     - `u_buffer_gate` (`clk_buffer`)
+     - `word_buffer` (64)
+     - flop `replay_read_delay[1]`
+     - core, no reset
+   * - `snapshot_ctrl`
+     - `u_window_gate` (`clk_window`)
+     - window address, data and write holds (45)
+     - flop `window_request` of `core_regs`
+     - core, no reset
+   * - `snapshot_ctrl`
+     - `u_answer_gate` (`clk_answer`)
+     - `window_rdata` (32)
+     - flop `window_read_delay[1]`
+     - core, no reset
+   * - `bias_channel`, each of 4
+     - `u_sweep_gate` (`clk_sweep`)
+     - frequency, plus, minus and model words, index, running, detected
+       and no-detection flags, best peak and info, `detection_word` (249)
+     - OR of the flops `start`, `reconfig`, `stop`, `model_done` and
+       `peak_valid`, none of them from the peak compare
+     - core, asynchronous. `detection_word` has no reset.
+   * - `bias_model`
+     - `u_model_gate` (`clk_model`)
+     - channel, delta, shift, segment, fraction, profile address, value,
+       slope, estimate, `model_freq` (233)
+     - state not IDLE or a request pending, decoded from flops
+     - core, asynchronous
+   * - `bias_ctrl`
+     - `u_window_gate` (`clk_window`)
+     - window holds (40)
+     - flop `window_request`
+     - core, no reset
+   * - `bias_ctrl`
+     - `u_mask_gate` (`clk_mask`)
+     - `sram_wmask` (64)
+     - flop `window_pending`
+     - core, asynchronous
+   * - `bias_ctrl`
+     - `u_answer_gate` (`clk_answer`)
+     - `window_rdata` (32)
+     - flop `read_d2`
+     - core, no reset
+
 Targets
 -------
 
-The targets come from the requirements. Sign-off holds most of them in
-its locked limits, and the project's own checks measure the rest.
+The targets come from the requirements, and the power goals from the
+release 1.2 change. Sign-off holds most of them in its locked limits, and
+the project's own checks measure the rest.
 
 .. list-table::
    :header-rows: 1
@@ -604,6 +965,13 @@ its locked limits, and the project's own checks measure the rest.
    * - size
      - as in "Sizes"
      - sign-off size check
+   * - workload power at func_hi, typical corner, release 1.2
+     - 10.0 mW for one partition, 68.0 mW for the whole block with its
+       four partitions
+     - sign-off goal of the release 1.2 configurations
+   * - workload power at func_lo, release 1.2
+     - at least 20% below release 1.1, both taken the same way
+     - `make power-func-lo` on each release
    * - outline of `acq_channel`
      - die area at most 1,060,000 um2. The die is now 1,704.96 x 619.92 um
        (1,056,939 um2).
