@@ -396,12 +396,14 @@ def check_top_macros(checker, layout, masters, settings):
                    "partitions in the corners, snapshot pairs face to face, profile SRAM in the centre"
                    if not wrong else "; ".join(wrong))
 
-    # Top signals stay off the partitions
+    # Top signals stay off the partitions, but for a rim of up to 1 um left open for the pins
+    rim = 1.0
     missing = []
     for name in channels:
         box = macros[name]["box"]
         for layer in settings["blocked_layers"]:
-            if not any(l == layer and all(abs(a - b) < 0.01 for a, b in zip(r, box))
+            if not any(l == layer and all(0.0 <= inset <= rim + 0.01 for inset in
+                                          (r[0] - box[0], r[1] - box[1], box[2] - r[2], box[3] - r[3]))
                        for l, r in layout.routing_blockages):
                 missing.append(f"{name}/{layer}")
     checker.report("routing blockages over partitions", not missing,

@@ -112,8 +112,8 @@ tm2-spacing-low-power: $(LP_TOP_DIR)/final.def
 	python3 tests/check_tm2_spacing.py $(LP_TOP_DIR)/final.def
 
 floorplan-low-power:
-	python3 tests/check_floorplan.py acq_channel --build $(LP_CHANNEL_DIR)
-	python3 tests/check_floorplan.py wareham_acq --build $(LP_TOP_DIR)
+	python3 tests/check_floorplan.py acq_channel --build $(LP_DIR)
+	python3 tests/check_floorplan.py wareham_acq --build $(LP_DIR)
 
 clock-switch-routed-low-power:
 	$(clock_switch_routed) $(LP_TOP_SIGNOFF)/layout/final.v $(LP_CHANNEL_SIGNOFF)/layout/final.v \
