@@ -55,7 +55,18 @@ if {$inversions % 2} {
 set pin_leaf [odb::dbInst_create $block [[ord::get_db] findMaster $front_end_pin_leaf_cell] front_end_pin_leaf]
 set pin_clock [odb::dbNet_create $block front_end_pin_clock]
 $pin_clock setSigType CLOCK
-[$pin_leaf findITerm A] connect $mux_net
+
+# Delay the leaf where a release asks for it, keeping the leaf's own drive at the registers
+if {[info exists front_end_pin_delay_cell]} {
+  set pin_delay [odb::dbInst_create $block [[ord::get_db] findMaster $front_end_pin_delay_cell] front_end_pin_delay]
+  set delayed_clock [odb::dbNet_create $block front_end_pin_delayed_clock]
+  $delayed_clock setSigType CLOCK
+  [$pin_delay findITerm A] connect $mux_net
+  [$pin_delay findITerm X] connect $delayed_clock
+  [$pin_leaf findITerm A] connect $delayed_clock
+} else {
+  [$pin_leaf findITerm A] connect $mux_net
+}
 [$pin_leaf findITerm X] connect $pin_clock
 set sum_x 0
 set sum_y 0
@@ -82,6 +93,10 @@ foreach inst $pin_registers {
 }
 $pin_leaf setLocation [expr {$sum_x / [llength $pin_registers]}] [expr {$sum_y / [llength $pin_registers]}]
 $pin_leaf setPlacementStatus PLACED
+if {[info exists pin_delay]} {
+  $pin_delay setLocation [expr {$sum_x / [llength $pin_registers]}] [expr {$sum_y / [llength $pin_registers]}]
+  $pin_delay setPlacementStatus PLACED
+}
 note_figure $report "front-end pin registers on their own leaf: [llength $pin_registers]"
 estimate_parasitics -placement
 

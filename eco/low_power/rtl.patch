@@ -1376,13 +1376,12 @@ diff -ruN a/rtl/top/handoff_if.sv b/rtl/top/handoff_if.sv
 diff -ruN a/rtl/top/snapshot_ctrl.sv b/rtl/top/snapshot_ctrl.sv
 --- a/rtl/top/snapshot_ctrl.sv
 +++ b/rtl/top/snapshot_ctrl.sv
-@@ -82,6 +82,13 @@
+@@ -82,6 +82,12 @@
    logic [3:0][63:0]  bank_rdata;
    logic [3:0][63:0]  bank_data;
  
 +  logic              word_arrived;
 +  logic              clk_word;
-+  logic              clk_epoch;
 +  logic              clk_buffer;
 +  logic              clk_window;
 +  logic              clk_answer;
@@ -1390,7 +1389,7 @@ diff -ruN a/rtl/top/snapshot_ctrl.sv b/rtl/top/snapshot_ctrl.sv
    // receive words from the front end
    sync_2ff #(
      .WIDTH (1)
-@@ -102,17 +109,28 @@
+@@ -102,17 +108,28 @@
      end
    end
  
@@ -1422,23 +1421,7 @@ diff -ruN a/rtl/top/snapshot_ctrl.sv b/rtl/top/snapshot_ctrl.sv
        word_hold <= fe_word;
      end
    end
-@@ -219,7 +237,14 @@
-   end
- 
-   // keep the epoch of the finished capture
--  always_ff @(posedge clk or negedge rst_n) begin
-+  clock_gate u_epoch_gate (
-+    .clk         (clk),
-+    .enable      (word_strobe),
-+    .test_enable (scan_en),
-+    .gated_clk   (clk_epoch)
-+  );
-+
-+  always_ff @(posedge clk_epoch or negedge rst_n) begin
-     if (!rst_n) begin
-       epoch <= 32'd0;
-     end else if (capture_write && (word_count == 11'd2047)) begin
-@@ -238,7 +263,14 @@
+@@ -238,7 +255,14 @@
      end
    end
  
@@ -1454,7 +1437,7 @@ diff -ruN a/rtl/top/snapshot_ctrl.sv b/rtl/top/snapshot_ctrl.sv
      if (replay_read_delay[1]) begin
        word_buffer <= bank_data[read_bank_d2];
      end
-@@ -302,12 +334,29 @@
+@@ -302,12 +326,29 @@
      end
    end
  
