@@ -558,7 +558,12 @@ pin rows, so front-end cells placed there overflowed the global route
 (`runs/congestion.rst`).
 
 Release 1.2 rebuilds both trees for its added gates, with each gate placed
-beside its sinks, to the same skew and insertion budgets.
+beside its sinks, to the same skew and insertion budgets. It brings every
+scan clock group to within 0.05 ns of the core group's mean (0.2 ns in the
+earlier releases) and puts a delay cell ahead of the front end's pin leaf,
+because the pin registers otherwise came out 1.35 ns ahead of the scan
+clock's mean at the ports, over sign-off's 1.2 ns. The pin registers then
+take `clk_fe` 1.39 ns after the pin at the slow corner.
 
 Power
 -----
@@ -646,7 +651,10 @@ stay on their free clock: `cfg_rdata` and `irq_status` in `core_regs`,
 recorder stages and the partition's input registers. `fe_capture`
 also stays ungated. Gates on its packing and word registers were tried and
 taken out again, because they failed sign-off's port skew check on
-`clk_fe` and on `scan_clk`.
+`clk_fe` and on `scan_clk`. The snapshot epoch in `snapshot_ctrl` stays
+ungated too: behind its own gate its branch came out 0.45 ns earlier than
+the registers that feed it, and the hold repair of the scan modes left
+delay cells on its inputs that failed setup in func_hi.
 
 Partition gates
 ^^^^^^^^^^^^^^^
@@ -858,11 +866,6 @@ seen to fail when its gate was narrowed.
      - `word_hold` (64)
      - `word_arrived`. Combinational, from the toggle synchronizer.
      - core, no reset
-   * - `snapshot_ctrl`
-     - `u_epoch_gate` (`clk_epoch`)
-     - `epoch` (32)
-     - flop `word_strobe`
-     - core, asynchronous
    * - `snapshot_ctrl`
      - `u_buffer_gate` (`clk_buffer`)
      - `word_buffer` (64)

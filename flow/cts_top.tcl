@@ -100,6 +100,22 @@ if {[info exists pin_delay]} {
 note_figure $report "front-end pin registers on their own leaf: [llength $pin_registers]"
 estimate_parasitics -placement
 
+# Delay each partition's clock pin by the cells that a release names, nearest the pin last
+if {[info exists partition_clock_delays]} {
+  dict for {name cells} $partition_clock_delays {
+    set clock_pin [[$block findInst $name] findITerm clk_core]
+    set box [$clock_pin getBBox]
+    set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+      [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    foreach cell $cells {
+      insert_buffer -buffer_cell $cell -load_pins [list $name/clk_core] -location $location \
+        -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay
+    }
+    note_figure $report "clock pin of $name behind $cells"
+  }
+  estimate_parasitics -placement
+}
+
 # Read the constraints again, so that the port budgets count from the built trees
 read_timing_setup tree
 estimate_parasitics -placement
