@@ -33,9 +33,23 @@ date        level        stage reached          setup ns  TNS ns        hold ns 
 2026-12-25  acq_channel  sign-off, release 1.1  +0.707    0             +0.099   n/a         0    382,280        `release-1.1.rst`
 2026-12-25  wareham_acq  sign-off, release 1.1  +0.439    0             +0.088   n/a         0    517,050        `release-1.1.rst`
 2026-12-25  wareham_acq  sign-off, ECO, 1.1     +0.436    0             +0.088   n/a         0    518,309        `release-1.1.rst`
+2026-12-25  acq_channel  sign-off, 1.2 first    +0.796    0             +0.113   n/a         0    381,640        `low-power-1.2.rst`
+2026-12-25  wareham_acq  sign-off, 1.2 first    +0.204    0             +0.116   n/a         0    556,810        `low-power-1.2.rst`
+2026-12-25  acq_channel  global route, 1.2      +1.094    0             +0.101   4 tracks    n/a  not recorded   `low-power-1.2.rst`
+2026-12-25  acq_channel  sign-off, 1.2          +0.927    0             +0.094   n/a         0    381,124        `low-power-1.2.rst`
+2026-12-25  wareham_acq  sign-off, 1.2 epoch    -0.681    -6.895        +0.115   n/a         0    580,720        `low-power-1.2.rst`
+2026-12-25  wareham_acq  global route, 1.2      +0.646    0             +0.012   2,576       n/a  not recorded   `low-power-1.2.rst`
+2026-12-25  acq_channel  sign-off, release 1.2  +0.707    0             +0.099   n/a         0    382,280        `release-1.2.rst`
+2026-12-25  wareham_acq  sign-off, release 1.2  +0.439    0             +0.088   n/a         0    517,050        `release-1.2.rst`
+2026-12-25  wareham_acq  sign-off, ECO, 1.2     +0.436    0             +0.088   n/a         0    518,309        `release-1.2.rst`
+2026-12-25  acq_channel  sign-off, 1.2 release  +0.927    0             +0.094   n/a         0    381,124        `release-1.2.rst`
+2026-12-25  wareham_acq  sign-off, 1.2 release  +0.324    0             +0.112   n/a         0    542,682        `release-1.2.rst`
 ==========  ===========  =====================  ========  ============  =======  ==========  ===  =============  ================
 
 The hold figures of the placed rows are before the clock tree and hold
 repair. The ECO rows are the profile span ECO on the release 1.0 top; its
-sign-off configuration is `wareham_acq_profile_span`. Overflow is the global router's count of tracks over the adjusted
+sign-off configuration is `wareham_acq_profile_span`. The 1.2 rows are
+release 1.2's new layouts (`acq_channel_low_power`, `wareham_acq_low_power`);
+the first top row had gates on `clk_fe`, and the epoch row a gated snapshot
+epoch, both taken out again. Overflow is the global router's count of tracks over the adjusted
 capacity; DRC is the router's own count after detailed routing.

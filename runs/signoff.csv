@@ -12,6 +12,19 @@ acq_channel,setup_slack_ns,0.707246
 acq_channel,synth_cells,17543
 acq_channel,timed_endpoints,29708
 acq_channel,wire_length_um,1.07407e+06
+acq_channel_low_power,bench_hypothesis_cycles,33473
+acq_channel_low_power,cell_area_um2,381124
+acq_channel_low_power,core_area_um2,1.05694e+06
+acq_channel_low_power,die_area_um2,1.05694e+06
+acq_channel_low_power,excepted_endpoints,0
+acq_channel_low_power,exceptions,4
+acq_channel_low_power,hold_slack_ns,0.093873
+acq_channel_low_power,period_ns,8.6957
+acq_channel_low_power,power_mw,6.8018
+acq_channel_low_power,setup_slack_ns,0.92697
+acq_channel_low_power,synth_cells,17519
+acq_channel_low_power,timed_endpoints,29736
+acq_channel_low_power,wire_length_um,1.08354e+06
 wareham_acq,bench_hypothesis_cycles,33474
 wareham_acq,cell_area_um2,517050
 wareham_acq,core_area_um2,6.32498e+06
@@ -26,6 +39,20 @@ wareham_acq,setup_slack_ns,0.438893
 wareham_acq,synth_cells,18599
 wareham_acq,timed_endpoints,48500
 wareham_acq,wire_length_um,4.23681e+06
+wareham_acq_low_power,bench_hypothesis_cycles,33473
+wareham_acq_low_power,cell_area_um2,542682
+wareham_acq_low_power,core_area_um2,6.32498e+06
+wareham_acq_low_power,die_area_um2,6.32498e+06
+wareham_acq_low_power,excepted_endpoints,1346
+wareham_acq_low_power,exceptions,29
+wareham_acq_low_power,hold_slack_ns,0.111515
+wareham_acq_low_power,max_delays_ns,8.6957
+wareham_acq_low_power,period_ns,8.6957
+wareham_acq_low_power,power_mw,46.504
+wareham_acq_low_power,setup_slack_ns,0.324151
+wareham_acq_low_power,synth_cells,18780
+wareham_acq_low_power,timed_endpoints,48970
+wareham_acq_low_power,wire_length_um,4.56236e+06
 wareham_acq_profile_span,bench_hypothesis_cycles,33473
 wareham_acq_profile_span,cell_area_um2,518309
 wareham_acq_profile_span,core_area_um2,6.32498e+06
