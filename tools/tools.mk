@@ -27,7 +27,8 @@ clock_switch_routed = tools/hooks/clock_switch_routed.sh
 
 # Registers whose next state differs between two netlists of one level
 # $(call changed_registers,TOP,RELEASE,PATCHED,WORK,OUT,CLOCKS,LIBERTY...)
-changed_registers = tools/eqcheck/changed_registers.sh $(1) $(2) $(3) $(4) $(5) "$(6)" $(7)
+CHANGED_REGISTERS_SCRIPT := tools/eqcheck/changed_registers.sh
+changed_registers = $(CHANGED_REGISTERS_SCRIPT) $(1) $(2) $(3) $(4) $(5) "$(6)" $(7)
 
 # Equivalence of release 1.2's enable-gated modules with release 1.1
 prove_gated = tools/eqcheck/prove_gated.sh
