@@ -45,7 +45,7 @@ eco-synth: $(ECO_DIR)/synth.v
 # Registers whose next state the patch changes, proved against the release netlist
 ECO_KIT_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 ECO_CLOCKS := clk_sys clk_uso clk_fe clk_trk hclk scan_clk
-$(ECO_DIR)/changed_registers.txt: $(ECO_DIR)/synth.v $(TOP_DIR)/synth.v $(CHANNEL_DIR)/acq_channel_slow.lib tools/eqcheck/changed_registers.sh
+$(ECO_DIR)/changed_registers.txt: $(ECO_DIR)/synth.v $(TOP_DIR)/synth.v $(CHANNEL_DIR)/acq_channel_slow.lib $(CHANGED_REGISTERS_SCRIPT)
 	@echo "changed registers -> $@"
 	@$(call changed_registers,wareham_acq,$(TOP_DIR)/synth.v,$(ECO_DIR)/synth.v,$(ECO_DIR)/changed_registers,$@,$(ECO_CLOCKS),\
 	  $(ECO_KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
