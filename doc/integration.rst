@@ -1226,8 +1226,8 @@ Open items
 ----------
 
 Two items of the plan stay on the project's pending list. Neither is a
-sign-off check, and sign-off passed with both in release 1.1 and, apart
-from its `levels` check, in release 1.2.
+sign-off check, and sign-off passed with both in release 1.1 and in
+release 1.2.
 
 * The top's global route does not end at zero overflow. On the release
   1.2 layout it ends 2,576 tracks over capacity on 2,252 gcell edges, and
