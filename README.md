@@ -113,8 +113,6 @@ and why the counts differ from them are in `doc/specification.rst`
   func_lo, 5.086 ns against 5.1 ns, and the clock mux's high phase in flat
   timing at func_hi slow, 4.306 ns against 4.3 ns (4.346 ns in release 1.1;
   cause not traced).
-* CI took 1,644 s on a machine that ran the release run beside it, over its
-  20-minute aim; it was not timed on an idle machine.
 * Mutant survivors, the same in every release: at the top two equivalent by
   construction and two registers without reset that differ only in the
   first cycles after power-up (`runs/closure-1.rst`); in the partition four,
