@@ -32,3 +32,6 @@ changed_registers = $(CHANGED_REGISTERS_SCRIPT) $(1) $(2) $(3) $(4) $(5) "$(6)" 
 
 # Equivalence of release 1.2's enable-gated modules with release 1.1
 prove_gated = tools/eqcheck/prove_gated.sh
+
+# Release 1.2 top against release 1.1, its changed modules and the partition as boxes
+prove_top_wiring = tools/eqcheck/prove_top_wiring.sh
