@@ -7,6 +7,7 @@ include tools/tools.mk
 -include flow/flow.mk
 include eco/profile_span/profile_span.mk
 include eco/low_power/low_power.mk
+include eco/recovery/recovery.mk
 
 CHANNEL_DIR ?= build/acq_channel
 TOP_DIR ?= build/wareham_acq
@@ -25,8 +26,9 @@ CHANNEL_SDC_FILES := $(foreach mode,$(MODES),constraints/acq_channel_$(mode).sdc
 CHANNEL_CI_LAYOUT := $(CHANNEL_DIR)/scan_stitch.def
 
 .PHONY: tm2-spacing clock-switch-routed own-checks unit-tests reset-xcheck scan-shift flat-timing power-func-lo handoff handoff-1.1 handoff-1.0 ci-model help \
-	ci-design-low-power ci-design-top-low-power ci-design-channel-low-power ci-layout-low-power synth-channel synth-top bench equiv-channel early early-channel early-top \
-	check-channel-placed check-floorplan ci ci-design ci-design-top ci-design-channel ci-design-eco ci-layout signoff signoff-channel signoff-top
+	ci-design-low-power ci-design-top-low-power ci-design-channel-low-power ci-layout-low-power ci-layout-recovery synth-channel synth-top bench equiv-channel early early-channel early-top \
+	check-channel-placed check-floorplan ci ci-design ci-design-top ci-design-channel ci-design-eco ci-layout signoff signoff-channel signoff-top \
+	signoff-all release-gds handoff-1.2
 
 help:
 	@echo "synth-channel synth-top bench equiv-channel early ci signoff"
@@ -99,7 +101,7 @@ ci-design-eco: eco-check-patches
 # Release 1.2 copy: both levels' function checks, and its partition placed and checked early
 ci-design-low-power: lp-check-patches
 	$(MAKE) lp-patches
-	$(MAKE) ci-design-top-low-power ci-design-channel-low-power ci-layout-low-power
+	$(MAKE) ci-design-top-low-power ci-design-channel-low-power ci-layout-low-power ci-layout-recovery
 
 ci-design-top-low-power: | build
 	signoff run signoff/wareham_acq_low_power.toml -j 4 --only $(CI_CHECKS) --out build/signoff/ci-wareham_acq_low_power
@@ -109,6 +111,10 @@ ci-design-channel-low-power: | build
 
 ci-layout-low-power: lp-patches
 	$(MAKE) early-channel-low-power
+
+# Release 1.3 partition placed and checked early
+ci-layout-recovery: lp-patches
+	$(MAKE) early-channel-recovery
 
 ci-model:
 	python3 model/check_model.py
@@ -125,7 +131,15 @@ ci: ci-model | build
 
 # Full sign-off of both levels, then the project's own checks on the
 # netlists and parasitics that sign-off exported
-signoff: signoff-channel signoff-top own-checks signoff-eco own-checks-eco signoff-low-power own-checks-low-power
+signoff: release-gds signoff-recovery own-checks-recovery
+
+# Every release's sign-off: releases 1.0, 1.1 and 1.2 again, then release 1.3
+signoff-all: signoff-channel signoff-top own-checks signoff-eco own-checks-eco signoff-low-power own-checks-low-power \
+	signoff-recovery own-checks-recovery
+
+# Releases 1.0, 1.1 and 1.2 rebuilt from this checkout, against the GDS of their release records
+release-gds: $(CHANNEL_DIR)/final.gds $(TOP_DIR)/final.gds $(ECO_DIR)/final.gds layout-low-power
+	sha256sum -c runs/release-gds.sha256
 
 own-checks: unit-tests reset-xcheck scan-shift flat-timing tm2-spacing clock-switch-routed
 
@@ -210,9 +224,18 @@ define hand_off
 	  $(if $(3),--also $(3))
 endef
 
-# Release 1.2, the new layout of both levels; release 1.1, the top from the profile span ECO's
-# layout; and release 1.0
-handoff: layout-low-power
+# Release 1.3, the recovered layout of both levels with spare cells; release 1.2, the gated layout;
+# release 1.1, the top from the profile span ECO's layout; and release 1.0
+handoff: layout-recovery
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/acq_channel $(HANDOFF_DIR)/wareham_acq
+	cp $(REC_CHANNEL_DIR)/spare_cells.csv $(HANDOFF_DIR)/acq_channel/acq_channel_spare_cells.csv
+	cp $(REC_TOP_DIR)/spare_cells.csv $(HANDOFF_DIR)/wareham_acq/wareham_acq_spare_cells.csv
+	$(call hand_off,acq_channel,$(REC_CHANNEL_DIR),build/signoff/wareham_acq_recovery/report.json,acq_channel_recovery)
+	$(call hand_off,wareham_acq,$(REC_TOP_DIR),,wareham_acq_recovery)
+
+handoff-1.2: HANDOFF_DIR := build/handoff-1.2
+handoff-1.2: layout-low-power
 	rm -rf $(HANDOFF_DIR)
 	$(call hand_off,acq_channel,$(LP_CHANNEL_DIR),build/signoff/wareham_acq_low_power/report.json,acq_channel_low_power)
 	$(call hand_off,wareham_acq,$(LP_TOP_DIR),,wareham_acq_low_power)

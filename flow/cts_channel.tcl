@@ -20,6 +20,12 @@ estimate_parasitics -placement
 # Hang the SRAMs on the register tree
 hang_sram_clocks $sram_clocks $report
 
+# Balance the gated branches against the free ones, where a release sets a tolerance
+if {[info exists gated_branch_tolerance]} {
+  source [file join $flow_dir balance_gates.tcl]
+  balance_gated_branches $report
+}
+
 # Delay the root until the registers see the planned insertion delay
 set ::clock_tree_built 1
 set port_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]

@@ -20,6 +20,40 @@ estimate_parasitics -placement
 # Hang the SRAMs on the register tree
 hang_sram_clocks $sram_clocks $report
 
+# Balance the gated branches against the free ones, where a release sets a tolerance
+if {[info exists gated_branch_tolerance]} {
+  source [file join $flow_dir balance_gates.tcl]
+  balance_gated_branches $report
+}
+
+# Take out the tree's buffers inside the clock mux where a release asks for it. Each buffer's rise and
+# fall delays differ, and on the net between the mux's halves one cost the core clock 30 ps of its high phase.
+if {[info exists clock_mux_unbuffered_net]} {
+  set net [[[$block findInst [lindex $clock_mux_unbuffered_net 0]] findITerm Y] getNet]
+  set target [lindex $clock_mux_unbuffered_net 1]
+  while 1 {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {[llength $loads] != 1} {
+      error "the clock mux net [$net getName] has [llength $loads] loads"
+    }
+    set load [lindex $loads 0]
+    if {[$load getName] eq $target} {
+      break
+    }
+    if {![string match sg13g2_buf_* [[$load getMaster] getName]]} {
+      error "the clock mux net [$net getName] reaches [$load getName] before $target"
+    }
+    note_figure $report "clock mux: tree buffer [$load getName] taken out"
+    remove_inserted_buffer $load
+  }
+  estimate_parasitics -placement
+}
+
 # Feed the front end's pin registers from a leaf of their own at the clk_fe test mux. They sit beside
 # the south pins, while the tree builder hangs them on a leaf of the tree in the band, so that their clock
 # came back down the channel about 1.4 ns after the pin, and the input paths needed hold delay.
@@ -52,6 +86,19 @@ while 1 {
 if {$inversions % 2} {
   error "the tree inverts the clock between the test mux and the front end's pin registers"
 }
+
+# Give the pin registers a test mux of their own where a release asks for it, so that a delay that the
+# scan clock needs stays on the mux's scan leg and functional clk_fe passes none
+if {[info exists front_end_pin_mux_cell]} {
+  set pin_mux [odb::dbInst_create $block [[ord::get_db] findMaster $front_end_pin_mux_cell] front_end_pin_mux]
+  foreach pin {A0 A1 S} {
+    [$pin_mux findITerm $pin] connect [[$driver findITerm $pin] getNet]
+  }
+  set mux_net [odb::dbNet_create $block front_end_pin_mux_clock]
+  $mux_net setSigType CLOCK
+  [$pin_mux findITerm X] connect $mux_net
+}
+
 set pin_leaf [odb::dbInst_create $block [[ord::get_db] findMaster $front_end_pin_leaf_cell] front_end_pin_leaf]
 set pin_clock [odb::dbNet_create $block front_end_pin_clock]
 $pin_clock setSigType CLOCK
@@ -93,6 +140,10 @@ foreach inst $pin_registers {
 }
 $pin_leaf setLocation [expr {$sum_x / [llength $pin_registers]}] [expr {$sum_y / [llength $pin_registers]}]
 $pin_leaf setPlacementStatus PLACED
+if {[info exists pin_mux]} {
+  $pin_mux setLocation [expr {$sum_x / [llength $pin_registers]}] [expr {$sum_y / [llength $pin_registers]}]
+  $pin_mux setPlacementStatus PLACED
+}
 if {[info exists pin_delay]} {
   $pin_delay setLocation [expr {$sum_x / [llength $pin_registers]}] [expr {$sum_y / [llength $pin_registers]}]
   $pin_delay setPlacementStatus PLACED

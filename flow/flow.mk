@@ -90,10 +90,10 @@ $(CHANNEL_DIR)/global_place.odb: $(CHANNEL_DIR)/pdn.odb flow/global_place.tcl $(
 $(CHANNEL_DIR)/scan_stitch.odb: $(CHANNEL_DIR)/global_place.odb flow/scan_stitch.tcl $(CHANNEL_DEPS)
 	$(call run_stage,$(CHANNEL_ENV),flow/scan_stitch.tcl)
 
-$(CHANNEL_DIR)/placed.odb: $(CHANNEL_DIR)/scan_stitch.odb flow/place.tcl $(CHANNEL_DEPS)
+$(CHANNEL_DIR)/placed.odb: $(CHANNEL_DIR)/scan_stitch.odb flow/place.tcl flow/spare_cells.tcl $(CHANNEL_DEPS)
 	$(call run_stage,$(CHANNEL_ENV),flow/place.tcl)
 
-$(CHANNEL_DIR)/cts.odb: $(CHANNEL_DIR)/placed.odb flow/cts_channel.tcl $(CHANNEL_DEPS) $(HOOKS)
+$(CHANNEL_DIR)/cts.odb: $(CHANNEL_DIR)/placed.odb flow/cts_channel.tcl flow/balance_gates.tcl $(CHANNEL_DEPS) $(HOOKS)
 	$(call run_stage,$(CHANNEL_ENV),flow/cts_channel.tcl)
 
 $(CHANNEL_DIR)/global_route.odb: $(CHANNEL_DIR)/cts.odb flow/global_route.tcl $(CHANNEL_DEPS)
@@ -116,6 +116,10 @@ $(CHANNEL_DIR)/final.gds: $(CHANNEL_DIR)/final.def flow/gds.py
 
 $(CHANNEL_DIR)/routed.png: $(CHANNEL_DIR)/final.def flow/image.tcl
 	$(call draw,$(CHANNEL_DIR)/final.def,,1.2)
+
+# Spare cells by group and place, for a later metal-only change
+$(CHANNEL_DIR)/spare_cells.csv: $(CHANNEL_DIR)/final.odb flow/spare_table.tcl
+	$(call run_stage,$(CHANNEL_ENV),flow/spare_table.tcl)
 
 # Hand-off views
 $(CHANNEL_DIR)/acq_channel.lef: $(CHANNEL_DIR)/final.odb flow/views.tcl
@@ -150,10 +154,10 @@ $(TOP_DIR)/global_place.odb: $(TOP_DIR)/pdn.odb $(CHANNEL_DIR)/acq_channel_slow.
 $(TOP_DIR)/scan_stitch.odb: $(TOP_DIR)/global_place.odb flow/scan_stitch.tcl $(TOP_DEPS)
 	$(call run_stage,$(TOP_ENV),flow/scan_stitch.tcl)
 
-$(TOP_DIR)/placed.odb: $(TOP_DIR)/scan_stitch.odb flow/place.tcl $(TOP_DEPS)
+$(TOP_DIR)/placed.odb: $(TOP_DIR)/scan_stitch.odb flow/place.tcl flow/spare_cells.tcl $(TOP_DEPS)
 	$(call run_stage,$(TOP_ENV),flow/place.tcl)
 
-$(TOP_DIR)/tree.odb: $(TOP_DIR)/placed.odb $(foreach corner,slow fast,$(CHANNEL_DIR)/acq_channel_$(corner).lib) flow/cts_top.tcl $(TOP_DEPS) $(HOOKS)
+$(TOP_DIR)/tree.odb: $(TOP_DIR)/placed.odb $(foreach corner,slow fast,$(CHANNEL_DIR)/acq_channel_$(corner).lib) flow/cts_top.tcl flow/balance_gates.tcl $(TOP_DEPS) $(HOOKS)
 	$(call run_stage,$(TOP_ENV),flow/cts_top.tcl)
 
 $(TOP_DIR)/cts.odb: $(TOP_DIR)/tree.odb flow/scan_clock_top.tcl $(TOP_DEPS)
@@ -193,6 +197,9 @@ $(TOP_DIR)/placed.png: $(TOP_DIR)/placed.odb flow/image.tcl
 	@echo "flow/image.tcl -> $@"
 	@BLOCK_LEFS=$(CHANNEL_DIR)/acq_channel.lef IMAGE_DEF=$(TOP_DIR)/placed.def IMAGE_FILE=$@ IMAGE_RESOLUTION=2.5 \
 	  $(IMAGE_RUN) flow/image.tcl > $(TOP_DIR)/image.log 2>&1
+
+$(TOP_DIR)/spare_cells.csv: $(TOP_DIR)/final.odb flow/spare_table.tcl
+	$(call run_stage,$(TOP_ENV),flow/spare_table.tcl)
 
 # Top hand-off views
 $(TOP_DIR)/wareham_acq.lef: $(TOP_DIR)/final.odb flow/views.tcl

@@ -4,6 +4,43 @@ source [file join [file dirname [info script]] common.tcl]
 
 load_stage scan_stitch
 set_dont_use $dont_use_cells
+if {[info exists spare_pitch]} { source [file join $flow_dir spare_cells.tcl] }
+
+# Gather the clock mux's cells at its output test mux where a release asks for it, since the placer pulls
+# that mux towards the core's registers and leaves a long wire, and a tree buffer, between the mux's halves
+if {[info exists clock_mux_cells]} {
+  set anchor [[ord::get_db_block] findInst $clock_mux_anchor]
+  set anchor_x [[$anchor getBBox] xMin]
+  set anchor_y [[$anchor getBBox] yMin]
+  set gathered 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $clock_mux_cells [$inst getName]]} {
+      $inst setLocation $anchor_x $anchor_y
+      incr gathered
+    }
+  }
+  puts "Gathered $gathered clock mux cells at [$anchor getName]"
+}
+
+# Move the test muxes that a release names to the middle of their registers, since the placer pulls them
+# to the ports of their two clocks, and the tree then runs from the port to the mux and back again
+if {[info exists test_muxes_at_loads]} {
+  foreach name $test_muxes_at_loads {
+    set mux [[ord::get_db_block] findInst $name]
+    set sum_x 0
+    set sum_y 0
+    set loads 0
+    foreach iterm [[[$mux findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr sum_x [[[$iterm getInst] getBBox] xMin]
+        incr sum_y [[[$iterm getInst] getBBox] yMin]
+        incr loads
+      }
+    }
+    $mux setLocation [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]
+    puts "Moved $name to the middle of its $loads loads"
+  }
+}
 
 # Put a buffer on every port, since logic must not drive or load a port straight, and keep later
 # repairs from hanging other loads on the port nets
@@ -53,5 +90,14 @@ report_design_area >> $report_file
 report_worst_slack -max -digits 3
 report_tns -digits 3
 report_design_area
+
+# Hold the clock mux's cells where they were gathered, since the tree builder moves a root towards its sinks
+if {[info exists clock_mux_cells]} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $clock_mux_cells [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+}
 
 save_stage placed

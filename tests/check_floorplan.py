@@ -13,6 +13,7 @@ UTILIZATION_TOLERANCE = 0.015
 PLACED_UTILIZATION_CEILING = 0.75
 SRAM_PREFIX = "RM_IHPSG13_"
 SCAN_FLOP_PREFIX = "sg13g2_sdf"
+SPARE_PREFIX = "spare_"
 
 
 class Layout:
@@ -446,10 +447,12 @@ def trace_chains(layout, masters):
                 master = layout.components[inst]["master"]
                 if master.startswith(SCAN_FLOP_PREFIX) and pin == "SCD":
                     found.append(("flop", inst))
-                elif re.match(r"sg13g2_(buf|inv)_\d+$", master) and pin == "A":
-                    output = "X" if "_buf_" in master else "Y"
+                elif re.match(r"sg13g2_(buf_\d+|inv_\d+|dlygate4sd\d_1)$", master) and pin == "A":
+                    output = "Y" if "_inv_" in master else "X"
                     if (inst, output) in net_of:
                         pending.append(net_of[(inst, output)])
+                elif not master.startswith("sg13g2_"):
+                    found.append(("block", inst))
                 elif master.startswith("sg13g2_dllrq") and pin == "D":
                     # lockup latch between scan domains
                     if (inst, "Q") in net_of:
@@ -483,7 +486,9 @@ def trace_chains(layout, masters):
                 continue
             if ports:
                 chains[name] = (ports[0], members)
-            elif members:
+            elif not members and any(kind == "block" for kind, _ in found):
+                pass  # a chain of a partition, which runs inside its block
+            else:
                 problems.append(f"{name} stops after {len(members)} flops")
             break
     return chains, problems
@@ -500,11 +505,17 @@ def check_scan(checker, layout, masters, settings):
     paired = [n for n, (port, _) in chains.items() if n.replace("scan_in", "scan_out") != port]
     checker.report("scan port pairs", not paired,
                    "each scan_in[k] ends at scan_out[k]" if not paired else f"{paired[0]} ends elsewhere")
-    missing = scan_flops - set(stitched)
+    spare_flops = {n for n in scan_flops if n.startswith(SPARE_PREFIX)}
+    missing = scan_flops - spare_flops - set(stitched)
     repeated = len(stitched) - len(set(stitched))
     checker.report("every flop on one chain", not missing and not repeated and not plain_flops,
                    f"{len(stitched)} scan flops stitched, {len(plain_flops)} plain flops left"
                    + (f", {len(missing)} off every chain such as {sorted(missing)[0]}" if missing else ""))
+    if spare_flops:
+        chained_spares = sorted(spare_flops & set(stitched))
+        checker.report("spare flops off the chains", not chained_spares,
+                       f"{len(spare_flops)} spare flops, none on a chain" if not chained_spares
+                       else f"{len(chained_spares)} spare flops on a chain, such as {chained_spares[0]}")
     lengths = [len(m) for _, m in chains.values()]
     if lengths:
         print(f"      chain lengths {min(lengths)} to {max(lengths)}")

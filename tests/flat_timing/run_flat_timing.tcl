@@ -3,6 +3,7 @@
 set skew_limit 0.7
 set insertion_limit 5.1
 set phase_limit 4.3
+set gate_limit 0.1
 set functional_clocks {clk_sys clk_uso}
 set core_clocks {clk_sys clk_uso scan_clk}
 
@@ -11,6 +12,10 @@ set options [dict create \
   -top wareham_acq \
   -instances {u_channel0 u_channel1 u_channel2 u_channel3} \
   -mux_pin *u_clock_mux*u_core_test*/X \
+  -pin_ports {fe_i* fe_q*} \
+  -pin_count 4 \
+  -scan_port scan_clk \
+  -gate_check off \
   -work build/flat_timing \
   -top_spef {} -block_spef {} -sdc {} -liberty {}]
 while {[llength $argv]} {
@@ -71,6 +76,10 @@ if {[llength $missing]} {
   puts "flat_timing: FAIL, missing inputs: [join $missing {, }]"
   exit 1
 }
+if {[dict get $options -gate_check] ni {on off}} {
+  puts "flat_timing: FAIL, -gate_check takes on or off"
+  exit 1
+}
 if {![dict size [dict get $options -sdc]] || ![dict size [dict get $options -top_spef]]} {
   puts "flat_timing: FAIL, give -sdc MODE=FILE and -top_spef CORNER=FILE"
   exit 1
@@ -98,7 +107,11 @@ dict for {mode sdc} [dict get $options -sdc] {
       block_spef [file normalize [dict get $options -block_spef $corner]] \
       instances [dict get $options -instances] \
       sdc $sdc \
-      mux_pin [dict get $options -mux_pin]]
+      mux_pin [dict get $options -mux_pin] \
+      pin_ports [dict get $options -pin_ports] \
+      pin_count [dict get $options -pin_count] \
+      scan_port [dict get $options -scan_port] \
+      gate_limit $gate_limit]
     set session [file join $work ${mode}_$corner.tcl]
     set log [file join $work ${mode}_$corner.log]
     set handle [open $session w]
@@ -118,7 +131,7 @@ dict for {mode sdc} [dict get $options -sdc] {
       }
     }
     close $handle
-    if {![dict exists $figures mux_low]} {
+    if {![dict exists $figures mux_low] || ![dict exists $figures pin_offset]} {
       lappend failures "$mode $corner: the session did not finish (log $log)"
       continue
     }
@@ -149,6 +162,12 @@ dict for {mode sdc} [dict get $options -sdc] {
         }
       }
     }
+
+    # Gated branches against the free mean, held only with -gate_check on
+    if {[dict get $options -gate_check] eq "on" && [dict get $figures gate_outside] > 0} {
+      lappend failures "$where: [dict get $figures gate_outside] gated branches more than $gate_limit ns\
+        from the free mean, worst [dict get $figures gate_offset_worst] ns"
+    }
   }
 }
 
@@ -158,6 +177,13 @@ puts [format "%-22s %-9s %8s %8s %6s %10s %6s %6s %6s" mode/corner clock setup h
 dict for {where figures} $results {
   puts [format "%-22s %-9s %8s %8s %6s %10s %6s %6s %6s" [join $where /] \
     {*}[lmap name {core_clock setup_wns hold_wns core_skew insertion_max mux_high mux_low core_registers} {dict get $figures $name}]]
+}
+puts ""
+puts [format "%-22s %8s %8s %8s   %-9s %9s %8s %8s %8s" mode/corner branches worst outside "pin clock" insertion mean offset "top's"]
+dict for {where figures} $results {
+  puts [format "%-22s %8s %8s %8s   %-9s %9s %8s %8s %8s" [join $where /] \
+    {*}[lmap name {gate_branches gate_offset_worst gate_outside pin_clock pin_insertion pin_clock_mean pin_offset pin_offset_top} \
+      {dict get $figures $name}]]
 }
 puts ""
 if {[llength $failures]} {

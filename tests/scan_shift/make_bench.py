@@ -328,6 +328,7 @@ def main():
     parser.add_argument("--clock", help="shift clock port, default scan_clk or clk_core")
     parser.add_argument("--period", type=float, default=40.0)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--spare-prefix", default="spare_", help="spare flops, which stay off the chains")
     args = parser.parse_args()
 
     os.makedirs(args.out, exist_ok=True)
@@ -372,8 +373,12 @@ def main():
     # Scan flops of the top's own netlist that no chain reaches
     on_chains = {name for chain in chains for name in chain["registers"]}
     own = [name for name, cell in before[args.top]["cells"].items() if is_scan_flop(cells.get(cell["type"]))]
-    own_missed = [name for name in own if name not in on_chains]
-    print(f"scan_shift: {len(own) - len(own_missed)} of {len(own)} scan flops of {args.top} on chains")
+    spares = [name for name in own if name.startswith(args.spare_prefix)]
+    own_missed = [name for name in own if name not in on_chains and name not in spares]
+    chained_spares = [name for name in spares if name in on_chains]
+    print(f"scan_shift: {len(own) - len(spares) - len(own_missed)} of {len(own) - len(spares)} scan flops of {args.top} on chains")
+    if spares:
+        print(f"scan_shift: {len(spares)} spare flops ({args.spare_prefix}*), {len(chained_spares)} of them on a chain")
     for name in own_missed[:10]:
         print(f"scan_shift: not on a chain: {name}")
     plain = [name for name, cell in module["cells"].items()
@@ -404,8 +409,9 @@ def main():
         handle.write(bench + "\n")
     print(f"scan_shift: bench {bench}, shift clock {clock}")
 
-    if broken or own_missed or not chains:
-        print(f"scan_shift: FAIL, {broken} broken chains, {len(own_missed)} scan flops off the chains")
+    if broken or own_missed or chained_spares or not chains:
+        print(f"scan_shift: FAIL, {broken} broken chains, {len(own_missed)} scan flops off the chains, "
+              f"{len(chained_spares)} spare flops on them")
         return 1
     return 0
 

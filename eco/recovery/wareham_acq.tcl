@@ -1,0 +1,47 @@
+# Release 1.3 top settings
+
+# Keep release 1.2's ports
+set pin_source build/low_power/wareham_acq/pdn.def
+
+# Balance every scan clock group to within 0.05 ns of the core's mean
+set scan_clock_tolerance 0.05
+
+# Clock the front end's pin registers from a test mux of their own, whose scan leg takes the delay that
+# the scan clock's balancing puts on it, so that functional clk_fe reaches them through no delay cell
+set front_end_pin_mux_cell sg13g2_mux2_1
+
+# Spare cells
+set spare_pitch 300.0
+set spare_reach 200.0
+set spare_clock_gates {u_core_regs.g_config*.u_config_gate.u_cell u_core_regs.u_control_gate.u_cell}
+set spare_leaf_reach 100.0
+
+# Scan chains by clock branch
+set scan_order_by_branch 1
+set scan_chain_balance 0.05
+set scan_lead_hosts {clk_uso clk_fe}
+
+# Gated branches
+set gated_branch_tolerance 0.1
+
+# Delay the partitions' clock pins. Flat on the routed top, without them, the partitions' registers
+# came 0.12 to 0.18 ns (channels 0 and 1) and 0.35 to 0.44 ns (channels 2 and 3, nearer the mux) ahead
+# of the free mean, because the top's routed tree runs later than its estimate while the partitions'
+# own insertion comes from their routed views. Release 1.2's three cells on channels 2 and 3 put their
+# gated branches up to 0.24 ns late.
+set partition_clock_delays {
+  u_channel0 {sg13g2_buf_4}
+  u_channel1 {sg13g2_buf_4}
+  u_channel2 {sg13g2_buf_4 sg13g2_buf_4}
+  u_channel3 {sg13g2_buf_4 sg13g2_buf_4}
+}
+
+# Keep the clock mux's cells together, so that no long wire or tree buffer lies between its two halves,
+# whose rise and fall delays then cost the core clock's high phase 42 ps in release 1.2
+set clock_mux_cells u_clock_mux.*
+set clock_mux_anchor u_clock_mux.u_core_test.u_cell
+set clock_mux_unbuffered_net {u_clock_mux.u_restore u_clock_mux.u_core_test.u_cell}
+
+# Put the front end's test mux among its registers, so that the clk_fe tree's mean arrival comes within
+# the port skew limit of the pin registers, which their own mux now clocks early
+set test_muxes_at_loads {u_fe_clock.u_cell}
