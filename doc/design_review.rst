@@ -5,7 +5,8 @@ The plan was reviewed before design work by reading it against the
 requirements, with concrete cases worked through it. A second review of the
 plan added cases R2-1 to R2-6, the review of the profile span change
 after release 1.0 added DR-17 to DR-22, and the review of the activity
-clock gating of release 1.2 added DR-23 to DR-27. Each row gives the failing case,
+clock gating of release 1.2 added DR-23 to DR-27, and the review of the
+area and routability recovery of release 1.3 added DR-28 to DR-32. Each row gives the failing case,
 its severity, the fix, and the test or run that covers it. Bench runs are
 named by their plusargs (``test=...``) in ``tb/wareham_acq_tb.sv`` and
 ``tb/wareham_acq_cases.svh``, and the check that shows a case is named by
@@ -421,3 +422,94 @@ patched copy and layouts, and on release 1.1 where a row says so.
        releases, and both func_lo figures come from that activity.
      - ``make power-func-lo`` (``tests/power_func_lo``);
        ``runs/power-func-lo-1.1.rst`` and ``runs/low-power-1.2.rst``
+
+Area and routability recovery
+-----------------------------
+
+Release 1.3 is a new layout of both levels from the release 1.2 synthesis
+netlists, with scan chains ordered by clock branch, gated branches
+balanced in the clock trees, a test mux of its own for the front end's pin
+registers, and spare cells for metal-only changes (specification, "Layout
+of release 1.3"). Its plan was reviewed against the requirements and the
+release 1.2 layout in the same way. The checks below run on the release 1.3
+layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-28
+     - With the spare flops left out of the clock tree their clock pins
+       are tied, and the timer reports each as an unclocked register pin.
+       At about 22 groups of two flops, some 44 unclocked flops a level
+       fail sign-off's constrained check in all four modes.
+     - serious
+     - Every spare flop takes, before the tree is built, the clock net of
+       the nearest register behind an idle gate (the grid, FFT or buffer
+       gate in the partition, a configuration or control gate at the top),
+       or of the nearest register of any clock where none lies within
+       100 um, so that the tree builder hangs it on a leaf among its
+       neighbours within the fanout limit of 8. Data, scan data and scan
+       enable are tied low and the reset high.
+     - sign-off's constrained, clocks and electrical checks and the power
+       goals of ``acq_channel_recovery`` and ``wareham_acq_recovery``;
+       ``flow/spare_table.tcl``, which fails on an unclocked or untied
+       spare flop
+   * - DR-29
+     - A delay on the shared ``clk_fe`` test mux's scan leg does not hold
+       the scan port skew. The scan clock balancing already brings the
+       whole ``clk_fe`` group to within 0.05 ns of the core's mean on that
+       leg, so a moved delay cell replaces one of its own, and lengthening
+       the leg makes the other ``clk_fe`` registers late in scan_capture.
+     - serious
+     - The four pin registers get a test mux of their own beside them, fed
+       by ``clk_fe`` and ``scan_clk``. The scan clock balancing treats it as
+       a group of its own and puts its delay cells on its ``scan_clk`` leg;
+       functional ``clk_fe`` passes no delay cell. The front end's shared
+       test mux moves among its registers, so that their mean comes within
+       the port skew limit of the early pin registers.
+     - sign-off's clocks check in scan_shift and func_hi on
+       ``wareham_acq_recovery``; the pin register figures of
+       ``make flat-timing-recovery``
+   * - DR-30
+     - The partition has eight clock branches, so four branch-ordered
+       chains need at least seven lockup latches, and only the top's
+       configuration allowed ``scan_lockup_*``. A branch group that ends on
+       a synchronizer's first stage would put a latch on that stage's
+       output, which the crossings check refuses.
+     - serious
+     - The stitcher keeps a synchronizer's stages together in data order
+       and ends each group on a register that may end a chain, and
+       ``signoff/acq_channel_recovery.toml`` allows the partition's lockup
+       latches with a reason.
+     - sign-off's structure and crossings checks on both release 1.3
+       levels; ``make scan-shift-recovery`` through every chain; the chain
+       ends of ``make floorplan-recovery``
+   * - DR-31
+     - The top's own chains are 129 flops (``hclk``), 305, 353 and five of
+       790 (core), one domain each, so a balance of 5% over all chains
+       would move core flops onto the ``hclk`` chain across an
+       asynchronous boundary.
+     - minor
+     - The 5% applies among the chains of one domain, the partition's four
+       and the top's five core chains. The stitcher stops with an error
+       where a domain's chains differ by more.
+     - the stitcher's own check and the chain lengths of
+       ``make layout-figures-recovery`` and ``make scan-shift-recovery``
+   * - DR-32
+     - The partition's standard-cell area is about 0.61 mm2, where a pitch
+       of 300 um gives about 7 groups, 110 cells or 0.6% of its logic
+       cells, against the 2% asked.
+     - minor
+     - The partition takes a pitch of 160 um over the rows outside the
+       SRAMs' hold strips, the top 300 um; the groups are added until
+       every register lies within 95% of 200 um of one.
+     - the spare-cell tables and their coverage figures
+       (``flow/spare_table.tcl``, which fails on a register farther than
+       200 um from a group), in ``runs/recovery-1.3.rst``
+

@@ -38,6 +38,15 @@ The sign-off configurations `signoff/acq_channel_low_power.toml` and
 level unchanged and add a power goal. Make still rebuilds releases 1.0 and
 1.1 as they were.
 
+Release 1.3 is a new layout of both levels from the release 1.2 synthesis
+netlists, with no change of RTL, function, cycle timing, register map,
+pins or outline ("Layout of release 1.3"). It orders the scan chains by
+clock branch, balances the gated clock branches, gives the front end's pin
+registers a test mux of their own and holds spare cells for metal-only
+changes. Its settings are `eco/recovery/acq_channel.tcl` and
+`eco/recovery/wareham_acq.tcl`, and its sign-off configurations
+`signoff/acq_channel_recovery.toml` and `signoff/wareham_acq_recovery.toml`.
+
 What you see at the ports and registers, and the exact computation of the
 grid, are in the interface document (`doc/interface.rst`). This document
 gives the structure, clocking, floorplan and budgets.
@@ -564,6 +573,68 @@ earlier releases) and puts a delay cell ahead of the front end's pin leaf,
 because the pin registers otherwise came out 1.35 ns ahead of the scan
 clock's mean at the ports, over sign-off's 1.2 ns. The pin registers then
 take `clk_fe` 1.39 ns after the pin at the slow corner.
+
+Layout of release 1.3
+---------------------
+
+Release 1.3 lays out the release 1.2 netlists again to recover the routing
+and area that the clock gates cost, with the same outlines, pins, pin order
+and power grids, so its abstracts replace those of release 1.2.
+
+The scan stitcher groups the flops of each clock domain by the gate, test
+mux or port that clocks them, keeps a synchronizer's stages together in
+data order, orders each group by location and cuts the groups into chains
+of equal length, splitting a group only at a chain's end. Where a chain
+passes from one branch to another, a lock-up latch (`sg13g2_dllrq_1`, open
+while the launching branch's clock is low) holds the data for half a
+cycle, so that the skew between the branches costs no hold buffers on the
+shift paths. Each group ends on a register that may end a chain. The
+chains of one domain differ by at most 5% in length, and every chain keeps
+its release 1.2 scan ports.
+
+The tree builder balances the gated branches against the free ones at its
+own level. A gate whose registers still come out more than 0.05 ns from
+the free registers' mean, at the slow or the fast corner, is moved to an
+earlier or later tap of its clock's tree, or behind a buffer or a delay
+cell, where that brings it closer without moving another gate further off.
+The partitions' clock pins at the top are delayed by one buffer (channels 0
+and 1) or two (channels 2 and 3), against release 1.2's one and three.
+
+The front end's pin registers take `clk_fe` through a test mux of their own
+beside them. The scan clock balancing puts its delay cells on that mux's
+`scan_clk` leg, so functional `clk_fe` passes no delay cell on its way to
+them. The front end's shared test mux moves among its registers, so that
+their `clk_fe` tree comes within the port skew limit of the pin registers.
+
+The clock mux's cells sit together above the middle of the profile SRAM,
+at the foot of the core tree, and no tree buffer stands between its two
+halves. In release 1.2 the placer had drawn them 430 um apart, and the rise
+and fall delays of the buffer that the tree builder put on that wire took
+42 ps from the core clock's high phase.
+
+Spare cells
+~~~~~~~~~~~
+
+Every cell of the design serves the function, except the spare cells. They
+are there so that a later logic fix can be made in the metal layers alone,
+without new masks for the base layers, by wiring spares that already stand
+near the logic to be changed. Each level holds groups of 18 cells: two
+2-input NANDs, a NOR, an AND, an OR, two inverters, a buffer, a 2-input
+mux, an XOR, an AOI21, an OAI21, two scan flops with asynchronous reset
+(`sg13g2_sdfrbp_1`), and two tie cells of each polarity, since a tie cell
+may hold at most eight inputs. Every spare input is tied, the flops' data,
+scan data and scan enable low and their reset high, and every output is
+open. The groups are spread over the standard-cell area, skipping macros,
+halos, blockages and the hold strips, at a pitch of about 300 um at the top
+and 160 um in the partition, until every register lies within 200 um of
+one. The gates and ties are held (dont_touch); the flops are left to the
+tree builder, which hangs each on a leaf beside the register whose clock
+it takes: the nearest register behind an idle gate (the grid, FFT or
+buffer gate in the partition, a configuration or the control gate at the
+top), or, where none lies within 100 um, the nearest register. They stay
+off the scan chains. `flow/spare_table.tcl` writes the table of every
+spare (group, instance, master, place, and each flop's leaf and clock
+source) from the final layout, and `make handoff` ships it.
 
 Power
 -----

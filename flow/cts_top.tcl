@@ -54,6 +54,58 @@ if {[info exists clock_mux_unbuffered_net]} {
   estimate_parasitics -placement
 }
 
+# Clock the clock mux's own synchronizers straight from its test muxes where a release asks for it. The
+# tree builder delays them to the core's insertion through a chain of two dozen buffers, which they do not
+# need, since they feed only the mux's gates and each other across the clocks, and whose wires made them
+# 2.3 ns late against the scan clock's mean at the ports.
+if {[info exists direct_clock_sinks]} {
+  set chains {}
+  foreach inst [$block getInsts] {
+    if {![string match $direct_clock_sinks [$inst getName]] || [$inst findITerm CLK] eq "NULL"} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    set chain {}
+    while 1 {
+      set driver [net_driver $net]
+      if {$driver eq "NULL" || [string match sg13g2_mux2* [[$driver getMaster] getName]]} {
+        break
+      }
+      if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        error "the clock of [$inst getName] passes [$driver getName] before its test mux"
+      }
+      lappend chain $driver
+      set net [[$driver findITerm A] getNet]
+    }
+    if {$driver eq "NULL"} {
+      error "the clock of [$inst getName] reaches no test mux"
+    }
+    dict set chains [$driver getName] [lsort -unique [concat [expr {[dict exists $chains [$driver getName]] ? [dict get $chains [$driver getName]] : {}}] $chain]]
+  }
+
+  # Hang every load of those buffers, the synchronizers and the lock-up latches behind them, on the mux
+  dict for {mux_name buffers} $chains {
+    set mux_net [[[$block findInst $mux_name] findITerm X] getNet]
+    set moved 0
+    foreach buffer $buffers {
+      foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [lsearch -exact $buffers [$iterm getInst]] < 0} {
+          $iterm disconnect
+          $iterm connect $mux_net
+          incr moved
+        }
+      }
+    }
+    foreach buffer $buffers {
+      set output [[$buffer findITerm X] getNet]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+    }
+    note_figure $report "$moved clock pins moved to $mux_name, [llength $buffers] tree buffers taken out"
+  }
+  estimate_parasitics -placement
+}
+
 # Feed the front end's pin registers from a leaf of their own at the clk_fe test mux. They sit beside
 # the south pins, while the tree builder hangs them on a leaf of the tree in the band, so that their clock
 # came back down the channel about 1.4 ns after the pin, and the input paths needed hold delay.

@@ -116,23 +116,17 @@ set profile_width [ord::dbu_to_microns [[$profile getMaster] getWidth]]
 set profile_height [ord::dbu_to_microns [[$profile getMaster] getHeight]]
 set profile_x [expr {round(($width - $profile_width) / 2 / $site_width) * $site_width}]
 set profile_y [expr {round(($band_bottom + ($band - $profile_height) / 2) / $row_height) * $row_height}]
-if {![info exists profile_pins_north]} {
-  place_macro -macro_name [$profile getName] -location "$profile_x $profile_y" -orientation R0 -exact
-  $profile setPlacementStatus FIRM
-  add_placement_blockage [expr {$profile_x - $halo_side}] [expr {$profile_y - $halo_pin_row}] \
-    [expr {$profile_x + $profile_width + $halo_side}] [expr {$profile_y + $profile_height + $halo_side}]
-  add_placement_blockage $profile_x [expr {$profile_y - $halo_pin_row - $hold_strip_depth}] \
-    [expr {$profile_x + $profile_width}] [expr {$profile_y - $halo_pin_row}] $hold_strip_density
-} else {
-  # Turn the pins north, towards the bias logic, where a release asks for it
-  place_macro -macro_name [$profile getName] -location "$profile_x $profile_y" -orientation MX -exact
-  $profile setPlacementStatus FIRM
-  set profile_top [expr {$profile_y + $profile_height}]
-  add_placement_blockage [expr {$profile_x - $halo_side}] [expr {$profile_y - $halo_side}] \
-    [expr {$profile_x + $profile_width + $halo_side}] [expr {$profile_top + $halo_pin_row}]
-  add_placement_blockage $profile_x [expr {$profile_top + $halo_pin_row}] \
-    [expr {$profile_x + $profile_width}] [expr {$profile_top + $halo_pin_row + $hold_strip_depth}] $hold_strip_density
+
+# Raise it where a release asks for it, to widen the rows between its pins and the front end's strip
+if {[info exists profile_raise]} {
+  set profile_y [expr {$profile_y + round($profile_raise / $row_height) * $row_height}]
 }
+place_macro -macro_name [$profile getName] -location "$profile_x $profile_y" -orientation R0 -exact
+$profile setPlacementStatus FIRM
+add_placement_blockage [expr {$profile_x - $halo_side}] [expr {$profile_y - $halo_pin_row}] \
+  [expr {$profile_x + $profile_width + $halo_side}] [expr {$profile_y + $profile_height + $halo_side}]
+add_placement_blockage $profile_x [expr {$profile_y - $halo_pin_row - $hold_strip_depth}] \
+  [expr {$profile_x + $profile_width}] [expr {$profile_y - $halo_pin_row}] $hold_strip_density
 
 cut_rows
 

@@ -6,20 +6,37 @@ load_stage scan_stitch
 set_dont_use $dont_use_cells
 if {[info exists spare_pitch]} { source [file join $flow_dir spare_cells.tcl] }
 
-# Gather the clock mux's cells at its output test mux where a release asks for it, since the placer pulls
-# that mux towards the core's registers and leaves a long wire, and a tree buffer, between the mux's halves
+# Gather the clock mux's cells above the profile SRAM's middle, at the foot of the core tree, where a
+# release asks for it. The placer pulls the output test mux towards the core's registers and the rest
+# towards the clock pins, and leaves a long wire, and a tree buffer, between the mux's halves.
 if {[info exists clock_mux_cells]} {
-  set anchor [[ord::get_db_block] findInst $clock_mux_anchor]
-  set anchor_x [[$anchor getBBox] xMin]
-  set anchor_y [[$anchor getBBox] yMin]
+  set anchor [lindex [insts_of_master $profile_master $profile_pattern] 0]
+  set anchor_x [expr {([[$anchor getBBox] xMin] + [[$anchor getBBox] xMax]) / 2}]
+  set anchor_y [expr {[[$anchor getBBox] yMax] + [microns $clock_mux_above_profile]}]
   set gathered 0
+  set clock_nets {}
+  set gathered_latches {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[string match $clock_mux_cells [$inst getName]]} {
       $inst setLocation $anchor_x $anchor_y
       incr gathered
+      if {[$inst findITerm CLK] ne "NULL"} {
+        lappend clock_nets [[$inst findITerm CLK] getNet]
+      }
     }
   }
-  puts "Gathered $gathered clock mux cells at [$anchor getName]"
+
+  # Take along the lock-up latches that leave the mux's synchronizers, which share their clocks
+  foreach net $clock_nets {
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "GATE_N"} {
+        [$iterm getInst] setLocation $anchor_x $anchor_y
+        lappend gathered_latches [$iterm getInst]
+        incr gathered
+      }
+    }
+  }
+  puts "Gathered $gathered clock mux cells above [$anchor getName]"
 }
 
 # Move the test muxes that a release names to the middle of their registers, since the placer pulls them
@@ -94,7 +111,7 @@ report_design_area
 # Hold the clock mux's cells where they were gathered, since the tree builder moves a root towards its sinks
 if {[info exists clock_mux_cells]} {
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match $clock_mux_cells [$inst getName]]} {
+    if {[string match $clock_mux_cells [$inst getName]] || $inst in $gathered_latches} {
       $inst setPlacementStatus LOCKED
     }
   }

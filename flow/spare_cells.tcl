@@ -213,7 +213,8 @@ foreach inst [$block getInsts] {
     continue
   }
   set net [[$inst findITerm CLK] getNet]
-  if {$net eq "NULL"} {
+  # Leave out the clock mux's own synchronizers, which the tree stage takes off the tree
+  if {$net eq "NULL" || ([info exists direct_clock_sinks] && [string match $direct_clock_sinks [$inst getName]])} {
     continue
   }
   lassign [$inst getLocation] x y

@@ -36,12 +36,21 @@ set partition_clock_delays {
   u_channel3 {sg13g2_buf_4 sg13g2_buf_4}
 }
 
-# Keep the clock mux's cells together, so that no long wire or tree buffer lies between its two halves,
-# whose rise and fall delays then cost the core clock's high phase 42 ps in release 1.2
+# Keep the clock mux's cells together above the profile SRAM, at the foot of the core tree, so that no
+# long wire or tree buffer lies between its two halves, whose rise and fall delays cost the core clock's
+# high phase 42 ps in release 1.2
 set clock_mux_cells u_clock_mux.*
-set clock_mux_anchor u_clock_mux.u_core_test.u_cell
+set clock_mux_above_profile 20.0
 set clock_mux_unbuffered_net {u_clock_mux.u_restore u_clock_mux.u_core_test.u_cell}
+set direct_clock_sinks u_clock_mux.u_*_sync.*
 
 # Put the front end's test mux among its registers, so that the clk_fe tree's mean arrival comes within
 # the port skew limit of the pin registers, which their own mux now clocks early
 set test_muxes_at_loads {u_fe_clock.u_cell}
+
+# Repairs
+# Repair setup at the tree with more margin, so that the repair always runs and takes out the buffers that
+# timing-driven placement left (2,800 of them when it did not run, 24,000 um2), and keeps release 1.2's
+# +0.30 ns after routing
+set setup_margin 0.5
+set eco_setup_margin 0.4
