@@ -116,11 +116,6 @@ set profile_width [ord::dbu_to_microns [[$profile getMaster] getWidth]]
 set profile_height [ord::dbu_to_microns [[$profile getMaster] getHeight]]
 set profile_x [expr {round(($width - $profile_width) / 2 / $site_width) * $site_width}]
 set profile_y [expr {round(($band_bottom + ($band - $profile_height) / 2) / $row_height) * $row_height}]
-
-# Raise it where a release asks for it, to widen the rows between its pins and the front end's strip
-if {[info exists profile_raise]} {
-  set profile_y [expr {$profile_y + round($profile_raise / $row_height) * $row_height}]
-}
 place_macro -macro_name [$profile getName] -location "$profile_x $profile_y" -orientation R0 -exact
 $profile setPlacementStatus FIRM
 add_placement_blockage [expr {$profile_x - $halo_side}] [expr {$profile_y - $halo_pin_row}] \

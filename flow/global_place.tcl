@@ -5,13 +5,6 @@ source [file join [file dirname [info script]] common.tcl]
 load_stage pdn
 set_dont_use $dont_use_cells
 
-# Cap the cell density where a release names areas that the global route found crowded
-if {[info exists crowded_areas]} {
-  foreach area $crowded_areas {
-    add_placement_blockage {*}$area
-  }
-}
-
 global_placement -timing_driven -density $place_density
 
 # Legalize now, because the buffers that timing-driven placement adds stay where they were made,
