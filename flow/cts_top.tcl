@@ -83,9 +83,19 @@ if {[info exists direct_clock_sinks]} {
     dict set chains [$driver getName] [lsort -unique [concat [expr {[dict exists $chains [$driver getName]] ? [dict get $chains [$driver getName]] : {}}] $chain]]
   }
 
-  # Hang every load of those buffers, the synchronizers and the lock-up latches behind them, on the mux
+  # Hang every load of those buffers, the synchronizers and the lock-up latches behind them, on one
+  # buffer at the mux, which keeps the mux's own load, and so the core clock's path, as it was
+  set index 0
   dict for {mux_name buffers} $chains {
-    set mux_net [[[$block findInst $mux_name] findITerm X] getNet]
+    set mux [$block findInst $mux_name]
+    set driver [odb::dbInst_create $block [[ord::get_db] findMaster $direct_clock_driver] synchronizer_clock_$index]
+    set mux_net [odb::dbNet_create $block synchronizer_clock_${index}_net]
+    incr index
+    $mux_net setSigType CLOCK
+    [$driver findITerm A] connect [[$mux findITerm X] getNet]
+    [$driver findITerm X] connect $mux_net
+    $driver setLocation {*}[$mux getLocation]
+    $driver setPlacementStatus PLACED
     set moved 0
     foreach buffer $buffers {
       foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
@@ -101,7 +111,7 @@ if {[info exists direct_clock_sinks]} {
       odb::dbInst_destroy $buffer
       odb::dbNet_destroy $output
     }
-    note_figure $report "$moved clock pins moved to $mux_name, [llength $buffers] tree buffers taken out"
+    note_figure $report "$moved clock pins moved to a buffer at $mux_name, [llength $buffers] tree buffers taken out"
   }
   estimate_parasitics -placement
 }

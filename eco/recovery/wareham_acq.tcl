@@ -10,6 +10,10 @@ set scan_clock_tolerance 0.05
 # the scan clock's balancing puts on it, so that functional clk_fe reaches them through no delay cell
 set front_end_pin_mux_cell sg13g2_mux2_1
 
+# Drive them with a small leaf, which keeps them within sign-off's clk_fe port skew of 0.733 ns from the
+# mean of the front end's registers; with a buf_4 they came 0.65 to 0.73 ns ahead of it in the trials
+set front_end_pin_leaf_cell sg13g2_buf_1
+
 # Spare cells
 set spare_pitch 300.0
 set spare_reach 200.0
@@ -43,6 +47,7 @@ set clock_mux_cells u_clock_mux.*
 set clock_mux_above_profile 20.0
 set clock_mux_unbuffered_net {u_clock_mux.u_restore u_clock_mux.u_core_test.u_cell}
 set direct_clock_sinks u_clock_mux.u_*_sync.*
+set direct_clock_driver sg13g2_buf_4
 
 # Put the front end's test mux among its registers, so that the clk_fe tree's mean arrival comes within
 # the port skew limit of the pin registers, which their own mux now clocks early
