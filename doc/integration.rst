@@ -1065,6 +1065,37 @@ functional modes hold `test_mode`, `scan_en` and `scan_clk` low.
 No test patterns were generated for the block, so its fault coverage is
 not known. The scan shift simulation shows only that every chain shifts.
 
+Spare cells
+-----------
+
+Release 1.3 holds spare cells at both levels, so that a later logic fix
+can be made in the metal layers alone. Each group has 18 cells: two
+2-input NANDs, a NOR, an AND, an OR, two inverters, a buffer, a 2-input
+mux, an XOR, an AOI21, an OAI21, two scan flops with asynchronous reset
+(`sg13g2_sdfrbp_1`) and two tie cells of each polarity. Every input is tied
+(the flops' D, SCD and SCE low, RESET_B high) and every output is open.
+The gates are held from repair; the flops are clocked like the registers
+beside them and stay off the scan chains.
+
+To use spares for a fix, you:
+
+1. find the registers and gates that the fix touches in the routed
+   netlist, and their places in the final DEF;
+2. pick from the spare table the group nearest them, or nearest their
+   middle where the fix spans several places; every register lies within
+   200 um of a group;
+3. take a spare flop whose clock source in the table is the clock, or the
+   gate of the branch, that the new register needs; its leaf already
+   clocks it, so the fix wires only its D, SCD, SCE and RESET_B and its Q;
+4. disconnect the spare's inputs from their tie cells and wire the fix in
+   metal, keeping the tie cells for the inputs that stay unused;
+5. put the new flop on the scan chain only if the fix needs it testable,
+   since that changes the chain's length and the tester's pattern.
+
+A spare flop can take another clock by a metal change too, from a leaf
+of that clock nearby with fewer than eight loads. Time and check the
+changed layout with the block's sign-off configuration before release.
+
 Hand-off files
 --------------
 
@@ -1118,6 +1149,11 @@ already contains the partitions. None of these files are committed.
        clock latency and skew, unconstrained endpoints), the slack check
        of the constraints, power from the workload, and sign-off's IR
        drop, power and slack figures quoted from its report
+   * - spare cells
+     - `<level>_spare_cells.csv` (release 1.3): every spare cell with its
+       group, master, place and orientation, and for each spare flop its
+       clock leaf net, leaf driver and clock source, written from the final
+       layout by `flow/spare_table.tcl` (see "Spare cells")
    * - manifest
      - every file with its checksum, the commit and the sign-off run that
        built it

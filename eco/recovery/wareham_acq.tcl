@@ -10,9 +10,10 @@ set scan_clock_tolerance 0.05
 # the scan clock's balancing puts on it, so that functional clk_fe reaches them through no delay cell
 set front_end_pin_mux_cell sg13g2_mux2_1
 
-# Drive them with a small leaf, which keeps them within sign-off's clk_fe port skew of 0.733 ns from the
-# mean of the front end's registers; with a buf_4 they came 0.65 to 0.73 ns ahead of it in the trials
-set front_end_pin_leaf_cell sg13g2_buf_1
+# Drive them with a smaller leaf, which keeps them within sign-off's clk_fe port skew of 0.733 ns from
+# the mean of the front end's registers; with a buf_4 they came 0.65 to 0.73 ns ahead of it in the
+# trials, and a buf_1 broke the clock slew limit at typical (189 ps against 150 ps)
+set front_end_pin_leaf_cell sg13g2_buf_2
 
 # Spare cells
 set spare_pitch 300.0
