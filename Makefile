@@ -134,7 +134,7 @@ ci: ci-model | build
 signoff: release-gds signoff-recovery own-checks-recovery
 
 # Every release's sign-off: releases 1.0, 1.1 and 1.2 again, then release 1.3
-signoff-all: signoff-channel signoff-top own-checks signoff-eco own-checks-eco signoff-low-power own-checks-low-power \
+signoff-all: release-gds signoff-channel signoff-top own-checks signoff-eco own-checks-eco signoff-low-power own-checks-low-power \
 	signoff-recovery own-checks-recovery
 
 # Releases 1.0, 1.1 and 1.2 rebuilt from this checkout, against the GDS of their release records

@@ -8,31 +8,104 @@ five SRAMs, and the four search-channel partitions (`u_channel0` to
 You place it as a macro, feed it from its TopMetal2 straps and connect its
 501 signal pins on the four die edges.
 
-This guide describes release 1.2, which is the block you integrate. It is
+This guide describes release 1.3, which is the block you integrate. It is
 a new layout of both levels, the partition and the top, from the release
-1.1 sources with clock gates added to cut the workload power. Function,
-cycle timing, register map and pins are those of release 1.1. The
-outlines, pin shapes and places, macro placements and power grid are
-unchanged as well, so the release 1.2 abstracts take the place of release
-1.1's in a chip floorplan made for release 1.1 or 1.0.
+1.2 synthesis netlists. Function, cycle timing, register map and pins are
+those of release 1.2, and so are the outlines, pin shapes and places and
+the power grid, so the release 1.3 abstracts take the place of release
+1.2's (and 1.1's and 1.0's) in your floorplan. Release 1.3 recovers the
+routing and area that release 1.2's clock gates cost, and it holds spare
+cells for fixes in the metal layers alone (see "Spare cells").
 
-Release 1.2 is signed off. Its release run (run record "Release run of
-release 1.2") ran `make signoff` from a clean clone of commit 8197e5d and
-gave SIGNOFF PASS for both release 1.2 levels, `acq_channel_low_power` and
-`wareham_acq_low_power`, as for releases 1.0 and 1.1, and every own check
-passed on the release 1.2 top. Two items of the plan stay open, as in
-release 1.1, and two figures pass with little margin (see "Open items").
+Release 1.3 is signed off. Its release run (run record "Release run of
+release 1.3") ran `make signoff` from a clean clone of commit deac4b1
+and gave SIGNOFF PASS for both release 1.3 levels, `acq_channel_recovery`
+and `wareham_acq_recovery`, and every own check passed on the release 1.3
+top. The items of the plan that stay open are listed under "Open items".
 
-The figures of release 1.2 come from its release run: the sign-off runs
-`build/signoff/acq_channel_low_power/` and
-`build/signoff/wareham_acq_low_power/` of that build (`report.json` with
-its timing reports), flat timing of the hierarchy on those runs' netlists
-and parasitics (`make flat-timing-low-power`, in
-`build/low_power/flat_timing/`), and `make handoff` on the same build
-(`build/handoff/`). The figures of release 1.1 come from its release run,
-which ran `make signoff` and `make handoff` from a clean clone of commit
-ea1f5d9 (run record "Release run of release 1.1"). Each section names its
-source.
+The figures of release 1.3 come from its release run: the sign-off runs
+`build/signoff/acq_channel_recovery/` and
+`build/signoff/wareham_acq_recovery/` of that build, flat timing of the
+hierarchy on their netlists and parasitics (`make flat-timing-recovery`),
+the layout figures (`make layout-figures-recovery`) and `make handoff` on
+the same build (`build/handoff/`). Sections that this release did not
+change give release 1.2's figures, from its release run (run record
+"Release run of release 1.2"), and say so.
+
+Release 1.3 against release 1.2
+-------------------------------
+
+Nothing is seen at the pins or in the registers: the netlist before the
+layout is release 1.2's, and the release 1.2 testbench passed in both
+sign-off runs, on the RTL and on the netlists. The layout changes are:
+
+* The scan chains are ordered by clock branch, with a lock-up latch at
+  each change of branch (7 in the partition, 44 at the top). The chains
+  keep their scan ports; their lengths and the order of the flops in them
+  change, so take the new scan netlists for your patterns.
+* The gated branches of the clock trees are balanced against the free
+  ones, and each partition's clock pin is driven through one `sg13g2_buf_4`
+  (`u_channel0`, `u_channel1`) or two (`u_channel2`, `u_channel3`), against
+  one and three in release 1.2.
+* The front end's four pin registers take `clk_fe` through a test mux of
+  their own, with no delay cell on the functional clock: 0.813 ns after
+  the pin at the slow corner, against 1.405 ns.
+* The clock mux's cells sit together above the profile SRAM, which gives
+  back the core clock's high phase (4.348 ns at func_hi slow, against
+  4.306 ns).
+* Spare cells stand at both levels (see "Spare cells").
+
+The table compares the main figures of both levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - setup slack, func_hi, slow (sign-off), top / partition
+     - +0.324 / +0.927 ns
+     - +0.736 / +0.740 ns
+   * - setup slack, func_lo, slow (sign-off), top / partition
+     - +1.397 / +4.850 ns
+     - +1.514 / +4.887 ns
+   * - hold slack, fast (sign-off), top / partition
+     - +0.112 / +0.094 ns
+     - +0.113 / +0.105 ns
+   * - core skew, slow / fast (flat timing)
+     - 0.633 / 0.403 ns
+     - 0.592 / 0.295 ns
+   * - core insertion, func_hi / func_lo, slow (flat timing)
+     - 5.002 / 5.086 ns
+     - 4.663 / 4.713 ns
+   * - clock mux output high / low phase, func_hi slow (flat timing)
+     - 4.306 / 4.386 ns
+     - 4.348 / 4.347 ns
+   * - `clk_fe` at the front end's pin registers, slow (flat timing)
+     - 1.405 ns
+     - 0.813 ns
+   * - hold buffers, top (on shift paths)
+     - 2,841 (1,000)
+     - 1,214 (46)
+   * - placed cells and cell area, top (sign-off)
+     - 30,818, 542,682 um2
+     - 29,401, 528,580 um2
+   * - placed cells and cell area, partition (sign-off)
+     - 20,857, 381,124 um2
+     - 21,303, 385,061 um2
+   * - spare cells, top / partition
+     - none
+     - 504 / 360
+   * - global route overflow of the top, before and after hold repair
+     - 2,576 and 2,686 tracks
+     - 144 and 154 tracks
+   * - workload power, func_hi, typical (sign-off), block / partition
+     - 46.50 / 6.80 mW
+     - 43.88 / 6.55 mW
+   * - SHA-256 of the GDS, top / partition
+     - 14e201fe... / 557af41a...
+     - 5b041ccb... / 562d1308...
 
 Release 1.2 against release 1.1
 -------------------------------
@@ -283,12 +356,11 @@ below the mux and need nothing from you.
 The clocks reach the registers after the insertion delays below. The port
 budgets of the next sections count from the mean arrival of each clock at
 the block's registers of that clock, as sign-off measures it. The means are
-from the release 1.2 top's sign-off (its clock arrival figures, and its
-register arrivals for the split of `clk_fe`). The core figures are from
-flat timing of the whole hierarchy, which runs at the slow and fast corners
-only. The last column gives release 1.1 at the slow corner. The means have
-moved later, so a chip clock tree balanced against release 1.1's arrivals
-must be balanced again.
+from the release 1.3 top's sign-off (its clock arrival figures); the pin
+registers and the core figures are from flat timing of the whole
+hierarchy, which runs at the slow and fast corners only. The last column
+gives release 1.2 at the slow corner. A chip clock tree balanced against
+release 1.2's arrivals must be balanced again for `clk_fe` and the core.
 
 .. list-table::
    :header-rows: 1
@@ -299,62 +371,62 @@ must be balanced again.
      - Slow (ns)
      - Typical (ns)
      - Fast (ns)
-     - Slow, 1.1 (ns)
+     - Slow, 1.2 (ns)
    * - `hclk` (func_hi)
      - 129 `hclk` registers, mean
+     - 0.829
+     - 0.520
+     - 0.344
      - 0.827
-     - 0.518
-     - 0.338
-     - 0.613
    * - `clk_trk` (func_hi)
-     - 353 `clk_trk` registers, mean
+     - 353 `clk_trk` registers and the spare flops on that clock, mean
+     - 2.289
+     - 1.485
+     - 1.019
      - 2.262
-     - 1.470
-     - 1.005
-     - 1.626
    * - `clk_fe` (func_hi)
      - 4 front-end pin registers
-     - 1.403
-     - 0.837
-     - 0.516
-     - 0.982
-   * - `clk_fe` (func_hi)
-     - the other 299 `clk_fe` registers, mean
-     - 1.940
-     - 1.180
-     - 0.748
-     - 1.407
-   * - core, `clk_sys` through the mux (func_hi)
-     - 17,428 core registers of the top and the partitions, range
-     - 4.369 to 5.002
+     - 0.813
      - not run
-     - 1.778 to 2.181
-     - 3.986 to 4.601
+     - 0.307
+     - 1.403
+   * - `clk_fe` (func_hi)
+     - all `clk_fe` registers, mean
+     - 1.508
+     - 0.930
+     - 0.598
+     - 1.933
+   * - core, `clk_sys` through the mux (func_hi)
+     - 17,626 core registers of the top and the partitions, range
+     - 4.070 to 4.663
+     - not run
+     - 1.648 to 1.944
+     - 4.369 to 5.002
    * - `scan_clk` (scan_shift)
-     - the top's 4,737 registers and its lockup latch, mean
+     - the top's registers and lock-up latches, mean
+     - 3.817
+     - 2.381
+     - 1.566
      - 3.910
-     - 2.478
-     - 1.658
-     - 3.939
 
 The core range meets the specification's 5.1 ns insertion limit in every
-mode, with little to spare: func_lo reaches 5.086 ns at the slow corner
-(4.721 ns in release 1.1). The top's own registers arrive 4.496 to
-5.002 ns after the pin in func_hi and the partitions' 4.369 to 4.608 ns, a
-spread of 0.633 ns against the 0.7 ns skew limit. In sign-off's clock check
-at the slow corner, the 92 AHB port registers lie within 0.028 ns of the
-`hclk` mean and the 335 handoff and recorder port registers within
-0.069 ns of the `clk_trk` mean, against the specification's 300 ps. In
-scan_shift the 444 scan port registers lie within 1.093 ns of the
-`scan_clk` mean, inside sign-off's 1.2 ns (0.851 ns in release 1.1).
+mode: func_lo reaches 4.713 ns at the slow corner (5.086 ns in release
+1.2). The top's own registers arrive 4.070 to 4.663 ns after the pin in
+func_hi and the partitions' 4.082 to 4.300 ns, a spread of 0.592 ns against
+the 0.7 ns skew limit. The top's scan port registers lie within 0.692 ns
+of the `scan_clk` mean in scan_shift, inside sign-off's 1.2 ns (1.093 ns in
+release 1.2). The core registers include the spare flops, which no path
+reaches.
 
-The four front-end pin registers take `clk_fe` from the `clk_fe` test mux
-through a delay cell and a buffer of their own. The rest of the `clk_fe`
-tree serves the front end in the band and reaches it about 1.94 ns after
-the pin. The plan asked for 0.8 ns at the pin registers (see "Open
-items"). The pin registers lie 0.532 ns ahead of the `clk_fe` mean, within
-sign-off's 0.733 ns, and the front-end inputs still meet setup and hold
-with the margins given under "Timing at the pins".
+The four front-end pin registers take `clk_fe` through a test mux of their
+own and a `buf_2` leaf beside them; the scan clock's delay cells sit on that
+mux's `scan_clk` leg only. The rest of the `clk_fe` tree serves the front
+end in its strip of the band, with its own test mux among its registers.
+The plan asked for 0.8 ns at the pin registers (see "Open items"). The pin
+registers lie 0.694 ns ahead of the `clk_fe` mean, within sign-off's
+0.733 ns. The timing of the front-end inputs is given under "Timing at the
+pins" for release 1.2; release 1.3's sign-off passed their setup and hold
+in every mode and corner.
 
 Core clock selection
 --------------------
@@ -381,23 +453,22 @@ are combined by two cells of one size whose rise and fall delays cancel.
 Flat timing in func_hi measured the mux output as follows.
 
 ========  ==========  =========  ========  ===================
-Corner    High (ns)   Low (ns)   Margin    Release 1.1 margin
+Corner    High (ns)   Low (ns)   Margin    Release 1.2 margin
 ========  ==========  =========  ========  ===================
-slow      4.306       4.386      6 ps      46 ps
-fast      4.340       4.355      40 ps     44 ps
+slow      4.348       4.347      47 ps     6 ps
+fast      4.349       4.346      46 ps     40 ps
 ========  ==========  =========  ========  ===================
 
 These phases assume an ideal 50% `clk_sys` at the pin (4.348 ns phases).
-The release 1.2 layout shortens the high phase by 42 ps at the slow corner
-and lengthens the low phase by 38 ps, where release 1.1 changed each by at
-most 4 ps. The cause has not been traced. The high phase therefore has
-only 6 ps of margin, and any duty-cycle error or jitter of your `clk_sys`
-comes straight off it. The high phase of `clk_sys` at the pin must be at
-least 4.342 ns, and its low phase at least 4.293 ns (the fast corner gains
-only 7 ps on it), so the duty cycle must lie between 49.93% and 50.63%,
-against 49.5% to 50.5% for release 1.1. Check that your oscillator and its
-route to the block hold this before you plan with release 1.2. With
-`clk_uso` as the source the phases are 8.103 ns or longer, which leaves
+The release 1.3 layout keeps both phases within 2 ps of the pin's. In
+release 1.2 the high phase was 42 ps short, because the placer had drawn
+the mux's two halves 430 um apart and the tree builder had put a buffer on
+the wire between them, whose rise and fall delays did not cancel; release
+1.3 keeps the mux's cells together and takes that buffer out. Any
+duty-cycle error or jitter of your `clk_sys` comes straight off the
+margin: its high and low phases at the pin must each be at least
+4.301 ns, so the duty cycle must lie between 49.46% and 50.54%. With
+`clk_uso` as the source the phases are 8.1 ns or longer, which leaves
 ample margin.
 
 The testbench switches the core clock 20 times each way during a search
@@ -718,28 +789,41 @@ power is left out as well.
 Sign-off measures the workload in func_hi and averages its power over the
 whole run (3.10 ms), about half of which is the capture with the channels
 disabled. The release 1.2 sign-off configurations set goals of 10.0 mW for
-a partition and 68.0 mW for the block.
+a partition and 68.0 mW for the block, and release 1.3's goals of 6.95 and
+47.4 mW (release 1.2 plus 2%).
 
 .. list-table:: Workload power in func_hi, typical corner (sign-off)
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 28 18 18 18 18
 
    * - Part
      - Release 1.1 (mW)
      - Release 1.2 (mW)
-     - Goal (mW)
+     - Release 1.3 (mW)
+     - Goal 1.3 (mW)
    * - partition, each
      - 13.747
      - 6.802
-     - 10.0
+     - 6.551
+     - 6.95
    * - top's own cells and SRAMs
      - 35.461
      - 19.297
+     - 17.681
      -
    * - whole block
      - 90.450
      - 46.504
-     - 68.0
+     - 43.885
+     - 47.4
+
+Release 1.3's figures are from `build/signoff/acq_channel_recovery/` and
+`build/signoff/wareham_acq_recovery/`. They include the spare cells, whose
+flops sit on leaves of their neighbours' clocks. The top's own cells fall
+by 1.6 mW, in their repair buffers (6.19 to 4.40 mW), while their clock
+network rises from 5.05 to 5.26 mW with the spare flops and the gates' new
+taps, and each partition falls by 0.25 mW. The tables below give release
+1.2's split.
 
 The release 1.2 figures are from `build/signoff/acq_channel_low_power/`
 and `build/signoff/wareham_acq_low_power/`, release 1.1's from the release
@@ -895,11 +979,12 @@ first `clk_fe` flop, so the chain shifts correctly although the two
 branches of `scan_clk` arrive at different times. The latch adds no shift
 cycle.
 
-The tables give the chains of the release 1.2 layout, from the scan shift
-check on its routed netlists (`make scan-shift-low-power`, in
-`build/low_power/scan_shift/`). Both levels were stitched anew, so the
-order differs from release 1.1's, while each chain keeps its pins. The
-partition has one flop more than in release 1.1 and the top 23 more. The
+The tables give the chains of the release 1.3 layout, from the stitcher's
+reports (`build/recovery/<level>/reports/scan_chains.rpt`). Release 1.3
+orders each chain by clock branch, with a lock-up latch (`scan_lockup_*`,
+`sg13g2_dllrq_1`, open while its launching branch's clock is low) at each
+change of branch: 7 in the partition, 44 at the top. Each chain keeps its
+pins, and the order of the flops differs from release 1.2's. The
 netlist names each flop by its register with a suffix for the cell
 (`$_DFF_P_`, for example), and the hand-off netlist holds the full order.
 
@@ -915,23 +1000,23 @@ netlist names each flop by its register with a suffix for the cell
    * - 0
      - core
      - 843
-     - `u_grid_accum.grid_word[0]`
-     - `u_pingpong_ctrl.read_word0[47]`
+     - `u_ctrl.cfg_rdata[31]`
+     - `u_fft32.g_stage[1].g_line.line_real[128]`
    * - 1
      - core
-     - 843
-     - `u_grid_accum.pair_addr[40]`
-     - `u_pingpong_ctrl.read_word1[20]`
+     - 842
+     - `u_fft32.g_stage[3].g_eighth.v2[11]`
+     - `u_grid_accum.grid_word[0]`
    * - 2
      - core
      - 843
-     - `cfg_wdata_q[8]`
-     - `u_pingpong_ctrl.read_word1[41]`
+     - `u_grid_accum.peak_delay[2]`
+     - `u_correlator_bank.dump_i1[2]`
    * - 3
      - core
-     - 841
-     - `bias_freq_q[10]`
-     - `u_correlator_bank.g_slot[9].next_i[12]`
+     - 842
+     - `u_correlator_bank.accumulator_q[36]`
+     - `u_carrier_nco.frequency[22]`
 
 .. list-table:: Chains of the top
    :header-rows: 1
@@ -946,58 +1031,59 @@ netlist names each flop by its register with a suffix for the cell
    * - 16
      - `hclk`
      - 129
+     - `u_ahb_regs.request_wdata[24]`
      - `u_ahb_regs.address_hold[13]`
-     - `u_access_guard_ahb.closing`
      - 837.06
    * - 17
      - core
      - 790
-     - `u_core_regs.cfg_rdata[67]`
-     - `u_bias_ctrl.g_channel[0].u_port.peak_bin[3]`
+     - `u_clock_mux.u_sys_sync.meta`
+     - `u_bias_ctrl.g_channel[0].u_sweep.detection_word[56]`
      - 834.54
    * - 18
      - core
      - 790
-     - `u_bias_ctrl.g_channel[2].u_port.peak_delay[2]`
-     - `u_bias_ctrl.g_channel[0].u_port.peak_value[22]`
+     - `u_bias_ctrl.g_channel[0].u_sweep.model_freq[25]`
+     - `u_bias_ctrl.u_model.multiplier[22]`
      - 826.14
    * - 19
      - core
      - 790
-     - `u_core_regs.window_wdata[18]`
-     - `u_bias_ctrl.g_channel[0].u_sweep.plus_word[15]`
+     - `u_bias_ctrl.u_model.product[18]`
+     - `u_bias_ctrl.g_channel[0].u_port.peak_value[25]`
      - 942.90
    * - 20
      - core
      - 790
-     - `u_bias_ctrl.g_channel[2].u_sweep.model_freq[16]`
-     - `u_bias_ctrl.g_channel[1].u_port.peak_value[11]`
+     - `u_core_regs.cfg_rdata[42]`
+     - `u_access_guard_core.open`
      - 828.66
    * - 21
      - core
      - 790
-     - `u_bias_ctrl.g_channel[3].u_port.bias_freq[29]`
-     - `u_core_regs.cfg_rdata[44]`
+     - `u_snapshot_ctrl.shift[55]`
+     - `u_snapshot_ctrl.word_buffer[42]`
      - 934.50
    * - 22
      - `clk_uso` (2 flops), then `clk_fe` (303)
      - 305
      - `u_clock_mux.u_uso_sync.meta`
-     - `u_fe_capture.q_pin[1]`
+     - `u_capture_guard_fe.closing`
      - 946.26
    * - 23
      - `clk_trk`
      - 353
-     - `u_handoff_if.handoff_data[55]`
-     - `u_handoff_guard_trk.closing`
+     - `u_handoff_if.handoff_data[47]`
+     - `u_recorder_pipe.u_stage_east.q[23]`
      - 821.10
 
 The core domain runs on `clk_sys` or `clk_uso` through the mux in the
 functional modes. The block holds 4,737 scan flops of the top's own and
 3,370 in each partition. The longest chain sets the shift length, 843
-cycles or 33.72 us at 25 MHz, as in release 1.1. The scan shift simulation
-shifted a pattern through all 24 chains of the release 1.2 block, and
-through the partition's four on their own, with no wrong bit.
+cycles or 33.72 us at 25 MHz, as in release 1.2; the lock-up latches add no
+cycle. The scan shift simulation shifted a pattern through all 24 chains of
+the release 1.3 block, and through the partition's four on their own, with
+no wrong bit. The spare flops are on no chain.
 
 On the east edge the pins of chains 0 to 7 lie at y = 625 to 632 um, those
 of chains 8 to 15 at 1,145 to 1,151 um, and the top's `scan_in[23:16]` at
@@ -1099,18 +1185,19 @@ changed layout with the block's sign-off configuration before release.
 Hand-off files
 --------------
 
-`make signoff` builds and signs off all three releases. After it,
-`make handoff` writes the views of release 1.2 into one folder for each
+`make signoff` builds every release and signs off release 1.3. After it,
+`make handoff` writes the views of release 1.3 into one folder for each
 level, `build/handoff/wareham_acq/` and `build/handoff/acq_channel/`. They
-come from the layouts in `build/low_power/` and their sign-off runs
-`build/signoff/wareham_acq_low_power/` and
-`build/signoff/acq_channel_low_power/`. If you need an earlier release,
-`make handoff-1.1` writes release 1.1's views in the same way into
-`build/handoff-1.1/`, from the profile span ECO's layout, and
-`make handoff-1.0` writes release 1.0's into `build/handoff-1.0/`. Each
-target first empties its own folder. In every release the files are named
-after the level (`wareham_acq`, `acq_channel`). Release 1.2 has a
-partition of its own, so take both folders from the same release.
+come from the layouts in `build/recovery/` and their sign-off runs
+`build/signoff/wareham_acq_recovery/` and
+`build/signoff/acq_channel_recovery/`. If you need an earlier release,
+`make handoff-1.2` writes release 1.2's views in the same way into
+`build/handoff-1.2/` (after `make signoff-all`, which signs off the earlier
+releases again), `make handoff-1.1` release 1.1's into `build/handoff-1.1/`,
+and `make handoff-1.0` release 1.0's into `build/handoff-1.0/`. Each target
+first empties its own folder. In every release the files are named after
+the level (`wareham_acq`, `acq_channel`). Releases 1.2 and 1.3 have
+partitions of their own, so take both folders from the same release.
 
 You need the top's folder to integrate. The partition's folder serves flat
 timing of the hierarchy and checks of your own, since the top's GDS
@@ -1204,11 +1291,10 @@ rests on a typical-only model.
 What was run
 ------------
 
-These runs of release 1.2 are those of its release run, on the layouts in
-its `build/low_power/`, with `make handoff` after it. The release 1.1 figures in this guide are from its
-release run (run record "Release run of release 1.1"), in which every
-check below passed on release 1.1 and the hand-off constraints matched the
-working constraints at both levels.
+These runs of release 1.3 are those of its release run, on the layouts in
+its `build/recovery/`, with `make handoff` after it. The release 1.2
+figures in this guide are from its release run (run record "Release run of
+release 1.2"), in which every check below passed on release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -1216,77 +1302,74 @@ working constraints at both levels.
 
    * - Run
      - Result
-   * - sign-off of `acq_channel_low_power`, the release 1.2 partition
-     - SIGNOFF PASS. Setup +0.927 ns (func_hi, slow), hold +0.094 ns
-       (fast), IR drop 0.022%, workload power 6.802 mW against the goal of
-       10.0 mW. The ports, pins, pin order and outline are those of
-       release 1.1 (frozen check).
-   * - sign-off of `wareham_acq_low_power`, the release 1.2 top
-     - SIGNOFF PASS, 31 checks passed. Setup +0.324 ns (func_hi, slow), hold +0.112 ns (fast), IR drop
-       0.062%, workload power 46.504 mW against the goal of 68.0 mW. The
-       netlist is equivalent to the RTL, and the ports, pins, pin order
-       and outline are those of release 1.1 (frozen check).
-   * - flat timing of the release 1.2 hierarchy, four modes, slow and
-       fast corners (`make flat-timing-low-power`)
-     - pass. Setup +0.326 ns (func_hi, slow), hold +0.093 ns (scan modes,
-       fast), core skew 0.633 ns, core insertion 5.086 ns at most
+   * - sign-off of `acq_channel_recovery`, the release 1.3 partition
+     - SIGNOFF PASS, 30 checks passed. Setup +0.740 ns (func_hi, slow),
+       hold +0.105 ns (fast), IR drop 0.017%, workload power 6.551 mW
+       against the goal of 6.95 mW. The ports, pins, pin order and outline
+       are those of release 1.2 (frozen check), and its seven lock-up
+       latches are allowed with a reason.
+   * - sign-off of `wareham_acq_recovery`, the release 1.3 top
+     - SIGNOFF PASS, 31 checks passed. Setup +0.736 ns (func_hi, slow),
+       hold +0.113 ns (fast), IR drop 0.048%, workload power 43.885 mW
+       against the goal of 47.4 mW. The netlist is equivalent to the
+       synthesized one and to the RTL, and the ports, pins, pin order and
+       outline are those of release 1.2 (frozen check).
+   * - flat timing of the release 1.3 hierarchy, four modes, slow and
+       fast corners (`make flat-timing-recovery`)
+     - pass. Setup +0.734 ns (func_hi, slow), hold +0.011 ns (scan modes,
+       fast), core skew 0.592 ns, core insertion 4.713 ns at most
        (func_lo, slow), mux phases as above.
-   * - scan shift, partition and top (`make scan-shift-low-power`)
-     - pass, every chain of both levels shifts with no wrong bit
-   * - TopMetal2 spacing of the top (`make tm2-spacing-low-power`)
-     - pass, 71 shapes
-   * - the other own checks of the release run on release 1.2
-       (`make own-checks-low-power`): model and unit tests, the four-state
-       reset check, the reset-hold cases, the floorplan check of both
-       levels, the clock switch on the routed netlist with slow-corner
-       delays, and the equivalence of the enable-gated modules with
-       release 1.1
+   * - scan shift, partition and top (`make scan-shift-recovery`)
+     - pass, every chain of both levels shifts with no wrong bit, through
+       51 lock-up latches
+   * - the top's wiring against release 1.1, with the gated modules and
+       the partitions as boxes (`make equiv-top-wiring`)
+     - pass
+   * - the other own checks of the release run on release 1.3
+       (`make own-checks-recovery`): the four-state reset check, TopMetal2
+       spacing, the floorplan check of both levels and the clock switch on
+       the routed netlist with slow-corner delays
      - pass, each
    * - `make handoff`, both levels
-     - pass. The hand-off constraints equal the working ones in all 24
-       comparisons of each level, and the power report is within 0.04%
-       of sign-off's at both levels.
-   * - comparison of the release 1.2 LEF files with release 1.1's
-     - outline, signal pins and supply pins identical at both levels;
-       antenna figures and obstruction openings differ (see "Pins")
-   * - func_lo workload power of the release 1.2 sources and layouts
-       (`tests/power_func_lo`, in `build/lp_try/power_func_lo/`)
-     - pass, 39.458 mW for the block against 73.067 mW for release 1.1
+     - pass. The hand-off constraints equal the working ones within 1 ps
+       in all 24 comparisons of each level, the power report gives
+       6.548 mW for the partition and 43.903 mW for the block, within
+       0.04% of sign-off's, and each folder holds its spare-cell table.
 
-Not run on release 1.2: flat timing at the typical corner, the kit's extra
-DRC rules on the top, density checks on either level, and any generation of
-test patterns. The SRAMs are black boxes in DRC and LVS, and each partition
-is a black box in the top's DRC and LVS, having passed its own.
+Not run on release 1.3: flat timing at the typical corner, the kit's extra
+DRC rules on the top, density checks on either level, the func_lo power
+simulation and the reset-hold cases (whose sources are release 1.2's), and
+any generation of test patterns. The SRAMs are black boxes in DRC and LVS,
+and each partition is a black box in the top's DRC and LVS, having passed
+its own.
 
 Open items
 ----------
 
-Two items of the plan stay on the project's pending list. Neither is a
-sign-off check, and sign-off passed with both in release 1.1 and in
-release 1.2.
+These items of the plan stay on the project's pending list. None is a
+sign-off check, and sign-off passed with all of them.
 
 * The top's global route does not end at zero overflow. On the release
-  1.2 layout it ends 2,576 tracks over capacity on 2,252 gcell edges, and
-  2,686 tracks on 2,392 edges after the reroute that follows hold repair
-  (`build/low_power/wareham_acq/global_route.log`). The tightest area lies
-  in the middle of the band, at (1,627, 864) to (1,656, 893) um, where
-  demand reaches 147% of what detailed routing can fill, and 3.9% of the
-  die is above 100%. Release 1.1, which kept the global route of release
-  1.0, ended at 111 tracks (60 after hold repair). Detailed routing of
-  release 1.2 ends with no violations, and the routed layout passes DRC
-  and LVS.
-* The front end's four pin registers take `clk_fe` 1.40 ns after the pin
-  at the slow corner, against the plan's 0.8 ns (0.98 ns in release 1.1).
-  They sit in the band about 750 um above the south pins, the `clk_fe` test
-  mux stands in the south channel 514 um above the pin, and release 1.2
-  puts a delay cell ahead of their leaf to meet sign-off's scan_shift port
-  skew limit. The inputs meet hold with 0.622 ns to spare.
+  1.3 layout it ends 144 tracks over capacity on 134 gcell edges, and
+  154 tracks after the reroute that follows hold repair, against 2,576 and
+  2,686 in release 1.2 and the plan's 111 (release 1.0's figure); the
+  partition ends at 6 tracks, against 0. The tightest area lies over the
+  profile SRAM. Detailed routing of both levels ends with no violations,
+  and the routed layouts pass DRC and LVS.
+* The front end's four pin registers take `clk_fe` 0.813 ns after the pin
+  at the slow corner, against the plan's 0.8 ns (1.405 ns in release 1.2,
+  0.98 ns in 1.0 and 1.1). Sign-off holds them within 0.733 ns of the mean
+  arrival of the front end's registers, 1.505 ns, so they cannot come much
+  earlier.
+* Of the 70 gated branches of the core clock, partitions included, 11 lie
+  more than 0.1 ns from the mean of the free registers at the slow corner
+  and 5 at the fast corner, measured flat (worst +0.243 and +0.127 ns).
+  The core skew, 0.592 ns slow and 0.295 ns fast, is within its 0.7 ns
+  limit.
+* The partition's setup slack in func_hi at the slow corner is +0.740 ns,
+  against release 1.2's +0.927 ns; the worst path is the grid
+  accumulator's adder.
 
-Two figures of release 1.2 meet their limits with little to spare. They
-are not on the pending list.
-
-* The high phase of the clock mux output is 4.306 ns at the slow corner
-  in flat timing, 6 ps above the 4.3 ns minimum, so `clk_sys` must keep
-  its duty cycle within 49.93% to 50.63% (see "Core clock selection").
-* The core insertion delay reaches 5.086 ns in func_lo at the slow
-  corner, 14 ps under the 5.1 ns limit, at `u_bias_ctrl.sram_wmask[54]`.
+The top's flat hold slack in the scan modes at the fast corner is
+0.011 ns, measured with both levels flat; sign-off, which times the top
+with the partition's views, gives +0.113 ns.

@@ -1046,6 +1046,14 @@ the project's own checks measure the rest.
    * - workload power at func_lo, release 1.2
      - at least 20% below release 1.1, both taken the same way
      - `make power-func-lo` on each release
+   * - workload power at func_hi, typical corner, release 1.3
+     - 6.95 mW for one partition, 47.4 mW for the whole block (release 1.2
+       plus 2%, spare cells included)
+     - sign-off goal of the release 1.3 configurations
+   * - spare cells, release 1.3
+     - about 2% of each level's logic cells, every register within 200 um
+       of a group
+     - `flow/spare_table.tcl` on the final layouts
    * - outline of `acq_channel`
      - die area at most 1,060,000 um2. The die is now 1,704.96 x 619.92 um
        (1,056,939 um2).

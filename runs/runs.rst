@@ -44,6 +44,14 @@ date        level        stage reached          setup ns  TNS ns        hold ns 
 2026-12-25  wareham_acq  sign-off, ECO, 1.2     +0.436    0             +0.088   n/a         0    518,309        `release-1.2.rst`
 2026-12-25  acq_channel  sign-off, 1.2 release  +0.927    0             +0.094   n/a         0    381,124        `release-1.2.rst`
 2026-12-25  wareham_acq  sign-off, 1.2 release  +0.324    0             +0.112   n/a         0    542,682        `release-1.2.rst`
+2026-12-26  acq_channel  sign-off, 1.3 first    +0.308    0             +0.106   n/a         n/a  384,910        `recovery-1.3.rst`
+2026-12-26  wareham_acq  global route, 1.3 1st  n/a       n/a           n/a      1,274       n/a  not recorded   `recovery-1.3.rst`
+2026-12-26  wareham_acq  sign-off, 1.3 mux low  +0.296    0             +0.100   2,747       0    561,522        `recovery-1.3.rst`
+2026-12-26  wareham_acq  sign-off, 1.3 mux up   +0.524    0             +0.066   286         0    532,465        `recovery-1.3.rst`
+2026-12-26  acq_channel  sign-off, 1.3 trial    +0.740    0             +0.105   6 tracks    0    385,061        `recovery-1.3.rst`
+2026-12-26  wareham_acq  sign-off, 1.3 trial    +0.736    0             +0.113   144         0    528,580        `recovery-1.3.rst`
+2026-12-26  acq_channel  sign-off, 1.3 release  +0.740    0             +0.105   6 tracks    0    385,061        `release-1.3.rst`
+2026-12-26  wareham_acq  sign-off, 1.3 release  +0.736    0             +0.113   144         0    528,580        `release-1.3.rst`
 ==========  ===========  =====================  ========  ============  =======  ==========  ===  =============  ================
 
 The hold figures of the placed rows are before the clock tree and hold
@@ -51,5 +59,8 @@ repair. The ECO rows are the profile span ECO on the release 1.0 top; its
 sign-off configuration is `wareham_acq_profile_span`. The 1.2 rows are
 release 1.2's new layouts (`acq_channel_low_power`, `wareham_acq_low_power`);
 the first top row had gates on `clk_fe`, and the epoch row a gated snapshot
-epoch, both taken out again. Overflow is the global router's count of tracks over the adjusted
+epoch, both taken out again. The 1.3 rows are release 1.3's layouts
+(`acq_channel_recovery`, `wareham_acq_recovery`); their trial sign-off
+runs checked structure, equivalence, crossings, placement, timing and
+clocks only, and the top's trials differ in where the clock mux was held. Overflow is the global router's count of tracks over the adjusted
 capacity; DRC is the router's own count after detailed routing.

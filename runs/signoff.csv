@@ -25,6 +25,19 @@ acq_channel_low_power,setup_slack_ns,0.92697
 acq_channel_low_power,synth_cells,17519
 acq_channel_low_power,timed_endpoints,29736
 acq_channel_low_power,wire_length_um,1.08354e+06
+acq_channel_recovery,bench_hypothesis_cycles,33473
+acq_channel_recovery,cell_area_um2,385061
+acq_channel_recovery,core_area_um2,1.05694e+06
+acq_channel_recovery,die_area_um2,1.05694e+06
+acq_channel_recovery,excepted_endpoints,0
+acq_channel_recovery,exceptions,4
+acq_channel_recovery,hold_slack_ns,0.105132
+acq_channel_recovery,period_ns,8.6957
+acq_channel_recovery,power_mw,6.55085
+acq_channel_recovery,setup_slack_ns,0.740345
+acq_channel_recovery,synth_cells,17519
+acq_channel_recovery,timed_endpoints,29764
+acq_channel_recovery,wire_length_um,962444
 wareham_acq,bench_hypothesis_cycles,33474
 wareham_acq,cell_area_um2,517050
 wareham_acq,core_area_um2,6.32498e+06
@@ -67,3 +80,17 @@ wareham_acq_profile_span,setup_slack_ns,0.436088
 wareham_acq_profile_span,synth_cells,18601
 wareham_acq_profile_span,timed_endpoints,48580
 wareham_acq_profile_span,wire_length_um,4.25317e+06
+wareham_acq_recovery,bench_hypothesis_cycles,33473
+wareham_acq_recovery,cell_area_um2,528580
+wareham_acq_recovery,core_area_um2,6.32498e+06
+wareham_acq_recovery,die_area_um2,6.32498e+06
+wareham_acq_recovery,excepted_endpoints,1340
+wareham_acq_recovery,exceptions,29
+wareham_acq_recovery,hold_slack_ns,0.112933
+wareham_acq_recovery,max_delays_ns,8.6957
+wareham_acq_recovery,period_ns,8.6957
+wareham_acq_recovery,power_mw,43.885
+wareham_acq_recovery,setup_slack_ns,0.735663
+wareham_acq_recovery,synth_cells,18780
+wareham_acq_recovery,timed_endpoints,49142
+wareham_acq_recovery,wire_length_um,3.91296e+06

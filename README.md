@@ -9,110 +9,114 @@ snapshot epoch. The block is built in IHP SG13G2 for a 115 MHz core at the
 slow corner (1.08 V, 125 C), as four hardened `acq_channel` partitions and
 the top `wareham_acq`.
 
-![Routed top level of release 1.2 with its four partitions (wareham_acq_low_power)](runs/wareham_acq_low_power_routed.png)
+![Routed top level of release 1.3 with its four partitions (wareham_acq_recovery)](runs/wareham_acq_recovery_routed.png)
 
-## Status: release 1.2, signed off
+## Status: release 1.3, signed off
 
-Release 1.2 (`doc/release-1.2.rst`) cuts the workload power of release 1.1
-by clock gating, with no change of function, cycle timing, register map or
-pins. It is a new layout of both levels from the release 1.1 sources with
-one RTL patch (`eco/low_power/`); outlines, pins, macro placements and
-power grids are those of release 1.1, so its abstracts take release 1.1's
-place. `make` still rebuilds release 1.0 and the release 1.1 ECO bit for
-bit. The release run (`runs/release-1.2.rst`)
-ran `make signoff` from a clean clone of commit 8197e5d with the locked
-limits beside it. It gave **SIGNOFF PASS** for all five configurations,
-`acq_channel` and `wareham_acq` (release 1.0), `wareham_acq_profile_span`
-(release 1.1), and `acq_channel_low_power` and `wareham_acq_low_power`
-(release 1.2), each with its lock check judged, and every own check passed
-on the three top layouts. The GDS of releases 1.0 and 1.1 came out with
-the SHA-256 of their release records.
+Release 1.3 (`doc/release-1.3.rst`) is a new layout of both levels from
+the release 1.2 synthesis netlists, with no change of RTL, function, cycle
+timing, register map, pins or outline, so its abstracts take release 1.2's
+place. It recovers the routing and area that release 1.2's clock gates
+cost, and it holds spare cells for metal-only fixes (`eco/recovery/`).
+`make` still rebuilds releases 1.0, 1.1 and 1.2 with the SHA-256 of their
+release records. The release run (`runs/release-1.3.rst`) ran `make
+signoff` from a clean clone of commit deac4b1 with the locked limits
+beside it. It gave **SIGNOFF PASS** for `acq_channel_recovery` and
+`wareham_acq_recovery`, each with its lock check judged, every own check
+passed on the release 1.3 top, and the GDS of releases 1.0, 1.1 and 1.2
+matched their records. `make signoff-all` signs off all seven
+configurations of the four releases; it was not run for this release
+(see "Using the repository").
 
-| Power (mW, typical corner; SRAM access energy left out) | Goal | Release 1.2 | Release 1.1 |
+| Release 1.3 figure (top unless named) | Target | Release 1.3 | Release 1.2 |
 |---|---|---|---|
-| partition, sign-off workload (func_hi) | at most 10.0 | 6.80 | 13.75 |
-| whole block, sign-off workload (func_hi) | at most 68.0 | 46.50 | 90.45 |
-| whole block, func_lo, own simulation of the same workload | 20% below 1.1 | 39.46 (46.0% below) | 73.07 |
+| global route overflow before / after hold repair | at most 111 tracks, goal 0 | **144** / 154 tracks (missed) | 2,576 / 2,686 |
+| partition global route overflow | 0 | **6 tracks** (missed) | 4 |
+| hold buffers (on shift paths) | at most 1,722 | 1,214 (46) | 2,841 (1,000) |
+| lock-up latches, top / partition | | 44 / 7 | 1 / 0 |
+| front-end pin registers, `clk_fe` insertion, slow | at most 0.98 ns (plan 0.8) | 0.813 ns | 1.405 ns |
+| flat core insertion, worst mode, slow | at most 5.0 ns | 4.713 ns (func_lo) | 5.086 ns |
+| flat core skew, slow / fast | at most 0.633 / 0.403 ns | 0.592 / 0.295 ns | 0.633 / 0.403 ns |
+| gated branches within 0.1 ns of the free mean, flat | all 70, slow and fast | **59 slow, 65 fast** (missed; worst +0.243 / +0.127 ns) | 47 / 64 |
+| clock mux high phase, flat func_hi slow / routed simulation | at least 4.333 ns | 4.348 / 4.349 ns | 4.306 / 4.308 ns |
+| cell area, spares included | at most 542,682 um2 | 528,580 um2 | 542,682 um2 |
+| setup func_hi slow, top / partition | at least +0.30 / +0.90 ns | +0.736 / **+0.740** ns (partition missed) | +0.324 / +0.927 ns |
+| workload power, typical, partition / block | at most 6.95 / 47.4 mW | 6.55 / 43.88 mW | 6.80 / 46.50 mW |
+| spare cells, partition / top | about 2% of logic cells, within about 200 um of every register | 360 (2.1%) / 504 (2.9%), within 124 / 182 um | none |
 
-The kit's SRAM Liberty gives almost no energy to an SRAM access, so every
-power figure leaves the 17 SRAMs' access power out. The func_lo figures
-come from `make power-func-lo` (`runs/power-func-lo-1.1.rst`,
-`runs/low-power-1.2.rst`), since sign-off runs its workload at func_hi's
-periods only.
-
-Two plan figures are missed and stay open in `signoff/pending`; sign-off
-judges neither:
-
-* The top's global route ends with 2,576 tracks over capacity before
-  detailed routing in release 1.2 (111 in releases 1.0 and 1.1). Detailed
-  routing ends with no violations.
-* The front end's pin registers take `clk_fe` 1.40 ns after the pin at the
-  slow corner in release 1.2 (0.98 ns in 1.0 and 1.1), against the plan's
-  0.8 ns.
+Figures are from the release run of deac4b1, the sign-off runs for
+slack, area and power and the project's own scripts for the rest: flat
+timing (`make flat-timing-recovery`), the layout figures (`make
+layout-figures-recovery`) and the spare tables (`flow/spare_table.tcl`).
+Four targets are missed and stay in `signoff/pending` with their causes
+(`runs/recovery-1.3.rst`); sign-off judges none of them.
 
 ## Targets and results
 
-Every release 1.2 figure is from the release run of commit 8197e5d
-(`runs/release-1.2.rst`) unless the row names another run; the 1.1 figure
-follows in brackets where it differs, from the release 1.1 run
-(`runs/release-1.1.rst`). Slack is the worst over all endpoints; the slow
+Every release 1.3 figure is from the release run of commit deac4b1
+(`runs/release-1.3.rst`) unless the row names another run; the 1.2 figure
+follows in brackets where it differs, from the release 1.2 run
+(`runs/release-1.2.rst`). Slack is the worst over all endpoints; the slow
 corner is 1.08 V and 125 C with maximum RC, the fast corner 1.32 V and
 -40 C with minimum RC.
 
 | Target | Limit | `acq_channel` | `wareham_acq` |
 |---|---|---|---|
-| setup, func_hi, slow / fast | >= 0 | +0.927 / +2.840 ns (1.1: +0.707 / +2.741) | +0.324 / +3.468 ns (1.1: +0.436 / +3.166) |
-| setup, func_lo, slow / fast | >= 0 | +4.850 / +6.030 ns (1.1: +4.679 / +5.931) | +1.397 / +3.468 ns (1.1: +1.595 / +3.166) |
-| setup, scan_shift and scan_capture, slow / fast | >= 0 | +14.808 / +15.987 ns (1.1: +14.636 / +15.889) | +16.390 / +17.803 ns (1.1: +15.927 / +17.664) |
-| hold, every mode, slow / fast | >= 0 | +0.226 / +0.094 ns (1.1: +0.292 / +0.099) | +0.340 / +0.112 ns (1.1: +0.241 / +0.088) |
-| flat timing across the hierarchy, func_hi slow setup / fast hold | >= 0 | | +0.326 / +0.094 ns (1.1: +0.437 / +0.089) |
-| core skew, partitions and top, flat, every mode | 0.7 ns | | 0.633 ns slow, 0.403 ns fast (1.1: 0.615, 0.345) |
-| core insertion, pin through the mux, slow | 5.1 ns | 2.02 ns (partition tree) | func_hi 5.002, func_lo 5.086, scan_shift and scan_capture 4.538 ns (1.1: 4.601, 4.721, 4.364) |
-| clock mux output phases, slow (flat) | >= 4.3 ns | | high 4.306, low 4.386 ns (1.1: 4.346, 4.349) |
-| clock mux phases, routed netlist, slow-corner delays (simulation) | >= 4.3 ns | | high 4.308, low 4.388 ns (1.1: 4.352, 4.344) |
+| setup, func_hi, slow / fast | >= 0 | +0.740 / +2.830 ns (1.2: +0.927 / +2.840) | +0.736 / +3.331 ns (1.2: +0.324 / +3.468) |
+| setup, func_lo, slow / fast | >= 0 | +4.887 / +6.021 ns (1.2: +4.850 / +6.030) | +1.514 / +3.472 ns (1.2: +1.397 / +3.468) |
+| setup, scan_shift and scan_capture, slow / fast | >= 0 | +14.845 / +15.978 ns (1.2: +14.808 / +15.987) | +16.188 / +17.841 ns (1.2: +16.390 / +17.803) |
+| hold, every mode, slow / fast | >= 0 | +0.273 / +0.105 ns (1.2: +0.226 / +0.094) | +0.346 / +0.113 ns (1.2: +0.340 / +0.112) |
+| flat timing across the hierarchy, func_hi slow setup / fast hold | >= 0 | | +0.734 / +0.011 ns, the hold in the scan modes (1.2: +0.326 / +0.094) |
+| core skew, partitions and top, flat, every mode | 0.7 ns | | 0.592 ns slow, 0.295 ns fast (1.2: 0.633, 0.403) |
+| core insertion, pin through the mux, slow | 5.1 ns | 2.00 ns (partition tree) | func_hi 4.663, func_lo 4.713, scan_shift and scan_capture 4.443 ns (1.2: 5.002, 5.086, 4.538) |
+| clock mux output phases, slow (flat) | >= 4.3 ns | | high 4.348, low 4.347 ns (1.2: 4.306, 4.386) |
+| clock mux phases, routed netlist, slow-corner delays (simulation) | >= 4.3 ns | | high 4.349, low 4.347 ns (1.2: 4.308, 4.388) |
 | clock switch, 20 each way mid-pass, grids bit exact | pass | | pass on the RTL and on the routed netlist |
-| workload power, func_hi, typical (sign-off) | goals 10.0 / 68.0 mW | 6.80 mW (1.1: 13.75) | 46.50 mW for the block (1.1: 90.45) |
-| workload power, func_lo, typical (`make power-func-lo`) | 20% below 1.1 | 5.57 to 6.96 mW (1.1: 11.34 to 14.08) | 39.46 mW for the block, 46.0% below 1.1's 73.07 |
+| workload power, func_hi, typical (sign-off) | goals 6.95 / 47.4 mW | 6.55 mW (1.2: 6.80) | 43.88 mW for the block (1.2: 46.50) |
+| workload power, func_lo, typical (`make power-func-lo`) | 20% below 1.1 | not run on 1.3 (1.2: 5.57 to 6.96 mW) | not run on 1.3 (1.2: 39.46 mW, 46.0% below 1.1's 73.07) |
 | profile interpolation, PROFILE_SHIFT 24 to 31, bit exact | pass | | pass (bench run `test=profile_span`) |
-| partition starting utilization | 53% +- 1.5 | 52.4% (1.1: 52.6%) | |
+| partition starting utilization | 53% +- 1.5 | 52.4% (as 1.2) | |
 | cell-free channels | 60 um | widest 20 um | |
-| static IR drop per rail | 1.5% per level | VDD 0.022%, VSS 0.013% (1.1: 0.034%, 0.019%) | VDD 0.062%, VSS 0.062% (1.1: 0.060%, 0.046%) |
+| static IR drop per rail | 1.5% per level | VDD 0.017%, VSS 0.013% (1.2: 0.022%, 0.013%) | VDD 0.048%, VSS 0.046% (1.2: VDD 0.062%, VSS 0.062%) |
 | hypothesis period | 34,000 cycles | 33,473 cycles | 33,473 cycles |
 | bias loop | 7 cycles | 6 edges, by assertion in every bench run | |
 | carrier phase accumulator | one cycle | by assertion in every bench run | |
 | idle gates: no output taken within a closed gate's latency | pass | seven assertions in every bench run | |
-| enable-gated modules equal to release 1.1 | proved | `acq_channel` with its idle gates held open | `core_regs`, `ahb_regs`, `bias_ctrl`, `snapshot_ctrl`, `handoff_if` (`make equiv-gated-low-power`) |
-| reset hold (DR-24): AHB write cut by `hresetn`, soft reset with detections queued | pass | | pass on 1.1 and 1.2, with two faulty copies failing (`tests/reset_hold`) |
-| scan shift through every chain | pass | 4 chains | 24 chains, 4,737 flops in the top (1.1: 4,714) |
+| enable-gated modules equal to release 1.1 | proved | `acq_channel` with its idle gates held open | `core_regs`, `ahb_regs`, `bias_ctrl`, `snapshot_ctrl`, `handoff_if` (`make equiv-gated-low-power`, release 1.2 run; release 1.3 has the same netlists) |
+| the top's own wiring equal to release 1.1, gated modules and partitions as boxes | proved | | proved functionally and with the new `scan_en` pins as intended (`make equiv-top-wiring`) |
+| reset hold (DR-24): AHB write cut by `hresetn`, soft reset with detections queued | pass | | pass on 1.1 and 1.2, with two faulty copies failing (`tests/reset_hold`, release 1.2 run; not rerun on 1.3, whose sources are 1.2's) |
+| scan shift through every chain, chains ordered by clock branch | pass | 4 chains, 7 lock-up latches | 24 chains, 4,737 flops and 44 lock-up latches in the top (1.2: 1 latch) |
 | DRC (main rules) and LVS | clean | clean | clean |
-| outline, pins and pin order as release 1.1 | frozen | same (sign-off's frozen check) | same (sign-off's frozen check) |
-| size, logic cells | planned 16,000 / 13,000 (sign-off ceilings 48,000 / 39,000) | 16,921 (1.1: 16,922) | 17,514 (1.1: 17,380) |
-| mutants caught (all / control) | 85% / 70% | 86.7% / 90% (1.1: the same) | 86.7% / 100% (1.1: 86.7% / 90%) |
-| RTL coverage (lines / branches) | 90% | 100% / 100% | 99.6% / 99.1% (1.1: 99.6% / 99.2%) |
+| outline, pins and pin order as release 1.2 | frozen | same (sign-off's frozen check) | same (sign-off's frozen check) |
+| size, logic cells | planned 16,000 / 13,000 (sign-off ceilings 48,000 / 39,000) | 16,921 (as 1.2) | 17,514 (as 1.2) (1.2: 17,514) |
+| mutants caught (all / control) | 85% / 70% | 86.7% / 90% (as 1.2) | 86.7% / 100% (as 1.2) |
+| RTL coverage (lines / branches) | 90% | 100% / 100% | 99.6% / 99.1% (as 1.2) |
 
 The top's DRC ran with the kit's extra rules off, as its configuration
 states for a die of this size; the main rules ran in full. The planned sizes
 and why the counts differ from them are in `doc/specification.rst`
-("Sizes"). Release 1.2's changes, gates and figures are explained in
-`runs/low-power-1.2.rst`, the ECO of release 1.1 in
-`runs/profile-span-eco.rst`.
+("Sizes"). Release 1.3's layout, its trials and figures are explained in
+`runs/recovery-1.3.rst`, release 1.2's gates in `runs/low-power-1.2.rst`,
+and the ECO of release 1.1 in `runs/profile-span-eco.rst`.
 
 ## What is open
 
-* Global route overflow before detailed routing: 2,576 tracks in release
-  1.2, 111 in releases 1.0 and 1.1 (above, `runs/congestion.rst` and
-  `runs/low-power-1.2.rst`).
-* The pin registers' `clk_fe` insertion: 1.40 ns in release 1.2, 0.98 ns in
-  1.0 and 1.1, against the plan's 0.8 ns.
-* In release 1.2, 1,119 more hold buffers than in release 1.0 (2,841), on
-  shift paths between gated and free branches that the location-ordered
-  chains cross and on functional paths into gated branches that the tree
-  builder does not balance. Chains ordered by gate and a balanced tree were
-  not tried (`runs/low-power-1.2.rst`, "Repair buffers").
-* Two release 1.2 figures pass with little margin: the flat insertion in
-  func_lo, 5.086 ns against 5.1 ns, and the clock mux's high phase in flat
-  timing at func_hi slow, 4.306 ns against 4.3 ns (4.346 ns in release 1.1;
-  cause not traced).
+* Global route overflow before detailed routing: 144 tracks at the release
+  1.3 top (plan 111, goal 0) and 6 in its partition (plan 0), against 2,576
+  and 4 in release 1.2; detailed routing ends clean
+  (`runs/recovery-1.3.rst`, "Congestion").
+* The pin registers' `clk_fe` insertion: 0.813 ns in release 1.3, within
+  release 1.0's 0.98 ns, 13 ps over the plan's 0.8 ns, which sign-off's
+  `clk_fe` port skew leaves no room for.
+* Gated branches measured flat: 11 of 70 lie more than 0.1 ns from the free
+  registers' mean at the slow corner and 5 at the fast corner (worst
+  +0.243 / +0.127 ns); they are balanced at the tree stage on estimated
+  wires only.
+* The partition's setup slack at func_hi slow is +0.740 ns, under the
+  release's aim of +0.90 ns (release 1.2: +0.927 ns).
+* The top's flat hold in the scan modes at the fast corner is +0.011 ns.
+* The func_lo power and the reset-hold simulations were not rerun on
+  release 1.3, whose sources and synthesis netlists are release 1.2's.
 * Mutant survivors, the same in every release: at the top two equivalent by
   construction and two registers without reset that differ only in the
   first cycles after power-up (`runs/closure-1.rst`); in the partition four,
@@ -121,8 +125,8 @@ and why the counts differ from them are in `doc/specification.rst`
 * Cases of the interface's "Requests that meet" table whose exact cycle
   cannot be chosen from the pins are stated but not tested
   (`doc/interface.rst`).
-* The bench's ten runs take about 40 s and up to 56 s on a loaded machine,
-  around sign-off's 40 s note.
+* The bench's runs take 54 to 64 s on a loaded machine, over sign-off's
+  40 s note.
 * The bench times the four-start wait at shift 28 to within 3 cycles, so it
   cannot tell s + 10 from s + 11 cycles a computation.
 
@@ -136,14 +140,16 @@ one runs are in `tools/README.rst`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: a check that the ECO's and release 1.2's patches apply cleanly; sign-off's lock, design, bench, mutants and coverage checks of both levels of release 1.0, of the release 1.1 copy and of both levels of the release 1.2 copy; the release 1.0 partition's flow through global placement with its constraint, macro and supply checks, equivalence of that netlist with the RTL, the early sign-off checks of both levels and the floorplan check; and the release 1.2 partition's flow through global placement with its early sign-off checks. Layouts past placement, the full sign-off runs and the own checks are left to `make signoff` |
+| `make ci` | the test command: a check that the ECO's and release 1.2's patches apply cleanly; sign-off's lock, design, bench, mutants and coverage checks of both levels of release 1.0, of the release 1.1 copy and of both levels of the release 1.2 copy; the release 1.0 partition's flow through global placement with its constraint, macro and supply checks, equivalence of that netlist with the RTL, the early sign-off checks of both levels and the floorplan check; and the release 1.2 and release 1.3 partitions' flows through global placement with their early sign-off checks. Layouts past placement, the full sign-off runs and the own checks are left to `make signoff` |
 | `make bench` | the top-level testbench, every run |
-| `make signoff` | every level of every release from a clean checkout to GDS: `signoff run` on the release 1.0 partition and top, the release 1.1 ECO layout and both release 1.2 levels (five configurations), with the own checks on the three top layouts |
+| `make signoff` | every release from a clean checkout to GDS: releases 1.0, 1.1 and 1.2 checked against the SHA-256 of their release records (`runs/release-gds.sha256`), then `signoff run` on both release 1.3 levels and the own checks on the release 1.3 top |
+| `make signoff-all` | as `make signoff`, and `signoff run` on the five earlier configurations with their own checks as well (seven configurations in all, about three hours) |
 | `make own-checks` | the model and unit tests, the four-state reset check, scan shift through every chain, flat timing across the hierarchy, the TopMetal2 spacing check and the clock switch on the routed netlist, on release 1.0 |
 | `make eco-layout`, `make signoff-eco`, `make own-checks-eco` | the profile span ECO on the routed release 1.0 top, its sign-off and the own checks on the patched copy and the ECO layout |
 | `make layout-low-power`, `make signoff-low-power`, `make own-checks-low-power` | release 1.2: both levels' layouts in `build/low_power`, their sign-off, and the own checks on its sources and top layout (the enable-gated modules' equivalence with release 1.1 among them) |
+| `make layout-recovery`, `make signoff-recovery`, `make own-checks-recovery`, `make layout-figures-recovery` | release 1.3: both levels' layouts in `build/recovery`, their sign-off, the own checks on the top (the top's wiring against release 1.1 among them), and the layout figures that sign-off does not give (overflow, hold buffers, lock-up latches, chains, spare cells) |
 | `make power-func-lo` | the func_lo workload power of a release's final netlists (release 1.1 by default; `POWER_*` variables name another release's runs) |
-| `make handoff` | after `make signoff`: GDS, LEF, Liberty, netlists, SPEF, stand-alone SDC, timing, power and IR reports and a manifest of each level of release 1.2 in `build/handoff`; `make handoff-1.1` and `make handoff-1.0` do the same for the earlier releases |
+| `make handoff` | after `make signoff`: GDS, LEF, Liberty, netlists, SPEF, stand-alone SDC, timing, power and IR reports, the spare-cell table and a manifest of each level of release 1.3 in `build/handoff`; `make handoff-1.2`, `make handoff-1.1` and `make handoff-1.0` do the same for the earlier releases |
 | `make synth-channel`, `make synth-top` | synthesis of one level |
 | `make place-channel`, `make place-top` | layout through placement |
 
@@ -156,9 +162,11 @@ is missing.
 * `doc/interface.rst`: ports, registers, resets, requests that meet and the bit-exact computation
 * `doc/design_review.rst`: review findings and the test or run for each
 * `doc/integration.rst`: the chip team's guide to the hand-off
-* `doc/release-1.2.rst`: what release 1.2 holds and how it was signed off
+* `doc/release-1.3.rst`: what release 1.3 holds and how it was signed off
+* `doc/release-1.2.rst`: release 1.2
 * `doc/release-1.1.rst`: release 1.1
 * `doc/release-1.0.rst`: release 1.0
 * `eco/profile_span/`: the patches and scripts of the release 1.1 ECO
 * `eco/low_power/`: the patch, layout settings and make rules of release 1.2
+* `eco/recovery/`: the layout settings and make rules of release 1.3
 * `runs/`: the runs table and a record of each run that decided something
