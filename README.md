@@ -24,9 +24,13 @@ signoff` from a clean clone of commit deac4b1 with the locked limits
 beside it. It gave **SIGNOFF PASS** for `acq_channel_recovery` and
 `wareham_acq_recovery`, each with its lock check judged, every own check
 passed on the release 1.3 top, and the GDS of releases 1.0, 1.1 and 1.2
-matched their records. `make signoff-all` signs off all seven
-configurations of the four releases; it was not run for this release
-(see "Using the repository").
+matched their records. `make signoff` signs off release 1.3 only, and
+`make signoff-all` signs off all seven configurations of the four releases
+(see "Using the repository"). The split rested on an estimate of over three
+hours for the whole; measured, this run's 62 minutes and release 1.2's
+109 minutes for the five earlier configurations, builds included, put it
+nearer two and a half hours, so the split was not needed, and it is
+listed under "What is open".
 
 | Release 1.3 figure (top unless named) | Target | Release 1.3 | Release 1.2 |
 |---|---|---|---|
@@ -88,7 +92,7 @@ corner is 1.08 V and 125 C with maximum RC, the fast corner 1.32 V and
 | scan shift through every chain, chains ordered by clock branch | pass | 4 chains, 7 lock-up latches | 24 chains, 4,737 flops and 44 lock-up latches in the top (1.2: 1 latch) |
 | DRC (main rules) and LVS | clean | clean | clean |
 | outline, pins and pin order as release 1.2 | frozen | same (sign-off's frozen check) | same (sign-off's frozen check) |
-| size, logic cells | planned 16,000 / 13,000 (sign-off ceilings 48,000 / 39,000) | 16,921 (as 1.2) | 17,514 (as 1.2) (1.2: 17,514) |
+| size, logic cells | planned 16,000 / 13,000 (sign-off ceilings 48,000 / 39,000) | 16,921 (as 1.2) | 17,514 (as 1.2) |
 | mutants caught (all / control) | 85% / 70% | 86.7% / 90% (as 1.2) | 86.7% / 100% (as 1.2) |
 | RTL coverage (lines / branches) | 90% | 100% / 100% | 99.6% / 99.1% (as 1.2) |
 
@@ -115,6 +119,9 @@ and the ECO of release 1.1 in `runs/profile-span-eco.rst`.
 * The partition's setup slack at func_hi slow is +0.740 ns, under the
   release's aim of +0.90 ns (release 1.2: +0.927 ns).
 * The top's flat hold in the scan modes at the fast corner is +0.011 ns.
+* `make signoff` runs only the release 1.3 configurations, and
+  `make signoff-all` the five earlier ones as well; the issue allowed that
+  split only for a whole of over three hours, which it is not.
 * The func_lo power and the reset-hold simulations were not rerun on
   release 1.3, whose sources and synthesis netlists are release 1.2's.
 * Mutant survivors, the same in every release: at the top two equivalent by
@@ -143,7 +150,7 @@ one runs are in `tools/README.rst`.
 | `make ci` | the test command: a check that the ECO's and release 1.2's patches apply cleanly; sign-off's lock, design, bench, mutants and coverage checks of both levels of release 1.0, of the release 1.1 copy and of both levels of the release 1.2 copy; the release 1.0 partition's flow through global placement with its constraint, macro and supply checks, equivalence of that netlist with the RTL, the early sign-off checks of both levels and the floorplan check; and the release 1.2 and release 1.3 partitions' flows through global placement with their early sign-off checks. Layouts past placement, the full sign-off runs and the own checks are left to `make signoff` |
 | `make bench` | the top-level testbench, every run |
 | `make signoff` | every release from a clean checkout to GDS: releases 1.0, 1.1 and 1.2 checked against the SHA-256 of their release records (`runs/release-gds.sha256`), then `signoff run` on both release 1.3 levels and the own checks on the release 1.3 top |
-| `make signoff-all` | as `make signoff`, and `signoff run` on the five earlier configurations with their own checks as well (seven configurations in all, about three hours) |
+| `make signoff-all` | as `make signoff`, and `signoff run` on the five earlier configurations with their own checks as well (seven configurations in all, about two and a half hours) |
 | `make own-checks` | the model and unit tests, the four-state reset check, scan shift through every chain, flat timing across the hierarchy, the TopMetal2 spacing check and the clock switch on the routed netlist, on release 1.0 |
 | `make eco-layout`, `make signoff-eco`, `make own-checks-eco` | the profile span ECO on the routed release 1.0 top, its sign-off and the own checks on the patched copy and the ECO layout |
 | `make layout-low-power`, `make signoff-low-power`, `make own-checks-low-power` | release 1.2: both levels' layouts in `build/low_power`, their sign-off, and the own checks on its sources and top layout (the enable-gated modules' equivalence with release 1.1 among them) |
