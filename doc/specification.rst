@@ -610,7 +610,10 @@ The clock mux's cells sit together above the middle of the profile SRAM,
 at the foot of the core tree, and no tree buffer stands between its two
 halves. In release 1.2 the placer had drawn them 430 um apart, and the rise
 and fall delays of the buffer that the tree builder put on that wire took
-42 ps from the core clock's high phase.
+42 ps from the core clock's high phase. The mux's four synchronizer flops
+and the lock-up latches behind them take their clocks from one buffer at
+each source's test mux, since they feed only the mux's own gates and need
+no balance with the core's registers.
 
 Spare cells
 ~~~~~~~~~~~

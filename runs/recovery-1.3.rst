@@ -146,11 +146,18 @@ spread.
 
 The final layout ends its first global route 144 tracks over capacity on
 134 gcell edges, and 154 tracks after the reroute that follows hold
-repair, against 2,576 and 2,686 in release 1.2; the tightest area is
-again over the profile SRAM, and detailed routing ends with no violation.
-The partition ends at 6 tracks before and after repair (4 and 1 in release
-1.2), all on one gcell edge beside the grid SRAM. Neither reaches the
-plan's 111 tracks at the top and 0 in the partition.
+repair, against 2,576 and 2,686 in release 1.2, and detailed routing ends
+with no violation. The tightest area is over the profile SRAM, at (1,814,
+864) to (1,843, 893) um, at 111% of what detailed routing can fill; the
+crowded 50 um squares lie at the north channel's mouth (x 1,700 to 1,850,
+y 1,150 to 1,200 um, 23 tracks over), beside the SRAM's west end (x 1,350
+to 1,400, y 800 to 850, 7 tracks) and south of its east end (x 2,200 to
+2,250, y 750 to 850, 12 tracks), and no gcell edge is more than 3 tracks
+over. The partition ends at 6 tracks before and after repair (4 and 1 in
+release 1.2), one track on each of six gcell edges round (790, 420) um,
+in the middle of its logic, where the tightest area reaches 99%. Neither
+level reaches the plan: 111 tracks at the top, goal 0, and 0 in the
+partition.
 
 Clock trees
 -----------
@@ -177,6 +184,11 @@ core skew, slow / fast                       0.633 / 0.403 ns       0.592 / 0.29
 insertion, func_hi / func_lo / scan, slow    5.002 / 5.086 / 4.538  4.663 / 4.713 / 4.443
 partition clock pin buffers, ch. 0-1 / 2-3   1 / 3                  1 / 2
 ===========================================  =====================  =====================
+
+After each change of tap, the trial layouts kept at least 3.5 ns of setup
+slack at the gates' combinational enables (DR-25) and 1.18 ns at the sweep
+registers' data, and the release run's sign-off passed its gating checks in
+every mode and corner.
 
 The plan's 0.1 ns for every gated branch at both corners is not met. Three
 measures were tried: balancing at the tree stage with taps and buffers (as
