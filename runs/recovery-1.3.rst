@@ -275,6 +275,31 @@ from 542,682 to 528,580 um2 with the 7,722 um2 of spare cells in it, and
 the partition's rises from 381,124 to 385,061 um2 with 5,516 um2 of
 spares.
 
+Checks added
+------------
+
+Each check that this release adds or changes was seen to fail on a bad
+input:
+
+==================================  ===============================================
+check                               bad input that failed it
+==================================  ===============================================
+``flow/spare_table.tcl``            spare cells with broken ties and clocks (4
+                                    faults); a reach of 50 um; a layout with no
+                                    spares
+``tests/check_floorplan.py``        a placed layout with a chained flop renamed as
+                                    a spare ("spare flops off the chains")
+``tests/scan_shift/make_bench.py``  a spare prefix that matched 383 chained flops
+``flow/layout_figures.py``          a truncated global route log, DEF or chain
+                                    report; a congestion report cut short
+flat timing, ``-gate_check on``     release 1.2's exports (23 branches off)
+``tools/eqcheck/prove_top_wiring``  a 1.2 top with two partition pins swapped; one
+                                    with ``core_regs``'s ``scan_en`` on
+                                    ``test_mode``
+scan stitcher's 5% balance          a tighter balance than the chains could meet
+``flow/balance_gates.tcl``          a wrong clock gate cell name
+==================================  ===============================================
+
 What failed on the way
 ----------------------
 
