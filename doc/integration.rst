@@ -1338,8 +1338,10 @@ release 1.2"), in which every check below passed on release 1.2.
 
 Not run on release 1.3: flat timing at the typical corner, the kit's extra
 DRC rules on the top, density checks on either level, the func_lo power
-simulation and the reset-hold cases (whose sources are release 1.2's), and
-any generation of test patterns. The SRAMs are black boxes in DRC and LVS,
+simulation (whose sources are release 1.2's), and any generation of test
+patterns. The reset-hold cases ran on release 1.2's copy, whose sources
+release 1.3 shares, in `make signoff-all` after the release run, which also
+signed off the five earlier configurations again. The SRAMs are black boxes in DRC and LVS,
 and each partition is a black box in the top's DRC and LVS, having passed
 its own.
 

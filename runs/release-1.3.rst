@@ -121,9 +121,32 @@ to ``runs/signoff.csv``, which are committed.
 The bench's runs took 64 s in the partition's sign-off and 61 s in the
 top's on this loaded machine, over sign-off's 40 s note.
 
+The earlier releases' sign-off
+------------------------------
+
+After the release run, ``make signoff-all`` was started in the same clone on
+the same build, so every layout was already built and no view was made
+again. It gave SIGNOFF PASS for the five earlier configurations, each with
+its record check against ``runs/signoff.csv``:
+
+::
+
+   SIGNOFF PASS acq_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS wareham_acq: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS wareham_acq_profile_span: 32 passed; not applicable: rebuilt, faults
+   SIGNOFF PASS acq_channel_low_power: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS wareham_acq_low_power: 32 passed; not applicable: rebuilt, faults
+
+and every own check of releases 1.0, 1.1 and 1.2 passed, among them the
+reset-hold cases and the enable-gated modules' equivalence on release
+1.2's copy, whose sources release 1.3 shares. These five runs took 1 h 38 min
+beside other work. Its repeat of the two release 1.3 configurations had not
+ended when this record was written. This is not a clean-checkout run of
+``make signoff-all``.
+
 Not run
 -------
 
 The kit's extra DRC rules at the top, as its sign-off configuration states;
-flat timing at the typical corner; the five earlier configurations'
-sign-off (``make signoff-all``).
+flat timing at the typical corner; a clean-checkout run of
+``make signoff-all``.

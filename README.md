@@ -88,7 +88,7 @@ corner is 1.08 V and 125 C with maximum RC, the fast corner 1.32 V and
 | idle gates: no output taken within a closed gate's latency | pass | seven assertions in every bench run | |
 | enable-gated modules equal to release 1.1 | proved | `acq_channel` with its idle gates held open | `core_regs`, `ahb_regs`, `bias_ctrl`, `snapshot_ctrl`, `handoff_if` (`make equiv-gated-low-power`, release 1.2 run; release 1.3 has the same netlists) |
 | the top's own wiring equal to release 1.1, gated modules and partitions as boxes | proved | | proved functionally and with the new `scan_en` pins as intended (`make equiv-top-wiring`) |
-| reset hold (DR-24): AHB write cut by `hresetn`, soft reset with detections queued | pass | | pass on 1.1 and 1.2, with two faulty copies failing (`tests/reset_hold`, release 1.2 run; not rerun on 1.3, whose sources are 1.2's) |
+| reset hold (DR-24): AHB write cut by `hresetn`, soft reset with detections queued | pass | | pass on 1.1 and on the 1.2 sources, which release 1.3 shares, with two faulty copies failing (`tests/reset_hold`, in `make signoff-all` after the release run) |
 | scan shift through every chain, chains ordered by clock branch | pass | 4 chains, 7 lock-up latches | 24 chains, 4,737 flops and 44 lock-up latches in the top (1.2: 1 latch) |
 | DRC (main rules) and LVS | clean | clean | clean |
 | outline, pins and pin order as release 1.2 | frozen | same (sign-off's frozen check) | same (sign-off's frozen check) |
@@ -122,8 +122,11 @@ and the ECO of release 1.1 in `runs/profile-span-eco.rst`.
 * `make signoff` runs only the release 1.3 configurations, and
   `make signoff-all` the five earlier ones as well; the issue allowed that
   split only for a whole of over three hours, which it is not.
-* The func_lo power and the reset-hold simulations were not rerun on
-  release 1.3, whose sources and synthesis netlists are release 1.2's.
+* The func_lo power was not rerun on release 1.3, whose sources and
+  synthesis netlists are release 1.2's; the reset-hold cases ran again on
+  those sources in `make signoff-all`'s own checks of release 1.2, which
+  also gave SIGNOFF PASS for the five earlier configurations on the release
+  build (`runs/release-1.3.rst`).
 * Mutant survivors, the same in every release: at the top two equivalent by
   construction and two registers without reset that differ only in the
   first cycles after power-up (`runs/closure-1.rst`); in the partition four,
