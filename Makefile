@@ -8,6 +8,7 @@ include tools/tools.mk
 include eco/profile_span/profile_span.mk
 include eco/low_power/low_power.mk
 include eco/recovery/recovery.mk
+include eco/replaced_flags/replaced_flags.mk
 
 CHANNEL_DIR ?= build/acq_channel
 TOP_DIR ?= build/wareham_acq
