@@ -22,12 +22,17 @@ mkdir -p "$work"
 log=$work/scan_shift.log
 
 # Trace the chains and write the bench
+# SCAN_USED_SPARES names the list of spare cells that a metal-only change uses, if there is one.
 netlist_options=()
 for netlist in "${netlists[@]}"; do
   netlist_options+=(--netlist "$netlist")
 done
-if ! python3 tests/scan_shift/make_bench.py --top "$top" "${netlist_options[@]}" --out "$(realpath "$work")" | tee "$work/chains.txt"; then
-  echo "scan_shift: FAIL, chains of $top not traced"
+spare_options=()
+if [[ -n ${SCAN_USED_SPARES:-} ]]; then
+  spare_options=(--used-spares "$SCAN_USED_SPARES")
+fi
+if ! python3 tests/scan_shift/make_bench.py --top "$top" "${netlist_options[@]}" "${spare_options[@]}" --out "$(realpath "$work")" | tee "$work/chains.txt"; then
+  echo "scan_shift: FAIL, the chains of $top do not pass the generator's checks"
   exit 1
 fi
 
