@@ -14,6 +14,8 @@ PLACED_UTILIZATION_CEILING = 0.75
 SRAM_PREFIX = "RM_IHPSG13_"
 SCAN_FLOP_PREFIX = "sg13g2_sdf"
 SPARE_PREFIX = "spare_"
+USED_HEADER = ["instance", "master", "group", "use"]
+BUFFER_MASTER = re.compile(r"sg13g2_(buf_\d+|inv_\d+|dlygate4sd\d_1)$")
 
 
 class Layout:
@@ -94,16 +96,49 @@ def read_lef_masters(paths):
                 continue
             if words[0] == "MACRO":
                 name = words[1]
-                masters[name] = {"size": (0.0, 0.0), "outputs": set(), "pin_edge": None}
+                masters[name] = {"size": (0.0, 0.0), "inputs": set(), "outputs": set(), "pin_edge": None}
             elif name and words[0] == "SIZE":
                 masters[name]["size"] = (float(words[1]), float(words[3]))
             elif name and words[0] == "PIN":
                 pin = words[1]
             elif name and pin and words[0] == "DIRECTION" and words[1] == "OUTPUT":
                 masters[name]["outputs"].add(pin)
+            elif name and pin and words[0] == "DIRECTION" and words[1] == "INPUT":
+                masters[name]["inputs"].add(pin)
             elif name and words[0] == "END" and len(words) > 1 and words[1] == name:
                 name = None
     return masters
+
+
+def read_used_spares(path):
+    """Rows of the ECO's list of used spare cells by instance, and the lines that do not parse"""
+    used = {}
+    faults = []
+    header = None
+    with open(path) as handle:
+        lines = list(enumerate(handle, 1))
+    for number, line in lines:
+        text = line.strip()
+        if not text or text.startswith("#"):
+            continue
+        fields = [field.strip() for field in text.split(",", 3)]
+        if header is None:
+            header = fields
+            if fields != USED_HEADER:
+                faults.append(f"line {number} is not the header {','.join(USED_HEADER)}")
+            continue
+        match = re.fullmatch(re.escape(SPARE_PREFIX) + r"(\d+)_\w+", fields[0])
+        if len(fields) != 4 or not all(fields) or not fields[2].isdigit():
+            faults.append(f"line {number} does not parse: {text}")
+        elif not match or int(match.group(1)) != int(fields[2]):
+            faults.append(f"line {number}: {fields[0]} is not a spare cell of group {fields[2]}")
+        elif fields[0] in used:
+            faults.append(f"line {number}: {fields[0]} is listed twice")
+        else:
+            used[fields[0]] = {"master": fields[1], "group": fields[2], "use": fields[3]}
+    if header is None:
+        faults.append("no header line")
+    return used, faults
 
 
 def read_settings(path):
@@ -447,7 +482,7 @@ def trace_chains(layout, masters):
                 master = layout.components[inst]["master"]
                 if master.startswith(SCAN_FLOP_PREFIX) and pin == "SCD":
                     found.append(("flop", inst))
-                elif re.match(r"sg13g2_(buf_\d+|inv_\d+|dlygate4sd\d_1)$", master) and pin == "A":
+                elif BUFFER_MASTER.match(master) and pin == "A":
                     output = "Y" if "_inv_" in master else "X"
                     if (inst, output) in net_of:
                         pending.append(net_of[(inst, output)])
@@ -494,7 +529,90 @@ def trace_chains(layout, masters):
     return chains, problems
 
 
-def check_scan(checker, layout, masters, settings):
+def check_used_list(checker, layout, used, faults):
+    for name, row in used.items():
+        if name not in layout.components:
+            faults.append(f"{name} is not in the layout")
+        elif layout.components[name]["master"] != row["master"]:
+            faults.append(f"{name} is {layout.components[name]['master']}, the list says {row['master']}")
+    checker.report("used spare list", not faults,
+                   f"{len(used)} cells, each in the layout as its listed master" if not faults
+                   else f"{len(faults)} faults, such as {faults[0]}")
+
+
+def connections(layout, masters):
+    """Net of each instance pin, and the instance pin that drives each net"""
+    net_of = {}
+    drivers = {}
+    for net, members in layout.nets.items():
+        for inst, pin in members:
+            net_of[(inst, pin)] = net
+            if inst != "PIN" and pin in masters[layout.components[inst]["master"]]["outputs"]:
+                drivers[net] = (inst, pin)
+    return net_of, drivers
+
+
+def clock_source(layout, masters, net_of, drivers, inst):
+    """Clock gate, mux or port above a flop's clock pin, through cells of one input"""
+    net = net_of.get((inst, "CLK"))
+    seen = set()
+    while net is not None and net not in seen:
+        seen.add(net)
+        if net not in drivers:
+            ports = [pin for cell, pin in layout.nets[net] if cell == "PIN"]
+            return f"port {ports[0]}" if ports else f"undriven net {net}"
+        cell = drivers[net][0]
+        inputs = masters[layout.components[cell]["master"]]["inputs"]
+        if len(inputs) != 1:
+            return cell
+        net = net_of.get((cell, next(iter(inputs))))
+    return "no clock"
+
+
+def latch_before(layout, net_of, drivers, inst):
+    """Whether a lock-up latch lies between a flop's scan input and the flop or port before it"""
+    net = net_of.get((inst, "SCD"))
+    seen = set()
+    while net in drivers and net not in seen:
+        seen.add(net)
+        cell = drivers[net][0]
+        master = layout.components[cell]["master"]
+        if master.startswith("sg13g2_dllrq"):
+            return True
+        if not BUFFER_MASTER.match(master):
+            return False
+        net = net_of.get((cell, "A"))
+    return False
+
+
+def check_used_flops(checker, layout, masters, chains, used_flops):
+    """A used spare flop sits between flops of its own clock branch, a lock-up latch or a chain end."""
+    net_of, drivers = connections(layout, masters)
+    wrong = []
+    for port, (_, members) in sorted(chains.items()):
+        for position, name in enumerate(members):
+            if name not in used_flops:
+                continue
+            source = clock_source(layout, masters, net_of, drivers, name)
+            beside = []
+            if position > 0 and not latch_before(layout, net_of, drivers, name):
+                beside.append(members[position - 1])
+            if position + 1 < len(members) and not latch_before(layout, net_of, drivers, members[position + 1]):
+                beside.append(members[position + 1])
+            sources = {other: clock_source(layout, masters, net_of, drivers, other) for other in beside}
+            others = [f"{other} ({sources[other]})" for other in beside if sources[other] != source]
+            print(f"      {name} on the chain from {port}, clock from {source}, beside {', '.join(beside) or 'no flop'}")
+            if others or not beside:
+                wrong.append(f"{name} beside {', '.join(others) or 'no flop of its own clock branch'}")
+    stitched = {name for _, members in chains.values() for name in members}
+    wrong += [f"{name} on no chain" for name in sorted(used_flops - stitched)]
+    checker.report("used spare flops on their clock branch", not wrong,
+                   (f"{len(used_flops)} used spare flops, each between flops of its own clock branch" if used_flops
+                    else "no used spare flops") if not wrong
+                   else f"{len(wrong)} misplaced, such as {wrong[0]}")
+
+
+def check_scan(checker, layout, masters, settings, used=None):
     chains, problems = trace_chains(layout, masters)
     scan_flops = {n for n, c in layout.components.items() if c["master"].startswith(SCAN_FLOP_PREFIX)}
     plain_flops = [n for n, c in layout.components.items() if re.match(r"sg13g2_dfrbpq?_\d$", c["master"])]
@@ -505,17 +623,24 @@ def check_scan(checker, layout, masters, settings):
     paired = [n for n, (port, _) in chains.items() if n.replace("scan_in", "scan_out") != port]
     checker.report("scan port pairs", not paired,
                    "each scan_in[k] ends at scan_out[k]" if not paired else f"{paired[0]} ends elsewhere")
-    spare_flops = {n for n in scan_flops if n.startswith(SPARE_PREFIX)}
+    # Count used spare flops with the registers, and keep the others off the chains
+    all_spares = {n for n in scan_flops if n.startswith(SPARE_PREFIX)}
+    used_flops = all_spares & set(used or {})
+    spare_flops = all_spares - used_flops
+    unused = "unused " if used is not None else ""
     missing = scan_flops - spare_flops - set(stitched)
     repeated = len(stitched) - len(set(stitched))
     checker.report("every flop on one chain", not missing and not repeated and not plain_flops,
                    f"{len(stitched)} scan flops stitched, {len(plain_flops)} plain flops left"
+                   + (f", {len(used_flops)} used spare flops among them" if used is not None else "")
                    + (f", {len(missing)} off every chain such as {sorted(missing)[0]}" if missing else ""))
     if spare_flops:
         chained_spares = sorted(spare_flops & set(stitched))
-        checker.report("spare flops off the chains", not chained_spares,
-                       f"{len(spare_flops)} spare flops, none on a chain" if not chained_spares
-                       else f"{len(chained_spares)} spare flops on a chain, such as {chained_spares[0]}")
+        checker.report(f"{unused}spare flops off the chains", not chained_spares,
+                       f"{len(spare_flops)} {unused}spare flops, none on a chain" if not chained_spares
+                       else f"{len(chained_spares)} {unused}spare flops on a chain, such as {chained_spares[0]}")
+    if used is not None:
+        check_used_flops(checker, layout, masters, chains, used_flops)
     lengths = [len(m) for _, m in chains.values()]
     if lengths:
         print(f"      chain lengths {min(lengths)} to {max(lengths)}")
@@ -530,8 +655,10 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("level", choices=["acq_channel", "wareham_acq"])
     parser.add_argument("--build", default="build", help="build folder")
-    parser.add_argument("--def", dest="placed", help="placed DEF (default: placed.def, else scan_stitch.def)")
-    parser.add_argument("--floorplan", help="floorplan DEF (default: floorplan.def)")
+    parser.add_argument("--def", dest="placed",
+                        help="placed DEF (default: placed.def, else scan_stitch.def, else final.def)")
+    parser.add_argument("--floorplan", help="floorplan DEF (default: floorplan.def, which the top does without)")
+    parser.add_argument("--used-spares", help="list of the spare cells that a metal-only change uses (CSV)")
     args = parser.parse_args()
 
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -541,7 +668,13 @@ def main():
         placed_path = os.path.join(level_dir, "placed.def")
         if not os.path.exists(placed_path):
             placed_path = os.path.join(level_dir, "scan_stitch.def")
+
+        # A metal-only change keeps the final layout alone
+        if not os.path.exists(placed_path) and os.path.exists(os.path.join(level_dir, "final.def")):
+            placed_path = os.path.join(level_dir, "final.def")
     floorplan_path = args.floorplan or os.path.join(level_dir, "floorplan.def")
+    if args.level == "wareham_acq" and not args.floorplan and not os.path.exists(floorplan_path):
+        floorplan_path = None
     kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
     lefs = [os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef"),
             os.path.join(kit, "sg13g2_sram", "lef", "RM_IHPSG13_1P_512x64_c2_bm_bist.lef"),
@@ -551,10 +684,10 @@ def main():
 
     checker = Checker()
     try:
-        print(f"Reading {floorplan_path} and {placed_path}")
+        print(f"Reading {floorplan_path} and {placed_path}" if floorplan_path else f"Reading {placed_path}")
         settings = read_settings(os.path.join(root, "flow", f"{args.level}.tcl"))
         masters = read_lef_masters(lefs)
-        floorplan = Layout(floorplan_path)
+        floorplan = Layout(floorplan_path) if floorplan_path else None
         placed = Layout(placed_path)
         die = placed.die
         print(f"      die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, "
@@ -570,7 +703,12 @@ def main():
         check_keepouts(checker, placed, masters, settings)
         check_channels(checker, placed, masters)
         check_layers(checker, settings, args.level)
-        check_scan(checker, placed, masters, settings)
+        used = None
+        if args.used_spares:
+            print(f"Reading the used spare cells from {args.used_spares}")
+            used, faults = read_used_spares(args.used_spares)
+            check_used_list(checker, placed, used, faults)
+        check_scan(checker, placed, masters, settings, used)
     except (OSError, KeyError, AttributeError, ValueError, IndexError) as error:
         print(f"FAIL  could not run: {error!r}")
         checker.failures += 1

@@ -15,6 +15,7 @@ import liberty  # noqa: E402
 CHECK_BITS = 16
 Q_DELAY_NS = 0.1
 RESET_PATTERN = re.compile(r"(rst\w*_n|reset\w*_n|resetn)$")
+USED_HEADER = ["instance", "master", "group", "use"]
 
 
 def default_liberty():
@@ -143,47 +144,103 @@ class Design:
                 selected = liberty.selected_input(data, forced)
             if selected is None:
                 return None
-            return selected[0], inverts ^ selected[1], kind == "ff"
+            return selected[0], inverts ^ selected[1], kind
         if function is None or liberty.is_clock_gate(lib_cell):
             return None
         selected = liberty.selected_input(function, self.forced_inputs(cell_name, liberty.names_in(function)))
         if selected is None:
             return None
-        return selected[0], selected[1], False
+        return selected[0], selected[1], None
 
     def trace(self, out_bit, in_bit):
-        """Follow a chain back from its scan output; return (flops, inverted, registers) or an error"""
+        """Follow a chain back from its scan output; return (flops, inverted, error, storage cells with kinds)"""
         bit = out_bit
         inverted = 0
         registers = []
+        storage = []
         visited = set()
         place = "scan_out"
         while True:
             if bit == in_bit:
-                return registers, inverted, None
+                return registers, inverted, None, storage
             if isinstance(bit, str):
-                return registers, inverted, f"reaches the constant {bit} at {place}, after {len(registers)} flops"
+                return registers, inverted, f"reaches the constant {bit} at {place}, after {len(registers)} flops", storage
             driver = self.drivers.get(bit)
             if driver is None:
-                return registers, inverted, f"reaches an undriven net at {place}, after {len(registers)} flops"
+                return registers, inverted, f"reaches an undriven net at {place}, after {len(registers)} flops", storage
             if driver[0] == "port":
-                return registers, inverted, f"reaches input port {driver[1]}[{driver[2]}]"
+                return registers, inverted, f"reaches input port {driver[1]}[{driver[2]}]", storage
             _, cell_name, pin = driver
             if cell_name in visited:
-                return registers, inverted, f"loops at {cell_name}"
+                return registers, inverted, f"loops at {cell_name}", storage
             visited.add(cell_name)
             step = self.step_back(cell_name, pin)
             if step is None:
                 cell_type = self.module["cells"][cell_name]["type"]
-                return registers, inverted, f"passes {cell_name} ({cell_type}), which passes no scan data"
-            input_pin, inverts, is_register = step
-            if is_register:
+                return registers, inverted, f"passes {cell_name} ({cell_type}), which passes no scan data", storage
+            input_pin, inverts, kind = step
+            if kind == "ff":
                 registers.append(cell_name)
+            if kind is not None:
+                storage.append((cell_name, kind))
             inverted ^= inverts
             bit = self.pin_bit(cell_name, input_pin)
             place = f"{cell_name} pin {input_pin}"
             if bit is None:
-                return registers, inverted, f"{cell_name} pin {input_pin} is not connected"
+                return registers, inverted, f"{cell_name} pin {input_pin} is not connected", storage
+
+    def clock_source(self, cell_name):
+        """Clock gate, mux or port above a register's clock pin, through cells of one input"""
+        clocked_on = liberty.storage(self.lib_cell(cell_name))[1].get("clocked_on")
+        pins = liberty.names_in(clocked_on) if clocked_on else []
+        bit = self.pin_bit(cell_name, pins[0]) if pins else None
+        visited = set()
+        while bit is not None and not isinstance(bit, str):
+            driver = self.drivers.get(bit)
+            if driver is None:
+                return f"undriven net {bit}"
+            if driver[0] == "port":
+                return f"port {driver[1]}"
+            name = driver[1]
+            lib_cell = self.lib_cell(name)
+            if name in visited or lib_cell is None or liberty.storage(lib_cell)[0] or liberty.is_clock_gate(lib_cell):
+                return name
+            visited.add(name)
+            inputs = [pin.args[0] for pin in lib_cell.find("pin") if pin.get("direction", "").strip() == "input"]
+            if len(inputs) != 1:
+                return name
+            bit = self.pin_bit(name, inputs[0])
+        return f"constant {bit}" if bit is not None else "no clock"
+
+
+def read_used_spares(path, prefix):
+    """Rows of the ECO's list of used spare cells by instance, and the lines that do not parse"""
+    used = {}
+    faults = []
+    header = None
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            text = line.strip()
+            if not text or text.startswith("#"):
+                continue
+            fields = [field.strip() for field in text.split(",", 3)]
+            if header is None:
+                header = fields
+                if fields != USED_HEADER:
+                    faults.append(f"line {number} is not the header {','.join(USED_HEADER)}")
+                continue
+            match = re.fullmatch(re.escape(prefix) + r"(\d+)_\w+", fields[0])
+            if len(fields) != 4 or not all(fields) or not fields[2].isdigit():
+                faults.append(f"line {number} does not parse: {text}")
+            elif not match or int(match.group(1)) != int(fields[2]):
+                faults.append(f"line {number}: {fields[0]} is not a spare cell of group {fields[2]}")
+            elif fields[0] in used:
+                faults.append(f"line {number}: {fields[0]} is listed twice")
+            else:
+                used[fields[0]] = {"master": fields[1], "group": fields[2], "use": fields[3]}
+    if header is None:
+        faults.append("no header line")
+    return used, faults
 
 
 def is_scan_flop(lib_cell):
@@ -329,6 +386,7 @@ def main():
     parser.add_argument("--period", type=float, default=40.0)
     parser.add_argument("--out", required=True)
     parser.add_argument("--spare-prefix", default="spare_", help="spare flops, which stay off the chains")
+    parser.add_argument("--used-spares", help="list of the spare cells that a metal-only change uses (CSV)")
     args = parser.parse_args()
 
     os.makedirs(args.out, exist_ok=True)
@@ -360,7 +418,7 @@ def main():
     if not scan_out or len(scan_in) != len(scan_out):
         raise SystemExit("scan_shift: FAIL, scan_in and scan_out are missing or differ in width")
     for index, (in_bit, out_bit) in enumerate(zip(scan_in, scan_out)):
-        registers, inverted, error = design.trace(out_bit, in_bit)
+        registers, inverted, error, storage = design.trace(out_bit, in_bit)
         if error:
             print(f"scan_shift: chain {index} broken: from scan_out[{index}] it {error}")
             broken += 1
@@ -368,19 +426,59 @@ def main():
         print(f"scan_shift: chain {index}: {len(registers)} flops{', inverted' if inverted else ''}, "
               f"{registers[-1] if registers else '-'} to {registers[0] if registers else '-'}")
         chains.append({"in_port": "scan_in", "in_index": index, "out_port": "scan_out", "out_index": index,
-                       "registers": registers, "inverted": inverted})
+                       "registers": registers, "inverted": inverted, "storage": storage})
 
-    # Scan flops of the top's own netlist that no chain reaches
+    # Check the list of used spare cells against the top's own cells
+    own_cells = before[args.top]["cells"]
+    used = {}
+    list_faults = []
+    if args.used_spares:
+        print(f"scan_shift: reading the used spare cells from {args.used_spares}")
+        try:
+            used, list_faults = read_used_spares(args.used_spares, args.spare_prefix)
+        except OSError as error:
+            list_faults = [f"cannot be read: {error.strerror}"]
+        for name, row in used.items():
+            if name not in own_cells:
+                list_faults.append(f"{name} is not in the netlist of {args.top}")
+            elif own_cells[name]["type"] != row["master"]:
+                list_faults.append(f"{name} is {own_cells[name]['type']} in the netlist, {row['master']} in the list")
+        for fault in list_faults:
+            print(f"scan_shift: used spare list: {fault}")
+        print(f"scan_shift: {len(used)} used spare cells listed, {len(list_faults)} faults in the list")
+
+    # Scan flops of the top's own netlist that no chain reaches, counting used spare flops as registers
     on_chains = {name for chain in chains for name in chain["registers"]}
-    own = [name for name, cell in before[args.top]["cells"].items() if is_scan_flop(cells.get(cell["type"]))]
-    spares = [name for name in own if name.startswith(args.spare_prefix)]
+    own = [name for name, cell in own_cells.items() if is_scan_flop(cells.get(cell["type"]))]
+    spares = [name for name in own if name.startswith(args.spare_prefix) and name not in used]
+    used_flops = [name for name in own if name in used]
     own_missed = [name for name in own if name not in on_chains and name not in spares]
     chained_spares = [name for name in spares if name in on_chains]
-    print(f"scan_shift: {len(own) - len(spares) - len(own_missed)} of {len(own) - len(spares)} scan flops of {args.top} on chains")
+    print(f"scan_shift: {len(own) - len(spares) - len(own_missed)} of {len(own) - len(spares)} scan flops of {args.top} on chains"
+          + (f", {len(used_flops)} used spare flops among them" if args.used_spares else ""))
     if spares:
-        print(f"scan_shift: {len(spares)} spare flops ({args.spare_prefix}*), {len(chained_spares)} of them on a chain")
+        print(f"scan_shift: {len(spares)} {'unused ' if args.used_spares else ''}spare flops ({args.spare_prefix}*), "
+              f"{len(chained_spares)} of them on a chain")
     for name in own_missed[:10]:
         print(f"scan_shift: not on a chain: {name}")
+
+    # Each used spare flop must sit between flops of its own clock branch, a lock-up latch or a chain end
+    misplaced = []
+    for index, chain in enumerate(chains):
+        order = chain["storage"]
+        for position, (name, _) in enumerate(order):
+            if name not in used_flops:
+                continue
+            source = design.clock_source(name)
+            neighbours = [order[p] for p in (position - 1, position + 1) if 0 <= p < len(order)]
+            flops = [(other, design.clock_source(other)) for other, other_kind in neighbours if other_kind == "ff"]
+            others = [f"{other} ({other_source})" for other, other_source in flops if other_source != source]
+            beside = ", ".join(other for other, _ in flops) or "no flop"
+            print(f"scan_shift: used spare flop {name} on chain {index}, clock from {source}, beside {beside}")
+            if others or not flops:
+                misplaced.append(name)
+                print(f"scan_shift: {name} is beside {', '.join(others) or 'no flop of its own clock branch'}")
+
     plain = [name for name, cell in module["cells"].items()
              if cells.get(cell["type"]) is not None and liberty.storage(cells[cell["type"]])[0] == "ff"
              and not is_scan_flop(cells[cell["type"]])]
@@ -409,9 +507,11 @@ def main():
         handle.write(bench + "\n")
     print(f"scan_shift: bench {bench}, shift clock {clock}")
 
-    if broken or own_missed or chained_spares or not chains:
+    if broken or own_missed or chained_spares or not chains or list_faults or misplaced:
         print(f"scan_shift: FAIL, {broken} broken chains, {len(own_missed)} scan flops off the chains, "
-              f"{len(chained_spares)} spare flops on them")
+              f"{len(chained_spares)} {'unused ' if args.used_spares else ''}spare flops on them"
+              + (f", {len(list_faults)} faults in the used spare list, {len(misplaced)} used spare flops "
+                 "off their clock branch" if args.used_spares else ""))
         return 1
     return 0
 
