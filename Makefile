@@ -28,8 +28,8 @@ CHANNEL_CI_LAYOUT := $(CHANNEL_DIR)/scan_stitch.def
 
 .PHONY: tm2-spacing clock-switch-routed own-checks unit-tests reset-xcheck scan-shift flat-timing power-func-lo handoff handoff-1.1 handoff-1.0 ci-model help \
 	ci-design-low-power ci-design-top-low-power ci-design-channel-low-power ci-layout-low-power ci-layout-recovery synth-channel synth-top bench equiv-channel early early-channel early-top \
-	check-channel-placed check-floorplan ci ci-design ci-design-top ci-design-channel ci-design-eco ci-layout signoff signoff-channel signoff-top \
-	signoff-all release-gds handoff-1.2
+	check-channel-placed check-floorplan ci ci-design ci-design-top ci-design-channel ci-design-eco ci-design-replaced-flags ci-layout signoff signoff-channel signoff-top \
+	signoff-all release-gds handoff-1.2 handoff-1.3
 
 help:
 	@echo "synth-channel synth-top bench equiv-channel early ci signoff"
@@ -117,6 +117,12 @@ ci-layout-low-power: lp-patches
 ci-layout-recovery: lp-patches
 	$(MAKE) early-channel-recovery
 
+# Release 1.4 copy: the patches apply cleanly, then the top's function checks. The release 1.1 copy's
+# function checks, which release 1.4 supersedes, run in make signoff-all with that release's sign-off.
+ci-design-replaced-flags: rf-check-patches eco-check-patches
+	$(MAKE) rf-patches
+	signoff run signoff/wareham_acq_replaced_flags.toml -j 4 --only $(CI_CHECKS) --out build/signoff/ci-wareham_acq_replaced_flags
+
 ci-model:
 	python3 model/check_model.py
 
@@ -128,18 +134,18 @@ ci-layout: | build
 	$(MAKE) check-floorplan
 
 ci: ci-model | build
-	$(MAKE) -j7 ci-design-top ci-design-channel ci-design-eco ci-layout ci-design-low-power
+	$(MAKE) -j7 ci-design-top ci-design-channel ci-design-replaced-flags ci-layout ci-design-low-power
 
-# Full sign-off of both levels, then the project's own checks on the
-# netlists and parasitics that sign-off exported
-signoff: release-gds signoff-recovery own-checks-recovery
+# Sign-off of the current release, release 1.4: the release 1.3 partition and the 1.4 top, then the
+# project's own checks on the netlists and parasitics that sign-off exported
+signoff: release-gds signoff-channel-recovery signoff-replaced-flags own-checks-replaced-flags
 
-# Every release's sign-off: releases 1.0, 1.1 and 1.2 again, then release 1.3
+# Every release's sign-off: releases 1.0 to 1.3 again, then release 1.4
 signoff-all: release-gds signoff-channel signoff-top own-checks signoff-eco own-checks-eco signoff-low-power own-checks-low-power \
-	signoff-recovery own-checks-recovery
+	signoff-recovery own-checks-recovery signoff-replaced-flags own-checks-replaced-flags
 
-# Releases 1.0, 1.1 and 1.2 rebuilt from this checkout, against the GDS of their release records
-release-gds: $(CHANNEL_DIR)/final.gds $(TOP_DIR)/final.gds $(ECO_DIR)/final.gds layout-low-power
+# Releases 1.0 to 1.3 rebuilt from this checkout, against the GDS of their release records
+release-gds: $(CHANNEL_DIR)/final.gds $(TOP_DIR)/final.gds $(ECO_DIR)/final.gds layout-low-power layout-recovery
 	sha256sum -c runs/release-gds.sha256
 
 own-checks: unit-tests reset-xcheck scan-shift flat-timing tm2-spacing clock-switch-routed
@@ -225,9 +231,19 @@ define hand_off
 	  $(if $(3),--also $(3))
 endef
 
-# Release 1.3, the recovered layout of both levels with spare cells; release 1.2, the gated layout;
-# release 1.1, the top from the profile span ECO's layout; and release 1.0
-handoff: layout-recovery
+# Release 1.4, the top from the replaced-flags ECO with release 1.3's partition; release 1.3, the
+# recovered layout of both levels with spare cells; release 1.2, the gated layout; release 1.1, the top
+# from the profile span ECO's layout; and release 1.0
+handoff: rf-views
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/acq_channel $(HANDOFF_DIR)/wareham_acq
+	cp $(REC_CHANNEL_DIR)/spare_cells.csv $(HANDOFF_DIR)/acq_channel/acq_channel_spare_cells.csv
+	cp $(RF_TOP_DIR)/spare_cells.csv $(HANDOFF_DIR)/wareham_acq/wareham_acq_spare_cells.csv
+	$(call hand_off,acq_channel,$(REC_CHANNEL_DIR),build/signoff/wareham_acq_replaced_flags/report.json,acq_channel_recovery)
+	$(call hand_off,wareham_acq,$(RF_TOP_DIR),,wareham_acq_replaced_flags)
+
+handoff-1.3: HANDOFF_DIR := build/handoff-1.3
+handoff-1.3: layout-recovery
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)/acq_channel $(HANDOFF_DIR)/wareham_acq
 	cp $(REC_CHANNEL_DIR)/spare_cells.csv $(HANDOFF_DIR)/acq_channel/acq_channel_spare_cells.csv

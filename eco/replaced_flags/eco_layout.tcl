@@ -100,7 +100,16 @@ foreach {name pins} $eco_plan {
     }
   }
 }
-note_figure $report "spare cells used: [dict size $used], release pins moved: [expr {[llength $eco_plan] / 2 - [dict size $used]}]"
+set moved_pins 0
+set per_group {}
+foreach {name pins} $eco_plan {
+  if {[regexp {^spare_([0-9]+)_} $name -> group]} {
+    dict incr per_group $group
+  } else {
+    incr moved_pins [expr {[llength $pins] / 2}]
+  }
+}
+note_figure $report "spare cells used: [dict size $used] (by group: [join [lmap {group count} $per_group {string cat $group: $count}] {, }]), release pins moved: $moved_pins"
 
 # Clock source of each clock net, walked once
 proc source_of {net} {
@@ -235,7 +244,11 @@ foreach {channel name reset_term} $eco_flags {
   }
   reconnect $flag RESET_B $reset
   note_figure $report "$name reset by [$reset getName], [sink_count $reset] sinks now"
-  stitch_flag $flag $source $report
+  if {[info exists ::env(ECO_LEAVE_OFF_CHAIN)] && $name eq $::env(ECO_LEAVE_OFF_CHAIN)} {
+    note_figure $report "$name left off the chains, as a bad input for the scan checks"
+  } else {
+    stitch_flag $flag $source $report
+  }
   dict set used $name [list [[$flag getMaster] getName] "replaced flag of channel $channel"]
 }
 
@@ -285,3 +298,4 @@ if {$antenna_nets > 0} {
 }
 close $report
 save_stage final
+write_verilog $build_dir/eco_netlist.v

@@ -238,7 +238,7 @@ def main():
             if word == target:
                 matches[term].append(net)
 
-    # Prove each candidate over every value of its support, and keep the one nearest the read data
+    # Prove each candidate over every value of its support, and take the first in name order
     support_nets = set(offset_nets + state_nets)
     for term in targets:
         proved = []

@@ -75,3 +75,106 @@ rf-layout: layout-top-recovery rf-synth
 	$(MAKE) --no-print-directory rf-layout-files
 
 rf-layout-files: $(RF_TOP_DIR)/final.gds $(RF_TOP_DIR)/routed.png
+
+# Spare-cell table of the ECO layout, with the used cells and the nets that they take
+$(RF_TOP_DIR)/spare_cells.csv: $(RF_TOP_DIR)/final.odb $(RF_TOP_DIR)/used_spare_cells.csv flow/spare_table.tcl
+	$(call run_stage,$(RF_ENV) USED_SPARES=$(RF_TOP_DIR)/used_spare_cells.csv,flow/spare_table.tcl)
+
+rf-layout-files: $(RF_TOP_DIR)/spare_cells.csv
+
+# Hand-off views of the ECO layout, each corner's timing view in a session of its own
+$(RF_TOP_DIR)/wareham_acq.lef: $(RF_TOP_DIR)/final.odb flow/views.tcl
+	$(call run_stage,$(RF_ENV) SDC_FILE=$(TOP_SDC),flow/views.tcl)
+
+$(RF_TOP_DIR)/final.v $(RF_TOP_DIR)/final.spef: $(RF_TOP_DIR)/wareham_acq.lef ;
+
+$(RF_TOP_DIR)/wareham_acq_%.lib: $(RF_TOP_DIR)/final.odb flow/timing_view.tcl $(RF_DEPS)
+	$(call run_stage,$(RF_ENV) SDC_FILE=$(TOP_SDC) CORNER=$*,flow/timing_view.tcl)
+
+.PHONY: rf-views
+rf-views: rf-layout
+	$(MAKE) --no-print-directory $(RF_TOP_DIR)/wareham_acq.lef $(foreach corner,slow typ fast,$(RF_TOP_DIR)/wareham_acq_$(corner).lib)
+
+# Sign-off of the release 1.4 top, after the release 1.3 partition's, whose report the top's power reads
+RF_SIGNOFF := build/signoff/wareham_acq_replaced_flags
+
+.PHONY: signoff-replaced-flags own-checks-replaced-flags unit-tests-replaced-flags reset-xcheck-replaced-flags \
+	scan-shift-replaced-flags flat-timing-replaced-flags tm2-spacing-replaced-flags floorplan-replaced-flags \
+	clock-switch-routed-replaced-flags reset-hold-replaced-flags power-func-lo-replaced-flags
+
+signoff-replaced-flags: rf-layout rf-patches
+	signoff run signoff/wareham_acq_replaced_flags.toml $(SIGNOFF_FLAGS)
+
+# Own checks on the release 1.4 top and its sources, from the netlist and parasitics that sign-off exported
+own-checks-replaced-flags: unit-tests-replaced-flags reset-xcheck-replaced-flags scan-shift-replaced-flags \
+	flat-timing-replaced-flags tm2-spacing-replaced-flags floorplan-replaced-flags clock-switch-routed-replaced-flags \
+	reset-hold-replaced-flags
+
+unit-tests-replaced-flags: $(RF_SRC)/applied
+	BUILD_DIR=$(RF_DIR)/flag_unit tests/replaced_flags/run.sh $(RF_SRC)
+
+reset-xcheck-replaced-flags: $(RF_SRC)/applied
+	BUILD_DIR=$(RF_DIR) $(reset_xcheck) $$(find $(RF_SRC)/rtl -name '*.sv' | sort)
+
+scan-shift-replaced-flags:
+	BUILD_DIR=$(RF_DIR) SCAN_USED_SPARES=$(RF_TOP_DIR)/used_spare_cells.csv \
+	  $(scan_shift) wareham_acq $(RF_SIGNOFF)/layout/final.v $(REC_CHANNEL_SIGNOFF)/layout/final.v
+
+flat-timing-replaced-flags:
+	$(flat_timing) -top wareham_acq \
+	  -top_netlist $(RF_SIGNOFF)/layout/final.v -block_netlist $(REC_CHANNEL_SIGNOFF)/layout/final.v \
+	  -top_spef slow=$(RF_SIGNOFF)/parasitics/slow_1p08V_125C.spef -top_spef fast=$(RF_SIGNOFF)/parasitics/fast_1p32V_m40C.spef \
+	  -block_spef slow=$(REC_CHANNEL_SIGNOFF)/parasitics/slow_1p08V_125C.spef -block_spef fast=$(REC_CHANNEL_SIGNOFF)/parasitics/fast_1p32V_m40C.spef \
+	  $(foreach mode,$(MODES),-sdc $(mode)=constraints/wareham_acq_$(mode).sdc) -work $(RF_DIR)/flat_timing
+
+tm2-spacing-replaced-flags: $(RF_TOP_DIR)/final.def
+	python3 tests/check_tm2_spacing.py $(RF_TOP_DIR)/final.def
+
+floorplan-replaced-flags:
+	python3 tests/check_floorplan.py wareham_acq --build $(RF_DIR) --used-spares $(RF_TOP_DIR)/used_spare_cells.csv
+
+clock-switch-routed-replaced-flags:
+	SWITCH_EXPECTED_ID=5741_0101 $(clock_switch_routed) $(RF_SIGNOFF)/layout/final.v $(REC_CHANNEL_SIGNOFF)/layout/final.v \
+	  $(RF_SIGNOFF)/parasitics/slow_1p08V_125C.spef $(REC_CHANNEL_SIGNOFF)/parasitics/slow_1p08V_125C.spef $(RF_DIR)/clock_switch_routed
+
+reset-hold-replaced-flags: $(RF_SRC)/applied
+	BUILD_DIR=$(RF_DIR)/reset_hold tests/reset_hold/run.sh --mutants $(RF_SRC)
+
+# Workload power in func_lo of the release 1.4 netlists
+power-func-lo-replaced-flags:
+	$(MAKE) --no-print-directory power-func-lo POWER_SOURCE=$(RF_SRC) POWER_TOP_SIGNOFF=$(RF_SIGNOFF) \
+	  POWER_CHANNEL_SIGNOFF=$(REC_CHANNEL_SIGNOFF) POWER_CHANNEL_VIEWS=$(REC_CHANNEL_DIR) POWER_WORK=$(RF_DIR)/power_func_lo
+
+# Close-up of the changed region, with the used spare cells and the new nets marked
+$(RF_TOP_DIR)/closeup.png: $(RF_TOP_DIR)/final.def $(RF_TOP_DIR)/used_spare_cells.csv eco/replaced_flags/closeup.tcl
+	@echo "eco/replaced_flags/closeup.tcl -> $@"; BLOCK_LEFS=$(REC_CHANNEL_DIR)/acq_channel.lef IMAGE_DEF=$(RF_TOP_DIR)/final.def \
+	  USED_SPARES=$(RF_TOP_DIR)/used_spare_cells.csv CHANGED_NETS=$(RF_TOP_DIR)/eco_changed_nets.txt \
+	  IMAGE_AREA="880 680 1900 1680" IMAGE_RESOLUTION=1.0 IMAGE_FILE=$@ \
+	  $(subst openroad,openroad -gui,$(IMAGE_RUN)) eco/replaced_flags/closeup.tcl < /dev/null > $(RF_TOP_DIR)/closeup.log 2>&1
+
+rf-layout-files: $(RF_TOP_DIR)/closeup.png
+
+# Bad input for the scan shift check, the floorplan check and the spare table: the same ECO with one
+# flag flop left off its chain. Each check must fail on it.
+RF_BAD_DIR := $(RF_DIR)/bad_chain
+RF_BAD_TOP_DIR := $(RF_BAD_DIR)/wareham_acq
+RF_BAD_FLOP := spare_08_flop_1
+
+$(RF_BAD_TOP_DIR)/final.odb: $(REC_TOP_DIR)/final.odb $(RF_TOP_DIR)/nets.tcl $(RF_DEPS)
+	@mkdir -p $(RF_BAD_TOP_DIR) && ln -sfn ../../recovery/acq_channel $(RF_BAD_DIR)/acq_channel
+	$(call run_stage,$(subst BUILD_DIR=$(RF_TOP_DIR),BUILD_DIR=$(RF_BAD_TOP_DIR),$(RF_ENV)) ECO_LEAVE_OFF_CHAIN=$(RF_BAD_FLOP),eco/replaced_flags/eco_layout.tcl)
+
+.PHONY: rf-checks-bad-chain
+rf-checks-bad-chain: $(RF_BAD_TOP_DIR)/final.odb
+	@if BUILD_DIR=$(RF_BAD_DIR) SCAN_USED_SPARES=$(RF_BAD_TOP_DIR)/used_spare_cells.csv \
+	  $(scan_shift) wareham_acq $(RF_BAD_TOP_DIR)/eco_netlist.v $(REC_CHANNEL_SIGNOFF)/layout/final.v > $(RF_BAD_DIR)/scan_shift.log 2>&1; \
+	  then echo "FAIL: the scan shift check passed with $(RF_BAD_FLOP) off its chain"; exit 1; \
+	  else grep -m3 -e 'not on a chain' -e FAIL $(RF_BAD_DIR)/scan_shift.log; echo "PASS: the scan shift check failed with $(RF_BAD_FLOP) off its chain"; fi
+	@if python3 tests/check_floorplan.py wareham_acq --build $(RF_BAD_DIR) --used-spares $(RF_BAD_TOP_DIR)/used_spare_cells.csv \
+	  > $(RF_BAD_DIR)/floorplan.log 2>&1; \
+	  then echo "FAIL: the floorplan check passed with $(RF_BAD_FLOP) off its chain"; exit 1; \
+	  else grep -m3 FAIL $(RF_BAD_DIR)/floorplan.log; echo "PASS: the floorplan check failed with $(RF_BAD_FLOP) off its chain"; fi
+	@if $(subst BUILD_DIR=$(RF_TOP_DIR),BUILD_DIR=$(RF_BAD_TOP_DIR),$(RF_ENV)) USED_SPARES=$(RF_BAD_TOP_DIR)/used_spare_cells.csv \
+	  $(PNR_RUN) flow/spare_table.tcl > $(RF_BAD_DIR)/spare_table.log 2>&1; \
+	  then echo "FAIL: the spare table passed with $(RF_BAD_FLOP) off its chain"; exit 1; \
+	  else grep -m3 'SPARE FAIL' $(RF_BAD_DIR)/spare_table.log; echo "PASS: the spare table failed with $(RF_BAD_FLOP) off its chain"; fi

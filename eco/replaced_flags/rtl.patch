@@ -34,15 +34,12 @@
  
    input  logic             clk_trk,
    input  logic             trk_rst_n,
-@@ -111,6 +113,19 @@
+@@ -111,6 +113,16 @@
      end
    end
  
-+  // A detection that finds its channel's earlier word still waiting replaces
-+  // that word, whether or not a push takes a word in the same cycle, so it
-+  // sets the channel's replaced flag. The flag clears on the channel's restart
-+  // (a start, or a configuration write to a running sweep), as SWEEP_STATUS
-+  // does, and by the core reset; a set wins over a clear in the same cycle.
++  // A detection that finds its channel's word still waiting has replaced it, even
++  // when a push takes a word in that cycle. A set wins over a restart.
 +  always_ff @(posedge clk_core or negedge core_rst_n) begin
 +    if (!core_rst_n) begin
 +      replaced <= 4'd0;
