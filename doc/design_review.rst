@@ -5,8 +5,10 @@ The plan was reviewed before design work by reading it against the
 requirements, with concrete cases worked through it. A second review of the
 plan added cases R2-1 to R2-6, the review of the profile span change
 after release 1.0 added DR-17 to DR-22, and the review of the activity
-clock gating of release 1.2 added DR-23 to DR-27, and the review of the
-area and routability recovery of release 1.3 added DR-28 to DR-32. Each row gives the failing case,
+clock gating of release 1.2 added DR-23 to DR-27, the review of the
+area and routability recovery of release 1.3 added DR-28 to DR-32, and the
+review of the replaced-detection flags of release 1.4 added DR-33 to DR-39.
+Each row gives the failing case,
 its severity, the fix, and the test or run that covers it. Bench runs are
 named by their plusargs (``test=...``) in ``tb/wareham_acq_tb.sv`` and
 ``tb/wareham_acq_cases.svh``, and the check that shows a case is named by
@@ -513,3 +515,127 @@ layouts.
        (``flow/spare_table.tcl``, which fails on a register farther than
        200 um from a group), in ``runs/recovery-1.3.rst``
 
+Replaced-detection flags
+------------------------
+
+Release 1.4 adds a sticky replaced-detection flag for each channel in
+HANDOFF_STATUS[7:4] and the ID 0x5741_0101, as a metal-only ECO on the
+routed release 1.3 top built from its spare cells (specification, "Release
+1.4: replaced-detection flags"). Its plan was reviewed against the
+requirements and the landed release 1.3 project in the same way, which
+found two serious and five minor faults. The checks below run on the
+release 1.4 patched copy and ECO layout. The rows name the checks and not
+their results, since none of them had run when the rows were written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-33
+     - ``test=collisions`` fills the queue and has channel 0 detect again
+       while its word waits. With the flags, HANDOFF_STATUS then reads
+       0x1F where the bench expects 0xF, and 0x10 after the queue drains
+       where it expects 0x0, and ``reg_expect`` compares all 32 bits.
+       Every ID read of the bench and of the routed clock switch bench
+       expects 0x5741_0100 and gets 0x5741_0101.
+     - serious
+     - A bench patch of release 1.4 expects the new ID and the two values
+       of the replaced-word case. The routed clock switch bench takes its
+       expected ID from its make target. The unpatched bench keeps running
+       on release 1.3.
+     - sign-off's bench on ``wareham_acq_replaced_flags``; the routed clock
+       switch simulation of the release 1.4 top with the 1.4 ID
+       (``make clock-switch-routed-replaced-flags``)
+   * - DR-34
+     - A used spare flop keeps its ``spare_`` name, because no cell may be
+       renamed. Once a flag is stitched, the scan shift bench and the
+       floorplan check fail it as a spare flop on a chain. Both also leave
+       ``spare_*`` out of the count of flops that no chain reaches, so a
+       flag left off its chain would pass. The spare table fails on every
+       used spare, whose inputs are no longer tied and whose output is
+       used.
+     - serious
+     - The ECO script writes the list of the spare cells that it uses
+       (``used_spare_cells.csv`` beside the layout). The three scripts read
+       it: a used flop counts with the chained flops and must sit on a
+       chain of its own clock branch, every unused flop stays off the
+       chains, and ties are checked on the unused cells only. Without the
+       list they work as in release 1.3.
+     - the scan shift check and the floorplan check on the release 1.4 top
+       with ``build/replaced_flags/wareham_acq/used_spare_cells.csv``, each
+       to be seen failing once on a layout with a used flop left off its
+       chain; the release 1.4 spare table (``flow/spare_table.tcl`` with
+       the list)
+   * - DR-35
+     - Only a start in the one cycle in which the registered detection is
+       high tells ``set | (flag & !restart)`` from the mutant
+       ``(set | flag) & !restart``. A start one cycle earlier discards the
+       peak, and one cycle later clears the flag after the set, and the
+       interface already lists the neighbouring cycles as not testable
+       from the pins.
+     - minor
+     - The bench moves the start write across the detection cycle in steps
+       of a fraction of a core cycle and classes each trial by whether the
+       word reached tracking and by the flag. At least one trial must
+       leave the word replaced and the flag set. A unit test drives the
+       same cycle directly.
+     - the bench's start sweep case; the unit test ``tests/replaced_flags``
+       (``make unit-tests-replaced-flags``); sign-off's mutants on
+       ``wareham_acq_replaced_flags``
+   * - DR-36
+     - Release 1.3's flat hold slack in the scan modes at the fast corner
+       is +0.011 ns, so an allowance of 50 ps on hold would let a
+       violation through. Flat timing also has no typical-corner figure to
+       compare with.
+     - minor
+     - Hold stays at or above 0 everywhere, flat and at sign-off. The 50 ps
+       allowance applies to setup only, at the slow and the fast corner.
+     - sign-off timing of ``wareham_acq_replaced_flags`` and flat timing of
+       the release 1.4 top (``make flat-timing-replaced-flags``): hold at or
+       above 0, setup within 50 ps of release 1.3
+   * - DR-37
+     - SWEEP_STATUS[2:1] clears on the channel's restart, a start or a
+       configuration write to a running sweep. A flag cleared by
+       ``sweep_start`` alone stays set after a configuration write
+       restarts the sweep, while SWEEP_STATUS clears.
+     - minor
+     - The flag clears on the channel's restart,
+       ``sweep_start | (reconfig & running)``, the term that clears
+       SWEEP_STATUS[2:1].
+     - the bench case that clears a flag by a configuration write to a
+       running sweep
+   * - DR-38
+     - ID bit 0 and HANDOFF_STATUS[7:4] are constant 0 in the release 1.3
+       RTL, so the read multiplexer holds no term for offsets 0x000 and
+       0x01C. A group holds one AND2, one OR2, one AOI21 and one OAI21, so
+       the change spans several groups up to about 300 um apart in the
+       band's busiest gcells, and a spare ``buf_1`` cannot drive a clock
+       leaf.
+     - minor
+     - ``eco/replaced_flags/find_nets.py`` first finds the nets, with the
+       decodes proved over the registers that feed them, and lists the
+       spare cells of each group within reach. The change is planned
+       again before any base layer moves if the spares cannot build it.
+       The plan builds it from 40 cells in seven groups, and the flags
+       hang on existing leaves of the free core tree.
+     - the count per group of ``eco/replaced_flags/find_nets.py`` in the
+       run record; sign-off's frozen check (``base_layers``) on
+       ``wareham_acq_replaced_flags``
+   * - DR-39
+     - ``trk_rst_n`` alone empties the queue and sets no flag, while the
+       waiting words and the flags stay. The reset cases of the plan left
+       this out, and did not name the front-end soft reset alone.
+     - minor
+     - The bench runs every reset alone in mid-traffic, with a
+       HANDOFF_STATUS read in the first cycle after it ends, and the
+       interface gives each reset's outcome for the queue, the waiting
+       words and the flags.
+     - the bench's reset cases of release 1.4: the core soft reset and
+       ``rst_n`` (flags cleared), ``hresetn`` and the front-end soft reset
+       (flags kept), ``trk_rst_n`` (queue emptied, no flag, waiting words
+       and flags kept)

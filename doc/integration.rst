@@ -8,29 +8,89 @@ five SRAMs, and the four search-channel partitions (`u_channel0` to
 You place it as a macro, feed it from its TopMetal2 straps and connect its
 501 signal pins on the four die edges.
 
-This guide describes release 1.3, which is the block you integrate. It is
-a new layout of both levels, the partition and the top, from the release
-1.2 synthesis netlists. Function, cycle timing, register map and pins are
-those of release 1.2, and so are the outlines, pin shapes and places and
-the power grid, so the release 1.3 abstracts take the place of release
-1.2's (and 1.1's and 1.0's) in your floorplan. Release 1.3 recovers the
-routing and area that release 1.2's clock gates cost, and it holds spare
-cells for fixes in the metal layers alone (see "Spare cells").
+This guide describes release 1.4, which is the block you integrate.
+Release 1.4 is release 1.3 with a replaced-detection flag for each channel
+in HANDOFF_STATUS and a new ID value, made in the metal layers of the
+routed release 1.3 top from its spare cells (see "Release 1.4 against
+release 1.3"). Its partition is release 1.3's, and its top keeps every
+cell, every pin, the outline and the power grid of release 1.3, so the
+release 1.4 abstracts take the place of release 1.3's (and of the earlier
+releases') in your floorplan.
+
+Release 1.3 is a new layout of both levels, the partition and the top,
+from the release 1.2 synthesis netlists. Function, cycle timing, register
+map and pins are those of release 1.2, and so are the outlines, pin shapes
+and places and the power grid. Release 1.3 recovers the routing and area
+that release 1.2's clock gates cost, and it holds spare cells for fixes in
+the metal layers alone (see "Spare cells").
 
 Release 1.3 is signed off. Its release run (run record "Release run of
 release 1.3") ran `make signoff` from a clean clone of commit deac4b1
 and gave SIGNOFF PASS for both release 1.3 levels, `acq_channel_recovery`
 and `wareham_acq_recovery`, and every own check passed on the release 1.3
-top. The items of the plan that stay open are listed under "Open items".
+top. `make signoff` now signs off release 1.4, that is, the release 1.3
+partition and the release 1.4 top (`wareham_acq_replaced_flags`), and it
+runs the own checks on the release 1.4 top. The release note of release
+1.4 gives their results. The items of the plan that stay open are listed
+under "Open items".
 
-The figures of release 1.3 come from its release run: the sign-off runs
+The figures of this guide are release 1.3's unless a section says
+otherwise. They come from its release run: the sign-off runs
 `build/signoff/acq_channel_recovery/` and
 `build/signoff/wareham_acq_recovery/` of that build, flat timing of the
 hierarchy on their netlists and parasitics (`make flat-timing-recovery`),
 the layout figures (`make layout-figures-recovery`) and `make handoff` on
-the same build (`build/handoff/`). Sections that this release did not
-change give release 1.2's figures, from its release run (run record
-"Release run of release 1.2"), and say so.
+the same build (`build/handoff/`). The partition's figures hold for
+release 1.4 as they are, and so do the top's cells, places, pins and clock
+tree buffers. The top's timing, power and routing figures move with the
+new wires. Sections that release 1.3 did not change give release 1.2's
+figures, from its release run (run record "Release run of release 1.2"),
+and say so.
+
+Release 1.4 against release 1.3
+-------------------------------
+
+Two registers change, and nothing else is seen at the pins or in the
+registers (interface document, sections "HANDOFF_STATUS" and "Resets").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 32 42
+
+   * - Register
+     - Release 1.3
+     - Release 1.4
+   * - ID (0x000)
+     - 0x5741_0100
+     - 0x5741_0101
+   * - HANDOFF_STATUS (0x01C)
+     - [3:0] words waiting, channel 0 to 3
+     - [3:0] words waiting, [7:4] replaced, channel 0 to 3
+
+A replaced flag is set when a later detection of a channel replaces that
+channel's word while the word waits for space in the handoff queue, so
+that the earlier word never reaches tracking. The flag stays set until the
+channel's sweep starts or restarts, or until the core reset. Read ID to
+tell a release 1.4 part, and sweep a channel again when you find its flag
+set.
+
+The top's layout is that of release 1.3 with new wires only. The ECO
+wires 40 of the top's 504 spare cells, four flops among them, into the
+flag logic, the restart terms and the read multiplexer, and the router
+routes the changed nets alone. No cell is added, removed, moved or
+resized, and the filler cells stay. Sign-off's frozen check holds this
+against the release 1.3 top, together with the ports, pins, pin order and
+outline. For you this means:
+
+* The top's LEF keeps its pins, outline and supply pins. Its obstructions
+  on the metal layers follow the new wires, so take the release 1.4 LEF.
+* The four flag flops are clocked from the free core tree and sit on the
+  top's core chain 19, which grows from 790 to 794 flops (see "Scan
+  test"). Take the release 1.4 scan netlist for your patterns.
+* The top's spare table marks the cells in use and the nets that they take
+  (see "Spare cells").
+* The partition's views are release 1.3's. Only the top's views are new
+  (see "Hand-off files").
 
 Release 1.3 against release 1.2
 -------------------------------
@@ -508,8 +568,9 @@ resets may come in any order, alone or together.
      - The AHB domain, including RESET_CONTROL, so both soft resets end.
    * - `trk_rst_n`
      - west
-     - The tracking domain. `handoff_valid` goes low and both recorder
-       stages hold zero.
+     - The tracking domain. `handoff_valid` goes low, both recorder
+       stages hold zero and the handoff queue is emptied. Words that wait
+       in their channels, and the replaced flags of release 1.4, stay.
    * - core soft reset, RESET_CONTROL bit 0
      - (register)
      - The core domain alone, as `rst_n` clears it.
@@ -533,6 +594,12 @@ in reset, the port takes no transfer:
 * `handoff_valid` stays low.
 * Front-end samples are dropped.
 * The recorder stages hold zero.
+
+In release 1.4 the replaced flags are core registers, so `rst_n` and the
+core soft reset clear them, and the other resets leave them. Words that a
+reset empties from the queue set no flag. The interface document (section
+"Resets") gives each reset's outcome for the queue, the waiting words and
+the flags.
 
 An access that arrives while the core handshake reopens after a core soft
 reset, up to 15 `hclk` cycles after the bit is cleared, waits and then
@@ -790,7 +857,8 @@ Sign-off measures the workload in func_hi and averages its power over the
 whole run (3.10 ms), about half of which is the capture with the channels
 disabled. The release 1.2 sign-off configurations set goals of 10.0 mW for
 a partition and 68.0 mW for the block, and release 1.3's goals of 6.95 and
-47.4 mW (release 1.2 plus 2%).
+47.4 mW (release 1.2 plus 2%). Release 1.4 keeps the block's goal of
+47.4 mW, and its partition is release 1.3's.
 
 .. list-table:: Workload power in func_hi, typical corner (sign-off)
    :header-rows: 1
@@ -980,8 +1048,9 @@ branches of `scan_clk` arrive at different times. The latch adds no shift
 cycle.
 
 The tables give the chains of the release 1.3 layout, from the stitcher's
-reports (`build/recovery/<level>/reports/scan_chains.rpt`). Release 1.3
-orders each chain by clock branch, with a lock-up latch (`scan_lockup_*`,
+reports (`build/recovery/<level>/reports/scan_chains.rpt`). Release 1.4
+keeps them and adds its four flag flops to chain 19 (see below). Release
+1.3 orders each chain by clock branch, with a lock-up latch (`scan_lockup_*`,
 `sg13g2_dllrq_1`, open while its launching branch's clock is low) at each
 change of branch: 7 in the partition, 44 at the top. Each chain keeps its
 pins, and the order of the flops differs from release 1.2's. The
@@ -1048,7 +1117,7 @@ netlist names each flop by its register with a suffix for the cell
      - 826.14
    * - 19
      - core
-     - 790
+     - 790, 794 in release 1.4
      - `u_bias_ctrl.u_model.product[18]`
      - `u_bias_ctrl.g_channel[0].u_port.peak_value[25]`
      - 942.90
@@ -1084,6 +1153,18 @@ cycles or 33.72 us at 25 MHz, as in release 1.2; the lock-up latches add no
 cycle. The scan shift simulation shifted a pattern through all 24 chains of
 the release 1.3 block, and through the partition's four on their own, with
 no wrong bit. The spare flops are on no chain.
+
+In release 1.4 the four flag flops are scan flops of the free core branch
+on chain 19, each between two flops of the same branch, so no lock-up
+latch is added. Counted from `scan_in[19]` they stand at positions 658 and
+659 (flags of channels 2 and 0, after
+`u_bias_ctrl.g_channel[2].u_sweep.detection`), 683 (channel 3) and 693
+(channel 1), and the chain holds 794 flops. The shift length stays 843
+cycles. The flops keep their spare names (`spare_07_flop_0`,
+`spare_08_flop_0`, `spare_07_flop_1` and `spare_08_flop_1` for channels 0
+to 3), because no cell may be renamed in a metal-only change. The unused
+spare flops stay off the chains. On release 1.4 the scan shift simulation
+reads the list of used spare cells (`make scan-shift-replaced-flags`).
 
 On the east edge the pins of chains 0 to 7 lie at y = 625 to 632 um, those
 of chains 8 to 15 at 1,145 to 1,151 um, and the top's `scan_in[23:16]` at
@@ -1175,29 +1256,42 @@ To use spares for a fix, you:
    clocks it, so the fix wires only its D, SCD, SCE and RESET_B and its Q;
 4. disconnect the spare's inputs from their tie cells and wire the fix in
    metal, keeping the tie cells for the inputs that stay unused;
-5. put the new flop on the scan chain only if the fix needs it testable,
-   since that changes the chain's length and the tester's pattern.
+5. put the new flop on a scan chain of its own clock branch, between two
+   flops near it, so that every register stays a scan flop. This changes
+   the chain's length and the tester's pattern, and the scan shift and
+   floorplan checks then need the list of the spares in use.
 
 A spare flop can take another clock by a metal change too, from a leaf
 of that clock nearby with fewer than eight loads. Time and check the
 changed layout with the block's sign-off configuration before release.
 
+Release 1.4 uses 40 of the top's 504 spare cells, in groups 07, 08, 20,
+21, 25, 26 and 27 (specification, section "Release 1.4: replaced-detection
+flags"). Its four flags are the flops of groups 07 and 08, moved to leaves
+of the free core tree and put on chain 19, as step 5 asks. The top's spare
+table of release 1.4 marks each used cell and lists the nets that its pins
+take, so pick a later fix's spares among the cells that it does not mark.
+The partition's 360 spares are all unused.
+
 Hand-off files
 --------------
 
-`make signoff` builds every release and signs off release 1.3. After it,
-`make handoff` writes the views of release 1.3 into one folder for each
-level, `build/handoff/wareham_acq/` and `build/handoff/acq_channel/`. They
-come from the layouts in `build/recovery/` and their sign-off runs
-`build/signoff/wareham_acq_recovery/` and
-`build/signoff/acq_channel_recovery/`. If you need an earlier release,
-`make handoff-1.2` writes release 1.2's views in the same way into
+`make signoff` builds every release and signs off release 1.4. After it,
+`make handoff` writes the views of release 1.4 into one folder for each
+level, `build/handoff/wareham_acq/` and `build/handoff/acq_channel/`. The
+top's views come from the ECO layout in `build/replaced_flags/wareham_acq/`
+and its sign-off run `build/signoff/wareham_acq_replaced_flags/`. The
+partition's views are release 1.3's, from `build/recovery/acq_channel/`
+and `build/signoff/acq_channel_recovery/`. If you need an earlier release,
+`make handoff-1.3` writes release 1.3's views in the same way into
+`build/handoff-1.3/`, `make handoff-1.2` release 1.2's into
 `build/handoff-1.2/` (after `make signoff-all`, which signs off the earlier
 releases again), `make handoff-1.1` release 1.1's into `build/handoff-1.1/`,
 and `make handoff-1.0` release 1.0's into `build/handoff-1.0/`. Each target
 first empties its own folder. In every release the files are named after
 the level (`wareham_acq`, `acq_channel`). Releases 1.2 and 1.3 have
-partitions of their own, so take both folders from the same release.
+partitions of their own, and release 1.4 shares release 1.3's, so take
+both folders from the same release.
 
 You need the top's folder to integrate. The partition's folder serves flat
 timing of the hierarchy and checks of your own, since the top's GDS
@@ -1237,10 +1331,12 @@ already contains the partitions. None of these files are committed.
        of the constraints, power from the workload, and sign-off's IR
        drop, power and slack figures quoted from its report
    * - spare cells
-     - `<level>_spare_cells.csv` (release 1.3): every spare cell with its
-       group, master, place and orientation, and for each spare flop its
-       clock leaf net, leaf driver and clock source, written from the final
-       layout by `flow/spare_table.tcl` (see "Spare cells")
+     - `<level>_spare_cells.csv` (release 1.3 and later): every spare cell
+       with its group, master, place and orientation, and for each spare
+       flop its clock leaf net, leaf driver and clock source, written from
+       the final layout by `flow/spare_table.tcl` (see "Spare cells"). The
+       top's table of release 1.4 also marks each used cell and lists the
+       nets that its pins take.
    * - manifest
      - every file with its checksum, the commit and the sign-off run that
        built it
@@ -1257,9 +1353,10 @@ their worst setup or hold slack differs by more than 1 ps. On the release
 1.2 build all 24 comparisons of each level matched exactly
 (`reports/<level>_slack.txt`).
 
-The hand-off that this guide quotes was built from the release run's
-build. Both manifests name commit 8197e5d, marked `-dirty` because the
-run's `--record` had written its figures to `runs/signoff.csv`.
+The release 1.3 hand-off that this guide quotes was built from the
+release run's build. Both manifests name commit 8197e5d, marked `-dirty`
+because the run's `--record` had written its figures to
+`runs/signoff.csv`.
 Both manifests quote their sign-off runs as SIGNOFF PASS. Check the
 verdict in the manifest of any hand-off that you build.
 
@@ -1290,6 +1387,15 @@ rests on a typical-only model.
 
 What was run
 ------------
+
+On release 1.4 the ECO stage ran on the release 1.3 database. Its edit
+report (`build/replaced_flags/wareham_acq/reports/eco_edit.rpt`) gives 40
+spare cells used, the pins of 5 release cells moved, 105 nets
+rerouted with no router violation and no antenna fault, and no cell added,
+removed, moved or resized. Sign-off of `wareham_acq_replaced_flags`, the
+own checks on the release 1.4 top and `make handoff` of release 1.4 had not
+been run when this guide was brought to release 1.4. The release note of
+release 1.4 gives their results.
 
 These runs of release 1.3 are those of its release run, on the layouts in
 its `build/recovery/`, with `make handoff` after it. The release 1.2
@@ -1349,7 +1455,8 @@ Open items
 ----------
 
 These items of the plan stay on the project's pending list. None is a
-sign-off check, and sign-off passed with all of them.
+sign-off check, and sign-off passed with all of them. They are figures of
+the release 1.3 layout, which release 1.4 keeps cell for cell.
 
 * The top's global route does not end at zero overflow. On the release
   1.3 layout it ends 144 tracks over capacity on 134 gcell edges, and

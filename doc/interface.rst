@@ -6,11 +6,14 @@ Wareham-ACQ (`wareham_acq`) and of its search-channel partition
 (`acq_channel`). You can build a testbench or a reference model from it
 alone. All numbers are exact unless they are marked as typical.
 
-It covers releases 1.0, 1.1 and 1.2. Releases 1.0 and 1.1 differ only in
+It covers releases 1.0 to 1.4. Releases 1.0 and 1.1 differ only in
 the range of PROFILE_SHIFT that the profile interpolation uses, and in what
-follows from it (Bias search). Release 1.2 adds clock gating and changes
-nothing that is seen at the ports or registers, so every statement about
-release 1.1 also holds for release 1.2.
+follows from it (Bias search). Release 1.2 adds clock gating and release
+1.3 is a new layout. Neither changes what is seen at the ports or
+registers, so every statement about release 1.1 also holds for releases 1.2
+and 1.3. Release 1.4 adds a replaced-detection flag for each channel to
+HANDOFF_STATUS and changes the ID value (Core registers). Everything else
+holds for release 1.4 as for release 1.3.
 
 Conventions
 -----------
@@ -387,8 +390,9 @@ bits     field
 
 The queue holds four words. A detection that finds it full waits in its
 channel (one word a channel) and enters when space is free. A later
-detection of the same channel replaces its waiting word. HANDOFF_STATUS
-shows the waiting words.
+detection of the same channel replaces its waiting word, and the earlier
+word never reaches tracking. HANDOFF_STATUS shows the waiting words, and in
+release 1.4 also which channels lost a word this way.
 
 A core reset closes the port only once it has crossed into `clk_trk`. After
 the core soft reset is set, words that were already queued can still be
@@ -503,7 +507,8 @@ ERROR response.
 ======  ===============  ====  ==============================================
 offset  name             type  bits
 ======  ===============  ====  ==============================================
-0x000   ID               RO    0x5741_0100
+0x000   ID               RO    0x5741_0101 in release 1.4, 0x5741_0100 in
+                               releases 1.0 to 1.3
 0x004   CONTROL          RW    [0] clock select (0 clk_sys, 1 clk_uso);
                                [5:4] decimation (0: 2, 1: 8, 2: 20; 3 as 2)
 0x008   COMMAND          WO    [0] capture, [1] replay start, [2] replay stop
@@ -514,7 +519,8 @@ offset  name             type  bits
 0x014   IRQ_STATUS       RW1C  [0] capture done, [1] capture aborted,
                                [7:4] sweep done, channel 0 to 3
 0x018   IRQ_ENABLE       RW    as IRQ_STATUS
-0x01C   HANDOFF_STATUS   RO    [3:0] words waiting, channel 0 to 3
+0x01C   HANDOFF_STATUS   RO    [3:0] words waiting, channel 0 to 3;
+                               [7:4] replaced, channel 0 to 3 (release 1.4)
 0x100   channel 0 bias   RW    see below, channel c at 0x100 + 0x40 c
 0x400   channel 0 cfg    WO    cfg_addr a at 0x400 + 0x40 c + 4 a
 ======  ===============  ====  ==============================================
@@ -546,6 +552,33 @@ A start clears SWEEP_STATUS[2:1], BEST_PEAK and BEST_INFO.
 `irq` is high while any bit of IRQ_STATUS AND IRQ_ENABLE is 1. It is
 synchronized into `hclk`, so it follows the register a few `hclk` cycles
 later.
+
+HANDOFF_STATUS
+~~~~~~~~~~~~~~
+
+Bit c is 1 while a word of channel c waits in its channel for space in the
+queue (Handoff port).
+
+In release 1.4 bit 4 + c is the replaced flag of channel c. It is set in
+the core cycle in which a detection of channel c finds the earlier word of
+channel c still waiting. The new word takes the waiting word's place, and
+the earlier word is lost whether or not the queue takes a word in that
+cycle, so the flag is set in both cases. The flag stays set until one of
+these clears it:
+
+* a restart of channel c, which is a sweep start of channel c or a write to
+  its configuration registers 0 to 6 while its sweep runs. This is the
+  condition that clears SWEEP_STATUS[2:1], and the flag clears on the same
+  edge.
+* the core reset, from `rst_n` or the core soft reset (Resets).
+
+A SWEEP_CMD stop leaves the flag as it is, as it leaves SWEEP_STATUS[2:1].
+A set and a clear in the same core cycle leave the flag set. A read has no
+side effect, and no interrupt is raised. Words lost to a reset are not
+flagged. In releases 1.0 to 1.3 bits [7:4] read 0.
+
+When you find a flag set, a detection of that channel did not reach
+tracking, so sweep the channel again. The start clears the flag.
 
 Commands
 ~~~~~~~~
@@ -644,6 +677,49 @@ straight through, and the soft resets have no effect.
 
 A grid read that the channel does not answer within 64 core cycles ends
 with ERROR.
+
+Handoff queue and replaced flags
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table gives what each reset, asserted alone, does to the words in the
+queue, the words waiting in their channels and the replaced flags of
+release 1.4. Resets asserted together clear what each of them clears. A
+HANDOFF_STATUS read in the first core access accepted after the reset ends
+(First core access after a reset) shows the flags and the waiting words as
+the table gives them, with one exception. After `trk_rst_n` the queue
+reopens in the core domain a few cycles after the tracking domain leaves
+reset, so a read at that time may find the kept words still waiting or
+already taken into the queue (order free).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 24 24
+
+   * - Reset
+     - Words in the queue
+     - Waiting words
+     - Replaced flags (release 1.4)
+   * - `rst_n`, core soft reset
+     - Lost, apart from those that leave while the reset crosses into
+       `clk_trk` (Handoff port)
+     - Cleared
+     - Cleared
+   * - `hresetn`
+     - Kept
+     - Kept
+     - Kept
+   * - front-end soft reset
+     - Kept
+     - Kept
+     - Kept
+   * - `trk_rst_n`
+     - Lost
+     - Kept, and they enter the queue after the tracking domain leaves
+       reset
+     - Kept. The lost words set no flag.
+
+In release 1.3 and earlier the queue and the waiting words behave as the
+table says, and there are no flags.
 
 First core access after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -866,15 +942,44 @@ names the bench run that shows the case.
    * - Handoff queue
      - Detection of a channel whose word still waits
      - The new word replaces the waiting one and leaves after every word
-       that was detected before it.
-     - ``test=collisions``
+       that was detected before it. In release 1.4 the channel's replaced
+       flag is set (HANDOFF_STATUS).
+     - ``test=collisions``, and in release 1.4 the bench's replaced-flag
+       cases for every channel
    * - Handoff queue
      - Detection in the cycle in which the channel's waiting word enters
        the queue
      - The new word enters the queue in place of the waiting one, which is
        lost, and the channel has no word left waiting. Tracking receives the
-       new word once.
+       new word once. In release 1.4 the channel's replaced flag is set.
      - Not tested, because this cycle cannot be chosen from the pins.
+   * - HANDOFF_STATUS replaced flag, sweep restart (release 1.4)
+     - A detection of channel c that replaces its waiting word, and a
+       restart of channel c (a start, or a configuration write to its
+       running sweep), in the same core cycle
+     - The flag is set, because a set wins over a clear. The restart still
+       clears SWEEP_STATUS[2:1] on the same edge and begins the sweep at
+       bias 0, and the new word keeps the replaced word's place. From the
+       pins this cycle can only be chosen by timing a SWEEP_CMD start
+       against the detection. A start one core cycle earlier discards the
+       peak (row "SWEEP_CMD, peak"), and one cycle later it clears the flag
+       after the set.
+     - The bench's start sweep case, which moves the start write across
+       the detection cycle in steps of a fraction of a core cycle and
+       needs at least one trial with the word replaced and the flag set.
+       ``tests/replaced_flags`` drives the same cycle directly.
+   * - HANDOFF_STATUS (release 1.4)
+     - Read in the core cycle in which a detection sets a replaced flag
+     - The read returns the flag as it stood before the set, and the next
+       read returns 1.
+     - Not tested at that cycle, which cannot be chosen from the pins.
+   * - Handoff queue and replaced flags, resets
+     - A reset of one domain while words are queued or waiting and flags
+       are set
+     - As in the table of Resets, "Handoff queue and replaced flags".
+     - The bench's reset cases of release 1.4, each reset alone in
+       mid-traffic, with a HANDOFF_STATUS read in the first access after
+       the reset ends
    * - Handoff queue
      - Detections of several channels in one cycle
      - They enter in channel order, channel 0 first.

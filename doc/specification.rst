@@ -47,6 +47,15 @@ changes. Its settings are `eco/recovery/acq_channel.tcl` and
 `eco/recovery/wareham_acq.tcl`, and its sign-off configurations
 `signoff/acq_channel_recovery.toml` and `signoff/wareham_acq_recovery.toml`.
 
+Release 1.4 adds a replaced-detection flag for each channel and a new ID
+value, as a metal-only ECO on the routed release 1.3 top that is built
+from its spare cells ("Release 1.4: replaced-detection flags"). The
+partition is release 1.3's. The RTL change is the patch
+`eco/replaced_flags/rtl.patch`, which make applies to a copy of the release
+1.3 sources in `build/replaced_flags/src`, and the sign-off configuration
+is `signoff/wareham_acq_replaced_flags.toml`. Make still rebuilds releases
+1.0 to 1.3 as they were.
+
 What you see at the ports and registers, and the exact computation of the
 grid, are in the interface document (`doc/interface.rst`). This document
 gives the structure, clocking, floorplan and budgets.
@@ -637,7 +646,259 @@ buffer gate in the partition, a configuration or the control gate at the
 top), or, where none lies within 100 um, the nearest register. They stay
 off the scan chains. `flow/spare_table.tcl` writes the table of every
 spare (group, instance, master, place, and each flop's leaf and clock
-source) from the final layout, and `make handoff` ships it.
+source) from the final layout, and `make handoff` ships it. Release 1.4
+uses 40 of the top's spares, and its table marks them with the nets that
+they take ("Release 1.4: replaced-detection flags").
+
+Release 1.4: replaced-detection flags
+-------------------------------------
+
+The handoff queue holds four words. A detection that finds it full waits in
+its channel, and a later detection of the same channel replaces the
+waiting word, which then never reaches tracking. The processor plans an
+occultation's sweeps from the detections that tracking receives, so it
+must learn of such a loss and sweep the channel again. Release 1.4 keeps a
+sticky flag for each channel in HANDOFF_STATUS[7:4] and reads
+0x5741_0101 from ID, so that software can tell a release 1.4 part. The
+interface document gives the register bits, their clear and reset rules
+and the requests that meet on them (sections "HANDOFF_STATUS" and
+"Resets"). Nothing else changes: the partition, the pins, the outline, the
+cycle timing and the rest of the register map are those of release 1.3.
+
+Logic
+~~~~~
+
+Each flag is a register in the core domain beside the queue's `waiting`
+registers, and the core reset of `waiting` clears it. For channel c:
+
+  set = detection & waiting
+
+  restart = sweep_start | (reconfig & running)
+
+  flag <= set | (flag & !restart)
+
+`detection` is the registered detection pulse of the channel's sweep unit
+(`u_bias_ctrl.g_channel[c].u_sweep.detection`), and `waiting` is the
+queue's `u_handoff_if.waiting[c]`. `restart` is the term with which the
+sweep unit clears SWEEP_STATUS[2:1], formed from the `sweep_start` and
+`reconfig` registers of `core_regs` and the sweep's `running` register.
+Every input of the flag logic is a register output, so the new logic lies
+on no existing path and only loads the nets of those registers. The read
+multiplexer of `core_regs` returns the flags in bits [7:4] of
+HANDOFF_STATUS and sets bit 0 of ID.
+
+In the patched RTL the flags are `replaced` in `handoff_if`, and the
+restart is `sweep_restart` in `wareham_acq`. The patched copy is
+synthesized only as the reference for the equivalence check of the ECO
+layout.
+
+Form
+~~~~
+
+The change is made in the metal layers of the routed release 1.3 top.
+`eco/replaced_flags/eco_layout.tcl` opens the release 1.3 final database
+and builds the logic from spare cells. Each used cell has its tie inputs
+disconnected and its pins connected to the nets of the change, and the
+router then routes the changed nets alone. No cell is added, removed,
+moved or resized, and the filler cells stay. The script compares every
+cell's master, place and orientation with the release at the end and stops
+on any difference.
+
+Before the layout is touched, `eco/replaced_flags/find_nets.py` finds the
+nets of the change in the release 1.3 netlist. Register outputs are found
+by name. The release read multiplexer has no term for bits that were
+constant 0, so the decodes are found among its gates: each net of the read
+data cones is simulated on random words, the nets whose signature matches
+a decode are proved over every value of the `state` and `offset`
+registers that feed them, and one proved net is taken for each term. The
+script also lists the spare groups within 400 um of the drivers of the
+change, with their cells. `eco/replaced_flags/plan.tcl` then names the
+spare cells and the pin connections.
+
+The HANDOFF_STATUS select is built from three decode terms of the release
+multiplexer: `not_decode` (the access engine is not in state DECODE),
+`not_low_offset4` (the offset is not below 0x20 with bit 4 set) and
+`offset3_offset2`. A NOR of the first two and an AND with the third give
+`select_status`. ID bit 0 uses the multiplexer's own `not_select_id`.
+
+.. list-table:: Spare cells used, by group
+   :header-rows: 1
+   :widths: 10 18 40 32
+
+   * - Group
+     - Place (um)
+     - Cells
+     - Builds
+   * - 07
+     - (958, 754)
+     - `nand2_0`, `or2`, `o21ai`, `flop_0`, `nor2`, `a21oi`, `inv_0`,
+       `flop_1`
+     - flags of channels 0 and 2 with their set and hold logic, beside the
+       queue
+   * - 08
+     - (1213, 756)
+     - as group 07
+     - flags of channels 1 and 3, between the queue and the core registers
+   * - 20
+     - (1213, 1009)
+     - `a21oi`, `inv_0`, `nand2_0`, `inv_1`, `nand2_1`, `nor2`, `and2`
+     - restarts of channels 0 and 2 beside their core registers, and
+       `select_status`
+   * - 21
+     - (1454, 1023)
+     - `a21oi`, `inv_0`, `nand2_0`, `inv_1`, `nand2_1`, `buf`, `and2`,
+       `or2`, `mux2`
+     - restarts of channels 1 and 3, a repeater for the flag of channel 0,
+       and the term of read bit 6
+   * - 25
+     - (1709, 1055)
+     - `and2`, `buf`, `nand2_0`, `mux2`
+     - the term of ID bit 0, a repeater for the flag of channel 1, and the
+       term of read bit 7
+   * - 26
+     - (1768, 1341)
+     - `a21oi`, `inv_0`
+     - the term of read bit 5
+   * - 27
+     - (1769, 1625)
+     - `nand2_0`, `and2`
+     - the term of read bit 4
+
+That is 40 of the top's 504 spare cells, four of them flops. The places are
+the group centres of the release 1.3 layout. Each flag takes both outputs
+of its flop, Q for the read and the scan path and Q_N for the hold term.
+Inputs that a cell leaves unused keep their ties, so the OAI21 of channels
+0 and 1 keeps A2 at 0 and the mux of bit 7 keeps A0 at 0.
+
+Each read data bit takes its new term at an input of its last gate that is
+not on the bit's critical path, so the bit's slowest path keeps its release
+delay. In every bit the release term is 0 whenever the new term selects
+the bit, so the change alters no other read value.
+
+.. list-table:: Read data bits
+   :header-rows: 1
+   :widths: 10 30 22 38
+
+   * - Bit
+     - Last gate in release 1.3
+     - Input taken
+     - New input
+   * - ID [0]
+     - NAND2 `_15783_`
+     - B (0 sets the bit)
+     - B & !select_id
+   * - HANDOFF_STATUS [4]
+     - OAI21 `_16144_`
+     - B1 (0 sets the bit)
+     - B1 & !(select_status & flag 0)
+   * - HANDOFF_STATUS [5]
+     - A21O `_16189_`
+     - B1 (1 sets the bit)
+     - B1 | (select_status & flag 1)
+   * - HANDOFF_STATUS [6]
+     - AOI22 `_16220_` ahead of OAI21 `_16221_`
+     - A1 and A2 (both at 1 set the bit)
+     - each ORed with select_status & flag 2, by an OR2 and by a mux whose
+       select and data 1 are that term
+   * - HANDOFF_STATUS [7]
+     - NAND2B `_16361_`
+     - B (0 sets the bit)
+     - B & !(select_status & flag 3), by a mux with data 0 tied low
+
+Clock, reset and scan
+~~~~~~~~~~~~~~~~~~~~~
+
+A flag can be set or cleared in any core cycle that holds a detection or a
+restart, so each flag flop is clocked from the free core tree, the branch
+that also clocks `waiting`. No gated branch then needs a proof that its
+enable covers every set and clear. The script hangs each flop on the
+nearest leaf of that tree with fewer than eight sinks, so the tree gains no
+buffer and no spare buffer drives a clock. Each flop's reset pin moves to
+the net that resets a `waiting` register, two flops on each net within the
+fanout limit of eight. In release 1.3 the flops of group 07 hung on a leaf
+behind the model gate of `bias_model`, and those of group 08 on a leaf
+behind the control gate of `core_regs`. Those leaves lose these four
+sinks.
+
+Each flag flop joins a scan chain of the free core branch between two
+chained flops near it, so no lock-up latch is needed, and it takes its scan
+enable from one of those neighbours. The table gives what the ECO stage
+chose on the release 1.3 database (its edit report), with the chain as
+traced in the ECO layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 24 16 36
+
+   * - Flag
+     - Flop
+     - Clock leaf (sinks after)
+     - Reset net
+     - Chain 19, between
+   * - 0
+     - `spare_07_flop_0`
+     - `clknet_leaf_85__00678_` (5)
+     - `net8848`
+     - `spare_07_flop_1` and `u_handoff_if.waiting[0]`
+   * - 1
+     - `spare_08_flop_0`
+     - `clknet_leaf_81__00678_` (5)
+     - `net13349`
+     - `u_snapshot_ctrl.epoch[5]` and `u_snapshot_ctrl.epoch[17]`
+   * - 2
+     - `spare_07_flop_1`
+     - `clknet_leaf_85__00678_` (5)
+     - `net8848`
+     - `u_bias_ctrl.g_channel[2].u_sweep.detection` and `spare_07_flop_0`
+   * - 3
+     - `spare_08_flop_1`
+     - `clknet_leaf_81__00678_` (5)
+     - `net13349`
+     - `u_snapshot_ctrl.epoch[8]` and `u_snapshot_ctrl.epoch[14]`
+
+`_00678_` is the output of the clock mux's test mux, the root of the free
+core tree, and `clknet_leaf_85__00678_` also clocks `waiting[0]` and
+`waiting[2]`. `net8848` resets `waiting[0]`, `waiting[2]` and `waiting[3]`,
+and `net13349` resets `waiting[1]`. All four flags lie on the top's core
+chain 19, which grows from 790 to 794 flops, counted from `scan_in[19]` at
+positions 658 (flag 2), 659 (flag 0), 683 (flag 3) and 693 (flag 1). The
+five core chains stay within 5% of each other, and the partitions' chains
+of 843 flops still set the shift length.
+
+The ECO script writes the list of the spare cells that it uses beside the
+layout (`used_spare_cells.csv`: instance, master, group, use). The scan
+shift check, the floorplan check and the spare table read it. A used flop
+must be on a chain of its own clock branch and is counted with the chained
+flops, an unused flop must be off every chain, and ties are checked on the
+unused cells only. Without the list the three scripts work as in release
+1.3.
+
+Repairs and checks
+~~~~~~~~~~~~~~~~~~
+
+Setup, hold, slew, capacitance and antenna faults on the changed nets may
+be fixed only with spare cells or routing, since any other fix moves a base
+layer. A diode is a base-layer cell, so an antenna is fixed by a jump to an
+upper layer near the gate, and hold by a spare buffer or by the choice of
+leaf and group. The ECO script times the routed change and stops on an
+antenna fault.
+
+`make rf-layout` builds the ECO layout from the release 1.3 top,
+`make signoff-replaced-flags` signs it off and
+`make own-checks-replaced-flags` runs the project's checks on it.
+`signoff/wareham_acq_replaced_flags.toml` includes the locked top limits
+unchanged. Its design is the patched copy, and it reads the ECO layout
+with the release 1.3 partition's views. Its bench is the locked bench with
+the profile span and release 1.4 bench patches, which runs every earlier
+bench run and the new cases. Its frozen check holds `base_layers`, ports,
+pins, pin order and outline against the release 1.3 final top, and its
+power goal is release 1.3's. The own checks on the release 1.4 top are
+the unit test of the flag logic (`tests/replaced_flags`), scan shift
+through every chain with the flags among them, the four-state reset check
+(in which the flags must be known after reset), flat timing with skew,
+insertion and mux phases in every mode, TopMetal2 spacing, the floorplan
+check, the clock switch on the routed netlist with the release 1.4 ID, and
+the reset hold cases. The timing budgets of the change are in "Targets".
 
 Power
 -----
@@ -1057,6 +1318,25 @@ the project's own checks measure the rest.
      - about 2% of each level's logic cells, every register within 200 um
        of a group
      - `flow/spare_table.tcl` on the final layouts
+   * - workload power at func_hi, typical corner, release 1.4
+     - 47.4 mW for the whole block, release 1.3's goal
+     - sign-off goal of `wareham_acq_replaced_flags`
+   * - setup, release 1.4 top
+     - at most 50 ps below release 1.3's slack in every mode, at the slow
+       and the fast corner
+     - sign-off timing, flat timing
+   * - hold, release 1.4 top
+     - at or above 0 everywhere. Release 1.3's flat hold in the scan modes
+       at the fast corner leaves only +0.011 ns, so no allowance is given.
+     - sign-off timing, flat timing
+   * - core skew and insertion, release 1.4
+     - at most 20 ps above release 1.3's flat figures, and within the
+       limits above
+     - flat timing
+   * - release 1.4 base layers
+     - no cell added, removed, moved or resized against release 1.3,
+       filler included
+     - sign-off's frozen check (`base_layers`), the ECO script
    * - outline of `acq_channel`
      - die area at most 1,060,000 um2. The die is now 1,704.96 x 619.92 um
        (1,056,939 um2).
