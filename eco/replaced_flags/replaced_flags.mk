@@ -178,3 +178,14 @@ rf-checks-bad-chain: $(RF_BAD_TOP_DIR)/final.odb
 	  $(PNR_RUN) flow/spare_table.tcl > $(RF_BAD_DIR)/spare_table.log 2>&1; \
 	  then echo "FAIL: the spare table passed with $(RF_BAD_FLOP) off its chain"; exit 1; \
 	  else grep -m3 'SPARE FAIL' $(RF_BAD_DIR)/spare_table.log; echo "PASS: the spare table failed with $(RF_BAD_FLOP) off its chain"; fi
+
+# Bad input for the four-state reset check: the flags without their reset must show as unknown
+.PHONY: reset-xcheck-replaced-flags-bad
+reset-xcheck-replaced-flags-bad: $(RF_SRC)/applied
+	@mkdir -p $(RF_DIR)/reset_xcheck_bad
+	sed -e 's/      replaced <= 4.d0;/      replaced <= replaced;/' $(RF_SRC)/rtl/top/handoff_if.sv > $(RF_DIR)/reset_xcheck_bad/handoff_if.sv
+	@if cmp -s $(RF_SRC)/rtl/top/handoff_if.sv $(RF_DIR)/reset_xcheck_bad/handoff_if.sv; then echo "FAIL: the flags' reset was not taken out"; exit 1; fi
+	@if BUILD_DIR=$(RF_DIR)/reset_xcheck_bad $(reset_xcheck) $$(find $(RF_SRC)/rtl -name '*.sv' ! -name handoff_if.sv | sort) \
+	  $(RF_DIR)/reset_xcheck_bad/handoff_if.sv > $(RF_DIR)/reset_xcheck_bad/run.log 2>&1; \
+	  then echo "FAIL: the reset check passed with the flags left without reset"; exit 1; \
+	  else grep -m2 'HANDOFF_STATUS' $(RF_DIR)/reset_xcheck_bad/run.log; echo "PASS: the reset check failed with the flags left without reset"; fi

@@ -136,6 +136,7 @@ module reset_xcheck_tb;
   int ahb_samples = 0;
   int trk_samples = 0;
   int failures = 0;
+  logic [31:0] status;
 
   task automatic report_unknown(input string name, input string value);
     failures++;
@@ -161,6 +162,32 @@ module reset_xcheck_tb;
       if ($isunknown(recorder_out)) report_unknown("recorder_out", $sformatf("%b", recorder_out));
     end
   end
+
+  // Read one register over AHB, with no wait-state limit beyond 200 cycles
+  task automatic ahb_read(input logic [31:0] address, output logic [31:0] data);
+    int cycles;
+    @(posedge hclk);
+    #1;
+    hsel = 1'b1;
+    htrans = 2'b10;
+    haddr = address;
+    hwrite = 1'b0;
+    @(posedge hclk);
+    #1;
+    hsel = 1'b0;
+    htrans = 2'b00;
+    cycles = 0;
+    while (hreadyout !== 1'b1 && cycles < 200) begin
+      @(posedge hclk);
+      #1;
+      cycles++;
+    end
+    data = hrdata;
+    if (cycles >= 200) begin
+      $display("reset_xcheck: %0.1f ns  read of 0x%08h never ended", $realtime, address);
+      failures++;
+    end
+  endtask
 
   // reset sequence
   // Assert the resets before the first clock edge. An unknown reset pin
@@ -188,6 +215,14 @@ module reset_xcheck_tb;
     end
 
     #(RUN_AFTER_RELEASE);
+
+    // Read HANDOFF_STATUS, whose waiting words and replaced flags must be known and clear
+    ahb_read(32'h0000_001C, status);
+    $display("reset_xcheck: %0.1f ns  HANDOFF_STATUS reads %b", $realtime, status[7:0]);
+    if ($isunknown(status) || status[7:0] !== 8'h00) begin
+      $display("reset_xcheck: HANDOFF_STATUS is not clear after reset");
+      failures++;
+    end
     $display("reset_xcheck: %0.1f ns  %0d hclk and %0d clk_trk samples", $realtime, ahb_samples, trk_samples);
     if (failures == 0 && ahb_samples > 100 && trk_samples > 100) begin
       $display("reset_xcheck: PASS");
