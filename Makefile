@@ -99,10 +99,12 @@ ci-design-eco: eco-check-patches
 	$(MAKE) eco-patches
 	signoff run signoff/wareham_acq_profile_span.toml -j 3 --only $(CI_CHECKS) --out build/signoff/ci-wareham_acq_profile_span
 
-# Release 1.2 copy: both levels' function checks, and its partition placed and checked early
+# Release 1.2 copy, whose partition releases 1.3 and 1.4 keep: the partition's function checks, and
+# the partition placed and checked early. The top's function checks, which release 1.4 supersedes,
+# run in make signoff-all with releases 1.2 and 1.3.
 ci-design-low-power: lp-check-patches
 	$(MAKE) lp-patches
-	$(MAKE) ci-design-top-low-power ci-design-channel-low-power ci-layout-low-power ci-layout-recovery
+	$(MAKE) ci-design-channel-low-power ci-layout-low-power ci-layout-recovery
 
 ci-design-top-low-power: | build
 	signoff run signoff/wareham_acq_low_power.toml -j 4 --only $(CI_CHECKS) --out build/signoff/ci-wareham_acq_low_power

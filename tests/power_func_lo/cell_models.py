@@ -107,7 +107,7 @@ def model(name, body):
     for kind in ("ff", "latch"):
         for names, group_body, start in groups(body, kind):
             if test_start < 0 or start < test_start:
-                storage = (kind, names.split(",")[0].strip(), group_body)
+                storage = (kind, names.split(",")[0].strip(), group_body, names.split(",")[1:])
                 break
     inputs = [pin for pin, direction in pins.items() if direction == "input"]
     outputs = [pin for pin, direction in pins.items() if direction == "output"]
@@ -121,8 +121,10 @@ def model(name, body):
         lines.append(f"  always @* if (!CLK) int_GATE = {' | '.join(enables)};")
         state = "int_GATE"
     elif storage:
-        kind, state, group_body = storage
+        kind, state, group_body, others = storage
         lines.append(f"  reg {state};")
+        for state_n in others:
+            lines.append(f"  wire {state_n.strip()} = ~{state};")
         clear = attribute(group_body, "clear")
         preset = attribute(group_body, "preset")
         if kind == "ff":
