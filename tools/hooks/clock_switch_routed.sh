@@ -24,6 +24,17 @@ done
 mkdir -p "$work"
 log=$work/clock_switch_routed.log
 
+# ID that the bench expects, given by the make target of each release as
+# SWITCH_EXPECTED_ID (hex digits, underscores allowed)
+expected_id=${SWITCH_EXPECTED_ID:-5741_0100}
+expected_id=${expected_id#0x}
+expected_id=${expected_id//_/}
+if [[ ! $expected_id =~ ^[0-9a-fA-F]{8}$ ]]; then
+  echo "clock_switch_routed: FAIL, SWITCH_EXPECTED_ID=${SWITCH_EXPECTED_ID:-} is not a 32-bit hex value"
+  exit 1
+fi
+echo "clock_switch_routed: expecting ID 0x$expected_id"
+
 # Write the slow-corner SDF in the router's timer, unless one is given
 if [[ -n ${6:-} ]]; then
   export SWITCH_SDF=$6
@@ -60,7 +71,7 @@ poppy sim -f "$work/sources.f" -I "$work" --top clock_switch_routed_tb \
   --timescale-override 1ns/1ps -sdf "max:clock_switch_routed_tb.dut=$SWITCH_SDF" \
   -sdf_macro RM_IHPSG13_1P_512x64_c2_bm_bist,RM_IHPSG13_1P_64x64_c2_bm_bist \
   +no_notifier -tchk_report "$work/timing_checks.txt" \
-  --threads 4 --build-threads 4 ${SWITCH_PLUSARGS:-} 2>&1 | tee "$log"
+  --threads 4 --build-threads 4 "+expected_id=$expected_id" ${SWITCH_PLUSARGS:-} 2>&1 | tee "$log"
 status=${PIPESTATUS[0]}
 set -e
 
