@@ -28,7 +28,6 @@ module clock_switch_routed_tb;
   localparam logic [31:0] OFS_BEST_PEAK = 32'h24;
   localparam logic [31:0] OFS_BEST_INFO = 32'h28;
   localparam logic [31:0] OFS_MODEL_FREQ = 32'h2C;
-  localparam logic [31:0] ID_VALUE = 32'h5741_0100;
   localparam logic [31:0] ST_VALID = 32'h02;
   localparam logic [31:0] ST_REPLAYING = 32'h04;
   localparam logic [31:0] ST_USO = 32'h20;
@@ -411,7 +410,11 @@ module clock_switch_routed_tb;
   // Run
   logic [31:0] data;
 
+  // The ID differs between releases, so the run is told which to expect.
+  logic [31:0] expected_id;
+
   initial begin
+    if (!$value$plusargs("expected_id=%h", expected_id)) fail("no +expected_id given");
     $readmemh("tests/cases/snapshot_signal.hex", snapshot_signal);
     $readmemh("tests/cases/profile.hex", profile);
     $readmemh("tests/cases/sweeps.hex", records);
@@ -426,7 +429,7 @@ module clock_switch_routed_tb;
     trk_rst_n = 1'b1;
     #(RESET_NS);
     phases_on = 1'b1;
-    reg_expect(REG_ID, ID_VALUE, "ID");
+    reg_expect(REG_ID, expected_id, "ID");
     note("resets released");
 
     // Load the snapshot and the profile
