@@ -106,9 +106,10 @@ signoff-replaced-flags: rf-layout rf-patches
 	signoff run signoff/wareham_acq_replaced_flags.toml $(SIGNOFF_FLAGS)
 
 # Own checks on the release 1.4 top and its sources, from the netlist and parasitics that sign-off exported
+# and the bad inputs on which the checks that read the used-spare list and the reset check must fail
 own-checks-replaced-flags: unit-tests-replaced-flags reset-xcheck-replaced-flags scan-shift-replaced-flags \
 	flat-timing-replaced-flags tm2-spacing-replaced-flags floorplan-replaced-flags clock-switch-routed-replaced-flags \
-	reset-hold-replaced-flags
+	reset-hold-replaced-flags rf-checks-bad-chain reset-xcheck-replaced-flags-bad
 
 unit-tests-replaced-flags: $(RF_SRC)/applied
 	BUILD_DIR=$(RF_DIR)/flag_unit tests/replaced_flags/run.sh $(RF_SRC)
