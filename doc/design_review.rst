@@ -584,9 +584,12 @@ their results, since none of them had run when the rows were written.
        word reached tracking and by the flag. At least one trial must
        leave the word replaced and the flag set. A unit test drives the
        same cycle directly.
-     - the bench's start sweep case; the unit test ``tests/replaced_flags``
-       (``make unit-tests-replaced-flags``); sign-off's mutants on
-       ``wareham_acq_replaced_flags``
+     - bench run ``test=replaced_flags`` (the start sweep); the unit test ``tests/replaced_flags``
+       (``make unit-tests-replaced-flags``), which fails on the copy that
+       takes ``(set | flag) & !restart``; the flag logic's mutants, run on
+       copies of the patched RTL and each caught by the bench (the run
+       record of the replaced-flags ECO, "Tests"). Sign-off's mutant draw
+       put none on the flag logic.
    * - DR-36
      - Release 1.3's flat hold slack in the scan modes at the fast corner
        is +0.011 ns, so an allowance of 50 ps on hold would let a
@@ -607,7 +610,7 @@ their results, since none of them had run when the rows were written.
      - The flag clears on the channel's restart,
        ``sweep_start | (reconfig & running)``, the term that clears
        SWEEP_STATUS[2:1].
-     - the bench case that clears a flag by a configuration write to a
+     - the case of ``test=replaced_flags`` that clears a flag by a configuration write to a
        running sweep
    * - DR-38
      - ID bit 0 and HANDOFF_STATUS[7:4] are constant 0 in the release 1.3
@@ -635,7 +638,7 @@ their results, since none of them had run when the rows were written.
        HANDOFF_STATUS read in the first cycle after it ends, and the
        interface gives each reset's outcome for the queue, the waiting
        words and the flags.
-     - the bench's reset cases of release 1.4: the core soft reset and
+     - bench runs ``test=flag_resets`` and ``test=replaced_flags`` of release 1.4: the core soft reset and
        ``rst_n`` (flags cleared), ``hresetn`` and the front-end soft reset
        (flags kept), ``trk_rst_n`` (queue emptied, no flag, waiting words
        and flags kept)

@@ -944,15 +944,16 @@ names the bench run that shows the case.
      - The new word replaces the waiting one and leaves after every word
        that was detected before it. In release 1.4 the channel's replaced
        flag is set (HANDOFF_STATUS).
-     - ``test=collisions``, and in release 1.4 the bench's replaced-flag
-       cases for every channel
+     - ``test=collisions``, and in release 1.4 ``test=replaced_flags`` for
+       every channel
    * - Handoff queue
      - Detection in the cycle in which the channel's waiting word enters
        the queue
      - The new word enters the queue in place of the waiting one, which is
        lost, and the channel has no word left waiting. Tracking receives the
        new word once. In release 1.4 the channel's replaced flag is set.
-     - Not tested, because this cycle cannot be chosen from the pins.
+     - Not tested from the pins, where this cycle cannot be chosen. The
+       unit test ``tests/replaced_flags`` drives it for the flag.
    * - HANDOFF_STATUS replaced flag, sweep restart (release 1.4)
      - A detection of channel c that replaces its waiting word, and a
        restart of channel c (a start, or a configuration write to its
@@ -964,7 +965,7 @@ names the bench run that shows the case.
        against the detection. A start one core cycle earlier discards the
        peak (row "SWEEP_CMD, peak"), and one cycle later it clears the flag
        after the set.
-     - The bench's start sweep case, which moves the start write across
+     - ``test=replaced_flags``, which moves the start write across
        the detection cycle in steps of a fraction of a core cycle and
        needs at least one trial with the word replaced and the flag set.
        ``tests/replaced_flags`` drives the same cycle directly.
@@ -977,9 +978,9 @@ names the bench run that shows the case.
      - A reset of one domain while words are queued or waiting and flags
        are set
      - As in the table of Resets, "Handoff queue and replaced flags".
-     - The bench's reset cases of release 1.4, each reset alone in
-       mid-traffic, with a HANDOFF_STATUS read in the first access after
-       the reset ends
+     - ``test=flag_resets`` and the end of ``test=replaced_flags``
+       (release 1.4), each reset alone in mid-traffic, with a
+       HANDOFF_STATUS read in the first access after the reset ends
    * - Handoff queue
      - Detections of several channels in one cycle
      - They enter in channel order, channel 0 first.

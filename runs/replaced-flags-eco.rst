@@ -172,6 +172,63 @@ flat figures from ``make flat-timing-replaced-flags``. Every target of the
 change holds: setup gives up at most 1 ps, hold stays at or above 0, skew
 and insertion rise by at most 2 ps, and the mux phases keep 4.347 ns.
 
+Tests
+-----
+
+The bench patch adds two runs to the ten of release 1.3, ``test=replaced_flags``
+and ``test=flag_resets``, and expects the 1.4 ID and the replaced-word
+values 0x1F and 0x10 in ``test=collisions``. All twelve pass on the patched
+copy, and the ten unpatched runs still pass on release 1.3's sources. The
+start sweep of ``test=replaced_flags`` moves a start write across the
+detection cycle in quarter-cycle steps:
+
+======  ==================================
+trials  class
+======  ==================================
+0, 1    peak discarded, flag clear
+2 to 5  word replaced, flag kept (one trial on each channel)
+6, 7    word replaced, flag cleared
+======  ==================================
+
+The unit test ``tests/replaced_flags`` drives ``handoff_if`` directly for
+4,118 cycles, 321 of them with a set and a restart in the same cycle. The
+flag logic's own mutants were run on copies of the patched RTL, and each
+was caught:
+
+==================================================  ==========================================
+mutant                                              caught by
+==================================================  ==========================================
+flag as ``(set | flag) & !restart``                 ``test=replaced_flags`` (no trial kept its
+                                                    flag); the unit test
+restart as the start alone                          ``test=replaced_flags`` (read 0xCF, not 0x8F)
+restart as any configuration write                  ``test=replaced_flags`` (read 0xCF, not 0xEF)
+set without ``& waiting``                           ``test=replaced_flags`` (read 0xF0, not 0x00)
+flags cleared by the tracking-side clear            ``test=flag_resets`` (read 0x0F, not 0x6F)
+flags kept through the core reset                   ``test=flag_resets``, ``test=replaced_flags``
+flag bits 6 and 7 swapped in the read multiplexer   ``test=replaced_flags``
+read multiplexer without the flags                  ``test=collisions`` (read 0xF, not 0x1F)
+==================================================  ==========================================
+
+Sign-off's own draw of 50 mutants put none on the flag logic, and its one
+draw in ``handoff_if`` was proved equivalent. It caught 26 of 30 (86.7%)
+and 20 of 20 control mutants; the four survivors are the older ones of
+release 1.3. Coverage is 99.6% of lines and 99.1% of branches, with every
+point of the flag logic covered.
+
+The checks that read the list of used spares were each seen to fail on the
+ECO with ``spare_08_flop_1`` left off its chain (``make
+rf-checks-bad-chain``): the scan shift check ("not on a chain:
+spare_08_flop_1"), the floorplan check ("every flop on one chain" and "used
+spare flops on their clock branch") and the spare table ("is used, but is
+on no chain"). On the 1.4 top the scan shift check shifted all 24 chains,
+4,741 flops with the four flags among them, and no unused spare flop is on
+a chain. The four-state reset check now reads HANDOFF_STATUS over AHB after
+the resets; it reads 0x00 on releases 1.3 and 1.4, and xxxx0000 on the 1.4
+copy with the flags' reset taken out (``make
+reset-xcheck-replaced-flags-bad``), where it fails. The routed clock switch
+simulation passed on the 1.4 netlist expecting ID 0x5741_0101, and failed
+on the 1.3 netlist with that ID.
+
 What failed
 -----------
 

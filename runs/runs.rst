@@ -52,6 +52,9 @@ date        level        stage reached          setup ns  TNS ns        hold ns 
 2026-12-26  wareham_acq  sign-off, 1.3 trial    +0.736    0             +0.113   144         0    528,580        `recovery-1.3.rst`
 2026-12-26  acq_channel  sign-off, 1.3 release  +0.740    0             +0.105   6 tracks    0    385,061        `release-1.3.rst`
 2026-12-26  wareham_acq  sign-off, 1.3 release  +0.736    0             +0.113   144         0    528,580        `release-1.3.rst`
+2026-12-26  wareham_acq  ECO 1.4, muxes at D    -0.035    -0.035        +0.113   n/a         0    528,580        `replaced-flags-eco.rst`
+2026-12-26  wareham_acq  ECO 1.4, routed        +0.734    0             +0.113   n/a         0    528,580        `replaced-flags-eco.rst`
+2026-12-26  wareham_acq  sign-off, 1.4 trial    +0.735    0             +0.113   n/a         0    528,580        `replaced-flags-eco.rst`
 ==========  ===========  =====================  ========  ============  =======  ==========  ===  =============  ================
 
 The hold figures of the placed rows are before the clock tree and hold
@@ -62,5 +65,9 @@ the first top row had gates on `clk_fe`, and the epoch row a gated snapshot
 epoch, both taken out again. The 1.3 rows are release 1.3's layouts
 (`acq_channel_recovery`, `wareham_acq_recovery`); their trial sign-off
 runs checked structure, equivalence, crossings, placement, timing and
-clocks only, and the top's trials differ in where the clock mux was held. Overflow is the global router's count of tracks over the adjusted
+clocks only, and the top's trials differ in where the clock mux was held.
+The 1.4 rows are the metal-only ECO on the release 1.3 top
+(`wareham_acq_replaced_flags`); its ECO rows are the stage's own timing
+at func_hi, with sign-off's extraction, and the first put a mux ahead of
+each changed read data register. Overflow is the global router's count of tracks over the adjusted
 capacity; DRC is the router's own count after detailed routing.
