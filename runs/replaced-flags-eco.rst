@@ -165,10 +165,17 @@ core insertion func_hi / func_lo / scan, flat     4.663 / 4.713 /   4.663 / 4.71
                                                   4.443             4.444
 clock mux high / low phase, flat func_hi slow     4.348 / 4.347     4.348 / 4.347
 workload power, typical, block                    43.885 mW         43.911 mW
+func_lo workload power, typical, block            not run           36.803 mW
 ================================================  ================  ================
 
 Slacks are in ns. Sign-off figures are from the sign-off runs named above,
-flat figures from ``make flat-timing-replaced-flags``. Every target of the
+flat figures from ``make flat-timing-replaced-flags``, and the func_lo power
+from ``make power-func-lo-replaced-flags`` on the 1.4 netlists (top's own
+cells 13.32 mW, partitions 5.35 to 6.68 mW). It was not run on release
+1.3; release 1.2 measured 39.46 mW and release 1.1 73.07 mW, so release 1.4
+is 49.6% below release 1.1. The flags add
+26 uW to the func_hi figure, and the clock and sequential groups take
+nearly all of it. Every target of the
 change holds: setup gives up at most 1 ps, hold stays at or above 0, skew
 and insertion rise by at most 2 ps, and the mux phases keep 4.347 ns.
 
