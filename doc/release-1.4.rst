@@ -47,11 +47,13 @@ How it was signed off
 ---------------------
 
 `make signoff SIGNOFF_FLAGS=--record` ran from a clean clone of commit
-**TBD**, with the locked limits beside it and an empty build folder. It
+78f503f, with the locked limits beside it and an empty build folder. It
 rebuilt releases 1.0 to 1.3 and checked their GDS against the SHA-256 of
 their release records, built the ECO layout, signed off
 `acq_channel_recovery` and `wareham_acq_replaced_flags`, and ran the own
-checks on the release 1.4 top. Result: **TBD**.
+checks on the release 1.4 top. It gave SIGNOFF PASS for both levels,
+every own check passed, and the GDS of releases 1.0 to 1.3 matched their
+records (`runs/release-1.4.rst`).
 
 The change's budgets are held against release 1.3 at the top:
 
@@ -65,19 +67,19 @@ The change's budgets are held against release 1.3 at the top:
      - Budget
    * - setup, func_hi slow, sign-off / flat
      - +0.736 / +0.734 ns
-     - **TBD**
+     - +0.735 / +0.734 ns
      - at most 50 ps less, in every mode and corner
    * - hold, fast, sign-off / flat (scan modes)
      - +0.113 / +0.011 ns
-     - **TBD**
+     - +0.113 / +0.011 ns
      - at or above 0
    * - core skew / insertion, flat, slow
      - 0.592 / 4.713 ns
-     - **TBD**
+     - 0.593 / 4.715 ns (func_lo)
      - at most 20 ps more
    * - workload power, func_hi typical, whole block
      - 43.885 mW
-     - **TBD**
+     - 43.911 mW
      - 47.4 mW
 
 What stays open

@@ -98,9 +98,13 @@ wareham_acq_replaced_flags,bench_hypothesis_cycles,33473
 wareham_acq_replaced_flags,cell_area_um2,528580
 wareham_acq_replaced_flags,core_area_um2,6.32498e+06
 wareham_acq_replaced_flags,die_area_um2,6.32498e+06
+wareham_acq_replaced_flags,excepted_endpoints,1340
+wareham_acq_replaced_flags,exceptions,29
 wareham_acq_replaced_flags,hold_slack_ns,0.112933
+wareham_acq_replaced_flags,max_delays_ns,8.6957
 wareham_acq_replaced_flags,period_ns,8.6957
 wareham_acq_replaced_flags,power_mw,43.9115
 wareham_acq_replaced_flags,setup_slack_ns,0.735272
 wareham_acq_replaced_flags,synth_cells,18762
+wareham_acq_replaced_flags,timed_endpoints,49182
 wareham_acq_replaced_flags,wire_length_um,3.92556e+06

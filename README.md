@@ -9,58 +9,61 @@ snapshot epoch. The block is built in IHP SG13G2 for a 115 MHz core at the
 slow corner (1.08 V, 125 C), as four hardened `acq_channel` partitions and
 the top `wareham_acq`.
 
-![Routed top level of release 1.3 with its four partitions (wareham_acq_recovery)](runs/wareham_acq_recovery_routed.png)
+![Routed top level of release 1.4 with its four partitions (wareham_acq_replaced_flags)](runs/wareham_acq_replaced_flags_routed.png)
 
-## Status: release 1.3, signed off
+## Status: release 1.4, signed off
 
-Release 1.3 (`doc/release-1.3.rst`) is a new layout of both levels from
-the release 1.2 synthesis netlists, with no change of RTL, function, cycle
-timing, register map, pins or outline, so its abstracts take release 1.2's
-place. It recovers the routing and area that release 1.2's clock gates
-cost, and it holds spare cells for metal-only fixes (`eco/recovery/`).
-`make` still rebuilds releases 1.0, 1.1 and 1.2 with the SHA-256 of their
-release records. The release run (`runs/release-1.3.rst`) ran `make
-signoff` from a clean clone of commit deac4b1 with the locked limits
-beside it. It gave **SIGNOFF PASS** for `acq_channel_recovery` and
-`wareham_acq_recovery`, each with its lock check judged, every own check
-passed on the release 1.3 top, and the GDS of releases 1.0, 1.1 and 1.2
-matched their records. `make signoff` signs off release 1.3 only, and
-`make signoff-all` signs off all seven configurations of the four releases
-(see "Using the repository"). The split rested on an estimate of over three
-hours for the whole; measured, this run's 62 minutes and release 1.2's
-109 minutes for the five earlier configurations, builds included, put it
-nearer two and a half hours, so the split was not needed, and it is
-listed under "What is open".
+Release 1.4 (`doc/release-1.4.rst`) adds a replaced-detection flag for
+each channel in HANDOFF_STATUS[7:4], set when a detection replaces its
+channel's word that still waits for the handoff queue, and reads ID
+0x5741_0101. It is a metal-only ECO on the routed release 1.3 top
+(`eco/replaced_flags/`): 40 of the top's spare cells in seven groups build
+the flags and their read terms, and no cell is added, removed, moved or
+resized. The partition, the pins and the outline are release 1.3's, so the
+release 1.4 abstracts take release 1.3's place. `make` still rebuilds
+releases 1.0 to 1.3 with the SHA-256 of their release records. The release
+run (`runs/release-1.4.rst`) ran `make signoff` from a clean clone of
+commit 78f503f with the locked limits beside it. It gave **SIGNOFF PASS**
+for `acq_channel_recovery` and `wareham_acq_replaced_flags`, each with its
+lock check judged, every own check passed on the release 1.4 top, and the
+GDS of releases 1.0 to 1.3 matched their records. `make signoff` signs off
+the current release, and `make signoff-all` every configuration of the five
+releases (see "Using the repository").
 
-| Release 1.3 figure (top unless named) | Target | Release 1.3 | Release 1.2 |
+![The changed region of the release 1.4 top: the used spare groups are named, the new nets drawn in yellow](runs/wareham_acq_replaced_flags_closeup.png)
+
+| Release 1.4 figure (top) | Target | Release 1.4 | Release 1.3 |
 |---|---|---|---|
-| global route overflow before / after hold repair | at most 111 tracks, goal 0 | **144** / 154 tracks (missed) | 2,576 / 2,686 |
-| partition global route overflow | 0 | **6 tracks** (missed) | 4 |
-| hold buffers (on shift paths) | at most 1,722 | 1,214 (46) | 2,841 (1,000) |
-| lock-up latches, top / partition | | 44 / 7 | 1 / 0 |
-| front-end pin registers, `clk_fe` insertion, slow | at most 0.98 ns (plan 0.8) | 0.813 ns | 1.405 ns |
-| flat core insertion, worst mode, slow | at most 5.0 ns | 4.713 ns (func_lo) | 5.086 ns |
-| flat core skew, slow / fast | at most 0.633 / 0.403 ns | 0.592 / 0.295 ns | 0.633 / 0.403 ns |
-| gated branches within 0.1 ns of the free mean, flat | all 70, slow and fast | **59 slow, 65 fast** (missed; worst +0.243 / +0.127 ns) | 47 / 64 |
-| clock mux high phase, flat func_hi slow / routed simulation | at least 4.333 ns | 4.348 / 4.349 ns | 4.306 / 4.308 ns |
-| cell area, spares included | at most 542,682 um2 | 528,580 um2 | 542,682 um2 |
-| setup func_hi slow, top / partition | at least +0.30 / +0.90 ns | +0.736 / **+0.740** ns (partition missed) | +0.324 / +0.927 ns |
-| workload power, typical, partition / block | at most 6.95 / 47.4 mW | 6.55 / 43.88 mW | 6.80 / 46.50 mW |
-| spare cells, partition / top | about 2% of logic cells, within about 200 um of every register | 360 (2.1%) / 504 (2.9%), within 124 / 182 um | none |
+| cells added, removed, moved, resized | 0 (sign-off's frozen check) | 0, 0, 0, 0; base layers, ports, pins, pin order and outline frozen | |
+| setup func_hi slow / fast, sign-off | at most 50 ps below 1.3 | +0.735 / +3.329 ns | +0.736 / +3.331 ns |
+| setup func_lo slow / fast, sign-off | at most 50 ps below 1.3 | +1.514 / +3.472 ns | +1.514 / +3.472 ns |
+| setup scan modes slow / fast, sign-off | at most 50 ps below 1.3 | +16.188 / +17.841 ns | +16.188 / +17.841 ns |
+| setup func_hi slow, flat | at most 50 ps below 1.3 | +0.734 ns | +0.734 ns |
+| hold, every mode and corner, sign-off / flat | >= 0 | +0.113 / +0.011 ns (scan modes, fast) | +0.113 / +0.011 ns |
+| flat core skew slow / fast | at most 20 ps above 1.3 | 0.593 / 0.295 ns | 0.592 / 0.295 ns |
+| flat core insertion func_hi / func_lo / scan, slow | at most 20 ps above 1.3 | 4.663 / 4.715 / 4.444 ns | 4.663 / 4.713 / 4.443 ns |
+| clock mux phases high / low, flat / routed simulation | at least 4.333 ns | 4.348 / 4.347 ns, 4.349 / 4.347 ns | 4.348 / 4.347 ns |
+| workload power, block, typical | at most 47.4 mW | 43.91 mW | 43.88 mW |
+| mutants all / control | 85% / 70% | 86.7% / 100% | 86.7% / 100% |
+| coverage lines / branches | 90% | 99.6% / 99.1% | 99.6% / 99.1% |
+| spare cells used / left at the top | | 40 (4 flops) / 464 in 28 groups | 0 / 504 |
 
-Figures are from the release run of deac4b1, the sign-off runs for
-slack, area and power and the project's own scripts for the rest: flat
-timing (`make flat-timing-recovery`), the layout figures (`make
-layout-figures-recovery`) and the spare tables (`flow/spare_table.tcl`).
-Four targets are missed and stay in `signoff/pending` with their causes
-(`runs/recovery-1.3.rst`); sign-off judges none of them.
+The figures are from the release run of 78f503f: its sign-off runs, flat
+timing (`make flat-timing-replaced-flags`) and the routed clock switch
+simulation (`make clock-switch-routed-replaced-flags`). Every target of the
+change is met. How the nets were found, the spares counted and the change
+routed is in `runs/replaced-flags-eco.rst`; release 1.3's layout, its
+trials and its four missed targets, which release 1.4 keeps, are in
+`runs/recovery-1.3.rst` and `doc/release-1.3.rst`.
 
 ## Targets and results
 
-Every release 1.3 figure is from the release run of commit deac4b1
-(`runs/release-1.3.rst`) unless the row names another run; the 1.2 figure
-follows in brackets where it differs, from the release 1.2 run
-(`runs/release-1.2.rst`). Slack is the worst over all endpoints; the slow
+This table gives the full list of targets for release 1.3, whose
+partition release 1.4 keeps and whose top release 1.4 changes in metal
+only; the release 1.4 top's figures are in the table above. Every release
+1.3 figure is from the release run of commit deac4b1 (`runs/release-1.3.rst`)
+unless the row names another run; the 1.2 figure follows in brackets where
+it differs, from the release 1.2 run (`runs/release-1.2.rst`). Slack is the worst over all endpoints; the slow
 corner is 1.08 V and 125 C with maximum RC, the fast corner 1.32 V and
 -40 C with minimum RC.
 
@@ -105,38 +108,36 @@ and the ECO of release 1.1 in `runs/profile-span-eco.rst`.
 
 ## What is open
 
-* Global route overflow before detailed routing: 144 tracks at the release
-  1.3 top (plan 111, goal 0) and 6 in its partition (plan 0), against 2,576
-  and 4 in release 1.2; detailed routing ends clean
-  (`runs/recovery-1.3.rst`, "Congestion").
-* The pin registers' `clk_fe` insertion: 0.813 ns in release 1.3, within
-  release 1.0's 0.98 ns, 13 ps over the plan's 0.8 ns, which sign-off's
-  `clk_fe` port skew leaves no room for.
-* Gated branches measured flat: 11 of 70 lie more than 0.1 ns from the free
-  registers' mean at the slow corner and 5 at the fast corner (worst
-  +0.243 / +0.127 ns); they are balanced at the tree stage on estimated
-  wires only.
-* The partition's setup slack at func_hi slow is +0.740 ns, under the
-  release's aim of +0.90 ns (release 1.2: +0.927 ns).
-* The top's flat hold in the scan modes at the fast corner is +0.011 ns.
-* `make signoff` runs only the release 1.3 configurations, and
-  `make signoff-all` the five earlier ones as well; the issue allowed that
-  split only for a whole of over three hours, which it is not.
-* The func_lo power was not rerun on release 1.3, whose sources and
-  synthesis netlists are release 1.2's; the reset-hold cases ran again on
-  those sources in `make signoff-all`'s own checks of release 1.2, which
-  also gave SIGNOFF PASS for the five earlier configurations on the release
-  build (`runs/release-1.3.rst`).
+* Release 1.3's missed targets, which release 1.4 keeps with its layout
+  (each in `signoff/pending` with its cause, `runs/recovery-1.3.rst`):
+  global route overflow before detailed routing, 144 tracks at the top
+  (plan 111, goal 0) and 6 in the partition (plan 0), with detailed routing
+  clean; 11 of 70 gated branches more than 0.1 ns from the free registers'
+  mean at the slow corner and 5 at the fast corner, measured flat; the
+  partition's setup slack at func_hi slow, +0.740 ns against the aim of
+  +0.90 ns; and the pin registers' `clk_fe` insertion of 0.813 ns, 13 ps
+  over the plan's 0.8 ns.
+* The top's flat hold in the scan modes at the fast corner is +0.011 ns in
+  releases 1.3 and 1.4.
+* Sign-off's mutant draw put no mutant on the flag logic (its one draw in
+  `handoff_if` was proved equivalent). The flag logic's own mutants were
+  run on copies of the patched RTL, each caught by the new bench runs or
+  the unit test (`runs/replaced-flags-eco.rst`, "Tests"), but they are not
+  part of `make signoff`.
+* The change needed seven spare groups, where the review expected three or
+  four, because the `waiting` registers and the read multiplexer lie 400 to
+  1,000 um apart; two long flag nets pass a spare buffer on the way.
 * Mutant survivors, the same in every release: at the top two equivalent by
   construction and two registers without reset that differ only in the
   first cycles after power-up (`runs/closure-1.rst`); in the partition four,
   one of them the grid gate's enable stuck open, which changes power and
   not function, so no functional test can catch it.
 * Cases of the interface's "Requests that meet" table whose exact cycle
-  cannot be chosen from the pins are stated but not tested
-  (`doc/interface.rst`).
-* The bench's runs take 54 to 64 s on a loaded machine, over sign-off's
-  40 s note.
+  cannot be chosen from the pins are stated but not tested, apart from the
+  flags' set-and-clear cycle, which the bench reaches by a start swept
+  across the detection cycle (`doc/interface.rst`).
+* The bench's twelve runs of release 1.4 take 74 to 85 s, over sign-off's
+  40 s note, which makes the mutant and netlist simulations slow.
 * The bench times the four-start wait at shift 28 to within 3 cycles, so it
   cannot tell s + 10 from s + 11 cycles a computation.
 
@@ -150,16 +151,17 @@ one runs are in `tools/README.rst`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: a check that the ECO's and release 1.2's patches apply cleanly; sign-off's lock, design, bench, mutants and coverage checks of both levels of release 1.0, of the release 1.1 copy and of both levels of the release 1.2 copy; the release 1.0 partition's flow through global placement with its constraint, macro and supply checks, equivalence of that netlist with the RTL, the early sign-off checks of both levels and the floorplan check; and the release 1.2 and release 1.3 partitions' flows through global placement with their early sign-off checks. Layouts past placement, the full sign-off runs and the own checks are left to `make signoff` |
+| `make ci` | the test command: a check that the ECO's, release 1.2's and release 1.4's patches apply cleanly; sign-off's lock, design, bench, mutants and coverage checks of both levels of release 1.0, of the release 1.2 partition copy (which releases 1.3 and 1.4 keep) and of the release 1.4 top copy; the release 1.0 partition's flow through global placement with its constraint, macro and supply checks, equivalence of that netlist with the RTL, the early sign-off checks of both levels and the floorplan check; and the release 1.2 and release 1.3 partitions' flows through global placement with their early sign-off checks. The function checks of the release 1.1 copy and of the release 1.2 top copy, which release 1.4 supersedes, run only in `make signoff-all` with those releases' sign-off. Layouts past placement, the full sign-off runs and the own checks are left to `make signoff` |
 | `make bench` | the top-level testbench, every run |
-| `make signoff` | every release from a clean checkout to GDS: releases 1.0, 1.1 and 1.2 checked against the SHA-256 of their release records (`runs/release-gds.sha256`), then `signoff run` on both release 1.3 levels and the own checks on the release 1.3 top |
-| `make signoff-all` | as `make signoff`, and `signoff run` on the five earlier configurations with their own checks as well (seven configurations in all, about two and a half hours) |
+| `make signoff` | every release from a clean checkout to GDS: releases 1.0 to 1.3 checked against the SHA-256 of their release records (`runs/release-gds.sha256`), then `signoff run` on the two levels of the current release, `acq_channel_recovery` (the release 1.3 partition) and `wareham_acq_replaced_flags` (the release 1.4 top), and the own checks on the release 1.4 top |
+| `make signoff-all` | as `make signoff`, and `signoff run` on every earlier configuration with its own checks as well (eight configurations of five releases) |
 | `make own-checks` | the model and unit tests, the four-state reset check, scan shift through every chain, flat timing across the hierarchy, the TopMetal2 spacing check and the clock switch on the routed netlist, on release 1.0 |
 | `make eco-layout`, `make signoff-eco`, `make own-checks-eco` | the profile span ECO on the routed release 1.0 top, its sign-off and the own checks on the patched copy and the ECO layout |
 | `make layout-low-power`, `make signoff-low-power`, `make own-checks-low-power` | release 1.2: both levels' layouts in `build/low_power`, their sign-off, and the own checks on its sources and top layout (the enable-gated modules' equivalence with release 1.1 among them) |
 | `make layout-recovery`, `make signoff-recovery`, `make own-checks-recovery`, `make layout-figures-recovery` | release 1.3: both levels' layouts in `build/recovery`, their sign-off, the own checks on the top (the top's wiring against release 1.1 among them), and the layout figures that sign-off does not give (overflow, hold buffers, lock-up latches, chains, spare cells) |
+| `make rf-layout`, `make signoff-replaced-flags`, `make own-checks-replaced-flags`, `make power-func-lo-replaced-flags` | release 1.4: the metal-only ECO on the release 1.3 top in `build/replaced_flags` (with the close-up picture and the marked spare table), its sign-off, the own checks on the 1.4 top and the patched copy (with the bad inputs on which the scan, floorplan, spare-table and reset checks must fail), and the func_lo workload power of its netlists |
 | `make power-func-lo` | the func_lo workload power of a release's final netlists (release 1.1 by default; `POWER_*` variables name another release's runs) |
-| `make handoff` | after `make signoff`: GDS, LEF, Liberty, netlists, SPEF, stand-alone SDC, timing, power and IR reports, the spare-cell table and a manifest of each level of release 1.3 in `build/handoff`; `make handoff-1.2`, `make handoff-1.1` and `make handoff-1.0` do the same for the earlier releases |
+| `make handoff` | after `make signoff`: GDS, LEF, Liberty, netlists, SPEF, stand-alone SDC, timing, power and IR reports, the spare-cell tables and a manifest of each level of release 1.4 in `build/handoff` (the top from the ECO layout with its used spares marked in its table, the partition release 1.3's); `make handoff-1.3`, `make handoff-1.2`, `make handoff-1.1` and `make handoff-1.0` do the same for the earlier releases |
 | `make synth-channel`, `make synth-top` | synthesis of one level |
 | `make place-channel`, `make place-top` | layout through placement |
 
@@ -172,11 +174,13 @@ is missing.
 * `doc/interface.rst`: ports, registers, resets, requests that meet and the bit-exact computation
 * `doc/design_review.rst`: review findings and the test or run for each
 * `doc/integration.rst`: the chip team's guide to the hand-off
-* `doc/release-1.3.rst`: what release 1.3 holds and how it was signed off
+* `doc/release-1.4.rst`: what release 1.4 holds and how it was signed off
+* `doc/release-1.3.rst`: release 1.3
 * `doc/release-1.2.rst`: release 1.2
 * `doc/release-1.1.rst`: release 1.1
 * `doc/release-1.0.rst`: release 1.0
 * `eco/profile_span/`: the patches and scripts of the release 1.1 ECO
 * `eco/low_power/`: the patch, layout settings and make rules of release 1.2
 * `eco/recovery/`: the layout settings and make rules of release 1.3
+* `eco/replaced_flags/`: the patches, net finder, spare-cell plan, ECO stage and make rules of release 1.4
 * `runs/`: the runs table and a record of each run that decided something
