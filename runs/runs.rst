@@ -55,6 +55,8 @@ date        level        stage reached          setup ns  TNS ns        hold ns 
 2026-12-26  wareham_acq  ECO 1.4, muxes at D    -0.035    -0.035        +0.113   n/a         0    528,580        `replaced-flags-eco.rst`
 2026-12-26  wareham_acq  ECO 1.4, routed        +0.734    0             +0.113   n/a         0    528,580        `replaced-flags-eco.rst`
 2026-12-26  wareham_acq  sign-off, 1.4 trial    +0.735    0             +0.113   n/a         0    528,580        `replaced-flags-eco.rst`
+2026-12-26  acq_channel  sign-off, 1.4 release  +0.740    0             +0.105   6 tracks    0    385,061        `release-1.4.rst`
+2026-12-26  wareham_acq  sign-off, 1.4 release  +0.735    0             +0.113   n/a         0    528,580        `release-1.4.rst`
 ==========  ===========  =====================  ========  ============  =======  ==========  ===  =============  ================
 
 The hold figures of the placed rows are before the clock tree and hold
