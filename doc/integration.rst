@@ -1390,12 +1390,16 @@ What was run
 
 On release 1.4 the ECO stage ran on the release 1.3 database. Its edit
 report (`build/replaced_flags/wareham_acq/reports/eco_edit.rpt`) gives 40
-spare cells used, the pins of 5 release cells moved, 105 nets
-rerouted with no router violation and no antenna fault, and no cell added,
-removed, moved or resized. Sign-off of `wareham_acq_replaced_flags`, the
-own checks on the release 1.4 top and `make handoff` of release 1.4 had not
-been run when this guide was brought to release 1.4. The release note of
-release 1.4 gives their results.
+spare cells used, 6 pins of 5 release cells moved, 105 nets rerouted with
+no router violation and no antenna fault, and no cell added, removed, moved
+or resized. The release run of commit 78f503f signed off
+`acq_channel_recovery` and `wareham_acq_replaced_flags` and passed every
+own check on the release 1.4 top. `make handoff` then ran on that build:
+its power report gave 6.548 mW for the partition and 43.930 mW for the
+block, against sign-off's 6.551 and 43.911 mW (-0.04% and +0.04%), and
+the top's spare table marks the 40 used cells with their nets. The
+manifest names the commit as 78f503f with a changed working tree, because
+the release run's `--record` had rewritten `runs/signoff.csv`.
 
 These runs of release 1.3 are those of its release run, on the layouts in
 its `build/recovery/`, with `make handoff` after it. The release 1.2

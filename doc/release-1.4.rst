@@ -53,7 +53,9 @@ their release records, built the ECO layout, signed off
 `acq_channel_recovery` and `wareham_acq_replaced_flags`, and ran the own
 checks on the release 1.4 top. It gave SIGNOFF PASS for both levels,
 every own check passed, and the GDS of releases 1.0 to 1.3 matched their
-records (`runs/release-1.4.rst`).
+records (`runs/release-1.4.rst`). `make handoff` on the same build gave
+power within 0.04% of sign-off's at both levels and ships the top's spare
+table with the used cells marked.
 
 The change's budgets are held against release 1.3 at the top:
 

@@ -108,5 +108,11 @@ corner and insertion by at most 2 ps (func_lo).
 Hand-off
 --------
 
-``make handoff`` ran on the release build after the release run; its
-figures are in ``doc/release-1.4.rst`` and ``doc/integration.rst``.
+``make handoff`` ran on the release build after the release run. Its power
+report, in sign-off's power engine, gave 6.548 mW for the partition and
+43.930 mW for the block, against sign-off's 6.551 and 43.911 mW (-0.04% and
++0.04%, within the 2% asked). The top's hand-off spare table marks the 40
+used cells and lists the nets that their pins take; the partition's table
+is release 1.3's, with no cell used. The manifests name commit 78f503f with
+a changed working tree, which is the ``runs/signoff.csv`` that ``--record``
+had rewritten.
