@@ -199,8 +199,9 @@ trials  class
 
 The unit test ``tests/replaced_flags`` drives ``handoff_if`` directly for
 4,118 cycles, 321 of them with a set and a restart in the same cycle. The
-flag logic's own mutants were run on copies of the patched RTL, and each
-was caught:
+flag logic's own mutants run on copies of the patched RTL (``make
+mutants-replaced-flags``, ``tests/replaced_flags/bench_mutants.py``), and
+each was caught in the working tree after the release run:
 
 ==================================================  ==========================================
 mutant                                              caught by
@@ -215,6 +216,10 @@ flags kept through the core reset                   ``test=flag_resets``, ``test
 flag bits 6 and 7 swapped in the read multiplexer   ``test=replaced_flags``
 read multiplexer without the flags                  ``test=collisions`` (read 0xF, not 0x1F)
 ==================================================  ==========================================
+
+The script failed, as it must, when ``make
+mutants-replaced-flags-control`` added an equivalent rewrite of the flag
+(``waiting & detection``), which no run can catch.
 
 Sign-off's own draw of 50 mutants put none on the flag logic, and its one
 draw in ``handoff_if`` was proved equivalent. It caught 26 of 30 (86.7%)

@@ -190,3 +190,14 @@ reset-xcheck-replaced-flags-bad: $(RF_SRC)/applied
 	  $(RF_DIR)/reset_xcheck_bad/handoff_if.sv > $(RF_DIR)/reset_xcheck_bad/run.log 2>&1; \
 	  then echo "FAIL: the reset check passed with the flags left without reset"; exit 1; \
 	  else grep -m2 'HANDOFF_STATUS' $(RF_DIR)/reset_xcheck_bad/run.log; echo "PASS: the reset check failed with the flags left without reset"; fi
+
+# The flag logic's own mutants, each on a copy of the patched sources, which the bench must catch;
+# the control run adds an equivalent rewrite and must fail
+.PHONY: mutants-replaced-flags mutants-replaced-flags-control
+mutants-replaced-flags: $(RF_SRC)/applied
+	python3 tests/replaced_flags/bench_mutants.py $(RF_SRC) --work $(RF_DIR)/bench_mutants
+
+mutants-replaced-flags-control: $(RF_SRC)/applied
+	@if python3 tests/replaced_flags/bench_mutants.py $(RF_SRC) --work $(RF_DIR)/bench_mutants_control --control \
+	  > $(RF_DIR)/bench_mutants_control.log 2>&1; then echo "FAIL: the equivalent rewrite was caught"; exit 1; \
+	  else grep operands_swapped $(RF_DIR)/bench_mutants_control.log; echo "PASS: the check failed on the equivalent rewrite"; fi

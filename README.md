@@ -120,10 +120,10 @@ and the ECO of release 1.1 in `runs/profile-span-eco.rst`.
 * The top's flat hold in the scan modes at the fast corner is +0.011 ns in
   releases 1.3 and 1.4.
 * Sign-off's mutant draw put no mutant on the flag logic (its one draw in
-  `handoff_if` was proved equivalent). The flag logic's own mutants were
-  run on copies of the patched RTL, each caught by the new bench runs or
-  the unit test (`runs/replaced-flags-eco.rst`, "Tests"), but they are not
-  part of `make signoff`.
+  `handoff_if` was proved equivalent). The flag logic's own eight mutants
+  are caught by the bench (`make mutants-replaced-flags`, run after the
+  release run, `runs/replaced-flags-eco.rst`, "Tests"), but that target is
+  not part of `make signoff`.
 * The change needed seven spare groups, where the review expected three or
   four, because the `waiting` registers and the read multiplexer lie 400 to
   1,000 um apart; two long flag nets pass a spare buffer on the way.
