@@ -90,16 +90,16 @@ read xxxx0000).
 Flat timing of release 1.4 across the hierarchy, from sign-off's netlists
 and parasitics:
 
-=================  ======  =====  =====  =========  =====  =====
-mode, corner       setup   hold   skew   insertion  high   low
-=================  ======  =====  =====  =========  =====  =====
-func_hi slow       0.734   0.273  0.593  4.663      4.348  4.347
-func_hi fast       3.328   0.105  0.295  1.944      4.349  4.346
-func_lo slow       1.520   0.273  0.593  4.715      8.145  8.147
-func_lo fast       3.474   0.105  0.295  1.995      8.149  8.143
-scan slow          16.191  0.195  0.593  4.444      19.989 20.010
-scan fast          17.842  0.011  0.295  1.858      19.995 20.005
-=================  ======  =====  =====  =========  =====  =====
+============  ======  =====  =====  =========  ======  ======
+mode, corner  setup   hold   skew   insertion  high    low
+============  ======  =====  =====  =========  ======  ======
+func_hi slow  0.734   0.273  0.593  4.663      4.348   4.347
+func_hi fast  3.328   0.105  0.295  1.944      4.349   4.346
+func_lo slow  1.520   0.273  0.593  4.715      8.145   8.147
+func_lo fast  3.474   0.105  0.295  1.995      8.149   8.143
+scan slow     16.191  0.195  0.593  4.444      19.989  20.010
+scan fast     17.842  0.011  0.295  1.858      19.995  20.005
+============  ======  =====  =====  =========  ======  ======
 
 Times are in ns; high and low are the clock mux output's phases. Against
 release 1.3, setup and hold are unchanged, skew rose by 1 ps at the slow

@@ -86,15 +86,15 @@ an input off the critical path, where a value sets the bit, so the slowest
 path keeps its release delay. In each bit the release term is 0 whenever
 the new select is 1, so OR-ing the term in there is exact.
 
-===  ==========================  ===========================  =====================================
-bit  last gate, input (slack)    critical input (slack)       new term
-===  ==========================  ===========================  =====================================
-0    nand2 ``_15783_``, B (2.81)  A (0.97)                     B & !select_id (AND2)
-4    o21ai ``_16144_``, B1 (3.18) A1 (1.09)                    B1 & !(select & flag 0)
-5    a21o ``_16189_``, B1 (4.08)  A1 (1.08)                    B1 | (select & flag 1)
-6    a22oi ``_16220_``, A1, A2    B1 (0.91)                    A1, A2 each | (select & flag 2)
-7    nand2b ``_16361_``, B (2.28) A_N (0.91)                   B & !(select & flag 3)
-===  ==========================  ===========================  =====================================
+===  ============================  ======================  ===============================
+bit  last gate, input (slack)      critical input (slack)  new term
+===  ============================  ======================  ===============================
+0    nand2 ``_15783_``, B (2.81)   A (0.97)                B & !select_id (AND2)
+4    o21ai ``_16144_``, B1 (3.18)  A1 (1.09)               B1 & !(select & flag 0)
+5    a21o ``_16189_``, B1 (4.08)   A1 (1.08)               B1 | (select & flag 1)
+6    a22oi ``_16220_``, A1, A2     B1 (0.91)               A1, A2 each | (select & flag 2)
+7    nand2b ``_16361_``, B (2.28)  A_N (0.91)              B & !(select & flag 3)
+===  ============================  ======================  ===============================
 
 Slacks are those of the release 1.3 layout at func_hi slow.
 
@@ -128,14 +128,14 @@ of ``u_capture_guard_core.u_link_reset``. Its second pass found the scan
 enable net beside one flag at eight sinks, so a link is now taken only where
 one of its scan enable nets has room. Chain 19 grew from 790 to 794 flops.
 
-====================  ===========================================  =============================  ==========
-flag                  after                                        before                         scan enable
-====================  ===========================================  =============================  ==========
-``spare_07_flop_1``   ``u_bias_ctrl.g_channel[2].u_sweep.detection``  ``spare_07_flop_0``         ``net928``
-``spare_07_flop_0``   ``spare_07_flop_1``                          ``u_handoff_if.waiting[0]``    ``net928``
-``spare_08_flop_0``   ``u_snapshot_ctrl.epoch[5]``                 ``u_snapshot_ctrl.epoch[17]``  ``net1188``
-``spare_08_flop_1``   ``u_snapshot_ctrl.epoch[8]``                 ``u_snapshot_ctrl.epoch[14]``  ``net1056``
-====================  ===========================================  =============================  ==========
+===================  ==============================================  =============================  ===========
+flag                 after                                           before                         scan enable
+===================  ==============================================  =============================  ===========
+``spare_07_flop_1``  ``u_bias_ctrl.g_channel[2].u_sweep.detection``  ``spare_07_flop_0``            ``net928``
+``spare_07_flop_0``  ``spare_07_flop_1``                             ``u_handoff_if.waiting[0]``    ``net928``
+``spare_08_flop_0``  ``u_snapshot_ctrl.epoch[5]``                    ``u_snapshot_ctrl.epoch[17]``  ``net1188``
+``spare_08_flop_1``  ``u_snapshot_ctrl.epoch[8]``                    ``u_snapshot_ctrl.epoch[14]``  ``net1056``
+===================  ==============================================  =============================  ===========
 
 Routing
 -------
@@ -151,22 +151,21 @@ and passed ``base_layers``, ports, pins, pin order and outline.
 Timing, skew and power
 ----------------------
 
-================================================  ================  ================
-figure                                            release 1.3       release 1.4
-================================================  ================  ================
-setup func_hi slow / fast, sign-off               +0.736 / +3.331   +0.735 / +3.329
-setup func_lo slow / fast, sign-off               +1.514 / +3.472   +1.514 / +3.472
-setup scan modes slow / fast, sign-off            +16.188 / +17.841 +16.188 / +17.841
-hold slow / fast, sign-off                        +0.346 / +0.113   +0.346 / +0.113
-setup func_hi slow, flat                          +0.734            +0.734
-hold scan modes fast, flat                        +0.011            +0.011
-core skew slow / fast, flat                       0.592 / 0.295     0.593 / 0.295
-core insertion func_hi / func_lo / scan, flat     4.663 / 4.713 /   4.663 / 4.715 /
-                                                  4.443             4.444
-clock mux high / low phase, flat func_hi slow     4.348 / 4.347     4.348 / 4.347
-workload power, typical, block                    43.885 mW         43.911 mW
-func_lo workload power, typical, block            not run           36.803 mW
-================================================  ================  ================
+=============================================  =====================  =====================
+figure                                         release 1.3            release 1.4
+=============================================  =====================  =====================
+setup func_hi slow / fast, sign-off            +0.736 / +3.331        +0.735 / +3.329
+setup func_lo slow / fast, sign-off            +1.514 / +3.472        +1.514 / +3.472
+setup scan modes slow / fast, sign-off         +16.188 / +17.841      +16.188 / +17.841
+hold slow / fast, sign-off                     +0.346 / +0.113        +0.346 / +0.113
+setup func_hi slow, flat                       +0.734                 +0.734
+hold scan modes fast, flat                     +0.011                 +0.011
+core skew slow / fast, flat                    0.592 / 0.295          0.593 / 0.295
+core insertion func_hi / func_lo / scan, flat  4.663 / 4.713 / 4.443  4.663 / 4.715 / 4.444
+clock mux high / low phase, flat func_hi slow  4.348 / 4.347          4.348 / 4.347
+workload power, typical, block                 43.885 mW              43.911 mW
+func_lo workload power, typical, block         not run                36.803 mW
+=============================================  =====================  =====================
 
 Slacks are in ns. Sign-off figures are from the sign-off runs named above,
 flat figures from ``make flat-timing-replaced-flags``, and the func_lo power
