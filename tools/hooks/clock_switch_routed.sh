@@ -7,6 +7,24 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 build=${BUILD_DIR:-build}
 
+# Take the source tree of the package and the case folder, the checkout's by default
+source_tree=.
+cases=
+while [[ $# -gt 0 && $1 == --* ]]; do
+  if [[ $# -lt 2 || ! $1 =~ ^--(source|cases)$ ]]; then
+    echo "clock_switch_routed: FAIL, give --source DIR or --cases DIR before the netlists, not $1"
+    exit 1
+  fi
+  if [[ $1 == --source ]]; then
+    source_tree=$2
+  else
+    cases=$2
+  fi
+  shift 2
+done
+package=$source_tree/rtl/acq_pkg.sv
+cases=${cases:-$source_tree/tests/cases}
+
 # Netlists and slow parasitics that sign-off exported, unless given
 top=$build/signoff/wareham_acq
 channel=$build/signoff/acq_channel
@@ -23,6 +41,15 @@ for input in "$SWITCH_TOP_NETLIST" "$SWITCH_CHANNEL_NETLIST" "$SWITCH_TOP_SPEF" 
 done
 mkdir -p "$work"
 log=$work/clock_switch_routed.log
+
+# The package, the partition netlist and the cases must have one delay count
+# The top netlist holds no correlator, so its partition's count stands for it.
+echo "clock_switch_routed: package $package, cases $cases"
+if ! python3 tests/num_delays.py --label clock_switch_routed --package "$package" \
+    --netlist "$SWITCH_CHANNEL_NETLIST" --cases "$cases"; then
+  echo "clock_switch_routed: FAIL, the delay counts differ, nothing simulated"
+  exit 1
+fi
 
 # ID that the bench expects, given by the make target of each release as
 # SWITCH_EXPECTED_ID (hex digits, underscores allowed)
@@ -56,7 +83,7 @@ python3 tests/clock_switch_routed/make_paths.py "$SWITCH_TOP_NETLIST" "$work/swi
 # Sources: kit models with their timing checks, netlists, bench
 {
   grep -v FUNCTIONAL tests/models/kit_cells.f | sed -e "s|\${PDK_ROOT}|$PDK_ROOT|g"
-  echo rtl/acq_pkg.sv
+  echo "$package"
   echo "$SWITCH_CHANNEL_NETLIST"
   echo "$SWITCH_TOP_NETLIST"
   echo tests/clock_switch_routed/clock_switch_routed_tb.sv
@@ -71,7 +98,7 @@ poppy sim -f "$work/sources.f" -I "$work" --top clock_switch_routed_tb \
   --timescale-override 1ns/1ps -sdf "max:clock_switch_routed_tb.dut=$SWITCH_SDF" \
   -sdf_macro RM_IHPSG13_1P_512x64_c2_bm_bist,RM_IHPSG13_1P_64x64_c2_bm_bist \
   +no_notifier -tchk_report "$work/timing_checks.txt" \
-  --threads 4 --build-threads 4 "+expected_id=$expected_id" ${SWITCH_PLUSARGS:-} 2>&1 | tee "$log"
+  --threads 4 --build-threads 4 "+expected_id=$expected_id" "+cases=$cases" ${SWITCH_PLUSARGS:-} 2>&1 | tee "$log"
 status=${PIPESTATUS[0]}
 set -e
 

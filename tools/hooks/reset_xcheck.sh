@@ -10,21 +10,46 @@ mkdir -p "$work"
 list=$work/sources.f
 log=$work/reset_xcheck.log
 
+# Take the source tree and the case folder, the checkout's by default
+source_tree=.
+cases=
+while [[ $# -gt 0 && $1 == --* ]]; do
+  if [[ $# -lt 2 || ! $1 =~ ^--(source|cases)$ ]]; then
+    echo "reset_xcheck: FAIL, give --source DIR or --cases DIR before the replacement files, not $1"
+    exit 1
+  fi
+  if [[ $1 == --source ]]; then
+    source_tree=$2
+  else
+    cases=$2
+  fi
+  shift 2
+done
+if [[ ! -d $source_tree/rtl ]]; then
+  echo "reset_xcheck: FAIL, no RTL in $source_tree"
+  exit 1
+fi
+cases=${cases:-$source_tree/tests/cases}
+
 # Collect the RTL in the order of design.json, else packages first
-if [[ -f design.json ]]; then
-  mapfile -t sources < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+if [[ -f $source_tree/design.json ]]; then
+  mapfile -t sources < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' \
+    "$source_tree/design.json")
 else
-  mapfile -t sources < <(ls rtl/*_pkg.sv rtl/*/*_pkg.sv 2>/dev/null; ls rtl/*/*.sv | grep -v '_pkg\.sv$')
+  mapfile -t sources < <(cd "$source_tree" && ls rtl/*_pkg.sv rtl/*/*_pkg.sv 2>/dev/null; ls rtl/*/*.sv | grep -v '_pkg\.sv$')
 fi
 if [[ ${#sources[@]} -eq 0 ]]; then
   echo "reset_xcheck: FAIL, no RTL found"
   exit 1
 fi
-for file in rtl/*.sv rtl/*/*.sv; do
-  if [[ " ${sources[*]} " != *" $file "* ]]; then
+for file in "$source_tree"/rtl/*.sv "$source_tree"/rtl/*/*.sv; do
+  if [[ " ${sources[*]} " != *" ${file#"$source_tree"/} "* ]]; then
     echo "reset_xcheck: note: $file is not in design.json"
   fi
 done
+if [[ $source_tree != . ]]; then
+  sources=("${sources[@]/#/$source_tree/}")
+fi
 
 # Swap in replacement files
 # A file given as an argument takes the place of the RTL file of the same
@@ -43,6 +68,18 @@ for replacement in "$@"; do
     exit 1
   fi
 done
+
+# The compiled package must have the delay count of the cases
+package=
+for file in "${sources[@]}"; do
+  if [[ $(basename "$file") == acq_pkg.sv ]]; then
+    package=$file
+  fi
+done
+if [[ -z $package ]] || ! python3 tests/num_delays.py --label reset_xcheck --package "$package" --cases "$cases"; then
+  echo "reset_xcheck: FAIL, the package ${package:-acq_pkg.sv} does not match the cases in $cases"
+  exit 1
+fi
 
 # Kit models with the environment expanded, then the RTL and the bench
 {

@@ -7,6 +7,13 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 build=${BUILD_DIR:-build}
 
+# Take the source tree that the netlists were built from, the checkout by default
+source_tree=.
+if [[ ${1:-} == --source ]]; then
+  source_tree=${2:?give the source tree after --source}
+  shift 2
+fi
+
 # Pick the netlists: a level name alone, or the top and its netlists
 top=${1:?give acq_channel, wareham_acq, or TOP NETLIST...}
 shift
@@ -21,12 +28,18 @@ work=$build/scan_shift/$top
 mkdir -p "$work"
 log=$work/scan_shift.log
 
-# Trace the chains and write the bench
-# SCAN_USED_SPARES names the list of spare cells that a metal-only change uses, if there is one.
+# The partition netlist must have the source tree's delay count
 netlist_options=()
 for netlist in "${netlists[@]}"; do
   netlist_options+=(--netlist "$netlist")
 done
+if ! python3 tests/num_delays.py --label scan_shift --package "$source_tree/rtl/acq_pkg.sv" "${netlist_options[@]}"; then
+  echo "scan_shift: FAIL, $top: the netlists do not have the delay count of $source_tree"
+  exit 1
+fi
+
+# Trace the chains and write the bench
+# SCAN_USED_SPARES names the list of spare cells that a metal-only change uses, if there is one.
 spare_options=()
 if [[ -n ${SCAN_USED_SPARES:-} ]]; then
   spare_options=(--used-spares "$SCAN_USED_SPARES")
