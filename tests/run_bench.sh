@@ -5,8 +5,20 @@ set -u
 ROOT=$(cd "$(dirname "$0")/.." && pwd)
 cd "$ROOT"
 BUILD=${BENCH_BUILD:-$ROOT/build/bench}
+
+# Case folder, tests/cases unless given
+CASES=tests/cases
+if [ "${1:-}" = "--cases" ]; then
+  if [ $# -lt 2 ]; then
+    echo "run_bench: FAIL, --cases needs a folder"
+    exit 1
+  fi
+  CASES=$2
+  shift 2
+fi
+
 # Runs named in design.json, unless given
-mapfile -t RUNS < <(python3 -c 'import json; print("\n".join(a.split("=", 1)[1] for a in json.load(open("design.json"))["bench"]["plusargs"] if a.startswith("+test=")))')
+mapfile -t RUNS < <(python3 -c 'import json; print("\n".join(a.split("=", 1)[1].split()[0] for a in json.load(open("design.json"))["bench"]["plusargs"] if a.startswith("+test=")))')
 if [ $# -gt 0 ]; then
   RUNS=("$@")
 fi
@@ -16,6 +28,22 @@ if [ -f design.json ]; then
   mapfile -t RTL < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
 else
   mapfile -t RTL < <(echo rtl/acq_pkg.sv; find rtl -name '*.sv' ! -name acq_pkg.sv | sort)
+fi
+
+# The package must have the delay count of the cases, and a bench that
+# cannot move its case folder reads only tests/cases
+PACKAGE=$(printf '%s\n' "${RTL[@]}" | grep -m 1 '\(^\|/\)acq_pkg\.sv$')
+if ! python3 tests/num_delays.py --label run_bench --package "${PACKAGE:-rtl/acq_pkg.sv}" --cases "$CASES"; then
+  echo "run_bench: FAIL, the package and the cases in $CASES differ in their delay count"
+  exit 1
+fi
+CASE_PLUSARGS=()
+if [ "$(realpath "$CASES")" != "$(realpath tests/cases)" ]; then
+  if ! grep -q '"cases=%s"' tb/wareham_acq_tb.sv; then
+    echo "run_bench: FAIL, the bench reads only tests/cases, not $CASES"
+    exit 1
+  fi
+  CASE_PLUSARGS=("+cases=$CASES")
 fi
 
 # kit cell and SRAM models, with the PDK path expanded
@@ -43,7 +71,7 @@ failed=0
 for run in "${RUNS[@]}"; do
   log="$BUILD/$run.log"
   start=$(date +%s.%N)
-  "$BUILD/obj/wareham_acq_tb" +test="$run" +verilator+rand+reset+2 +verilator+seed+7 \
+  "$BUILD/obj/wareham_acq_tb" +test="$run" "${CASE_PLUSARGS[@]}" +verilator+rand+reset+2 +verilator+seed+7 \
     +period_ns=8.6957 > "$log" 2>&1
   status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)

@@ -57,10 +57,17 @@ else
   fail "fft32 build"
 fi
 
-# Whole passes: delay count and the two code modes of each case
-cases=("20 0 2" "20 1 3" "20 3 1")
+# Whole passes at the package's delay count, with the two code modes of each case
+# The tail and the grid read schedule come from the package, so a bench
+# built for another delay count cannot pass.
+if ! delays=$(python3 "$root/tests/num_delays.py" --package "$root/rtl/acq_pkg.sv" --print-count); then
+  echo "FAIL: no NUM_DELAYS in $root/rtl/acq_pkg.sv"
+  exit 1
+fi
+first="channel${delays}_02"
+cases=("0 2" "1 3" "3 1")
 for case in "${cases[@]}"; do
-  read -r delays mode_a mode_b <<< "$case"
+  read -r mode_a mode_b <<< "$case"
   name="channel${delays}_${mode_a}${mode_b}"
   echo "== acq_channel, $delays delays, codes $mode_a and $mode_b"
   python3 "$here/make_vectors.py" channel "$work/$name" --delays "$delays" --modes "$mode_a" "$mode_b" \
@@ -76,19 +83,19 @@ done
 echo "== acq_channel, negative checks"
 bad="$work/channel_bad"
 rm -rf "$bad"
-cp -r "$work/channel20_02" "$bad"
+cp -r "$work/$first" "$bad"
 python3 - "$bad/grid3.hex" <<'END'
 import sys
 lines = open(sys.argv[1]).read().split()
 lines[36] = "%08x" % ((int(lines[36], 16) + 1) & 0xFFFFFFFF)
 open(sys.argv[1], "w").write("\n".join(lines) + "\n")
 END
-if run_bench "$work/channel_bad.log" "$work/build/channel20_02/Vacq_channel_tb" +vectors="$bad" > /dev/null; then
+if run_bench "$work/channel_bad.log" "$work/build/$first/Vacq_channel_tb" +vectors="$bad" > /dev/null; then
   fail "a corrupted expected grid passed"
 else
   echo "corrupted expected grid: failed as it should"
 fi
-if run_bench "$work/channel_late.log" "$work/build/channel20_02/Vacq_channel_tb" +vectors="$work/channel20_02" \
+if run_bench "$work/channel_late.log" "$work/build/$first/Vacq_channel_tb" +vectors="$work/$first" \
     +late_start > /dev/null; then
   fail "a late replay_start passed the bias loop assertion"
 elif grep -q "Assertion failed" "$work/channel_late.log"; then
@@ -113,7 +120,7 @@ else
     esac
   done
   if build mutant --top-module acq_channel_tb "${mutant_rtl[@]}" "$here"/acq_channel_tb.sv; then
-    run_bench "$work/mutant.log" "$work/build/mutant/Vacq_channel_tb" +vectors="$work/channel20_02" > /dev/null
+    run_bench "$work/mutant.log" "$work/build/mutant/Vacq_channel_tb" +vectors="$work/$first" > /dev/null
     if grep -q "Assertion failed in.*carrier_nco" "$work/mutant.log"; then
       echo "skipping phase accumulator: one-cycle assertion fired as it should"
     else

@@ -38,7 +38,7 @@ module clock_switch_routed_tb;
   // sweep records of tests/gen_cases.py, one a channel
   localparam int RECORD_WORDS = 64;
   localparam int RECORD_MAX = 64;
-  localparam int GRID_MAX = 24;
+  localparam int GRID_MAX = 64;
   localparam int NO_GRID = -1;
   localparam int CHANNEL_RECORD [4] = '{0, 20, 21, 22};
 
@@ -410,17 +410,21 @@ module clock_switch_routed_tb;
   // Run
   logic [31:0] data;
 
-  // The ID differs between releases, so the run is told which to expect.
+  // The ID and the case folder differ between releases, so the run is told
+  // which to take.
   logic [31:0] expected_id;
+  string cases;
 
   initial begin
     if (!$value$plusargs("expected_id=%h", expected_id)) fail("no +expected_id given");
-    $readmemh("tests/cases/snapshot_signal.hex", snapshot_signal);
-    $readmemh("tests/cases/profile.hex", profile);
-    $readmemh("tests/cases/sweeps.hex", records);
-    $readmemh("tests/cases/grids.hex", grids);
+    if (!$value$plusargs("cases=%s", cases)) fail("no +cases given");
+    $readmemh({cases, "/snapshot_signal.hex"}, snapshot_signal);
+    $readmemh({cases, "/profile.hex"}, profile);
+    $readmemh({cases, "/sweeps.hex"}, records);
+    $readmemh({cases, "/grids.hex"}, grids);
     void'($value$plusargs("switches=%d", switches));
-    note($sformatf("NUM_DELAYS %0d, hypothesis period %0d cycles, %0d switches", NUM_DELAYS, PASS_PERIOD, switches));
+    note($sformatf("NUM_DELAYS %0d, hypothesis period %0d cycles, %0d switches, cases from %s",
+                   NUM_DELAYS, PASS_PERIOD, switches, cases));
 
     // Release the resets
     #(RESET_NS);

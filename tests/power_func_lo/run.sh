@@ -5,7 +5,12 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
-usage="usage: run.sh SOURCE_TREE TOP_LAYOUT CHANNEL_LAYOUT CHANNEL_VIEWS WORK"
+usage="usage: run.sh [--cases DIR] SOURCE_TREE TOP_LAYOUT CHANNEL_LAYOUT CHANNEL_VIEWS WORK"
+case_options=()
+if [[ ${1:-} == --cases ]]; then
+  case_options=(--cases "${2:?$usage}")
+  shift 2
+fi
 source_tree=${1:?$usage}
 top_layout=${2:?$usage}
 channel_layout=${3:?$usage}
@@ -31,7 +36,7 @@ saif=$work/sim/workload_func_lo.saif
 if [[ ${POWER_REUSE_SAIF:-0} == 1 && -s $saif ]]; then
   echo "power_func_lo: reusing $saif"
 else
-  tests/power_func_lo/run_sim.sh "$source_tree" "$top_netlist" "$channel_netlist" "$work/sim"
+  tests/power_func_lo/run_sim.sh "${case_options[@]}" "$source_tree" "$top_netlist" "$channel_netlist" "$work/sim"
 fi
 
 # Scope of the design in the SAIF

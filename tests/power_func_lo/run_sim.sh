@@ -4,13 +4,19 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-usage="usage: run_sim.sh SOURCE_TREE TOP_NETLIST CHANNEL_NETLIST WORK"
+usage="usage: run_sim.sh [--cases DIR] SOURCE_TREE TOP_NETLIST CHANNEL_NETLIST WORK"
+cases=
+if [[ ${1:-} == --cases ]]; then
+  cases=$(realpath "${2:?$usage}")
+  shift 2
+fi
 source_tree=$(realpath "${1:?$usage}")
 top_netlist=$(realpath "${2:?$usage}")
 channel_netlist=$(realpath "${3:?$usage}")
 work=${4:?$usage}
 threads=${POWER_THREADS:-4}
-for input in "$source_tree/tb/wareham_acq_tb.sv" "$source_tree/rtl/acq_pkg.sv" "$source_tree/tests/cases/sweeps.hex" \
+cases=${cases:-$source_tree/tests/cases}
+for input in "$source_tree/tb/wareham_acq_tb.sv" "$source_tree/rtl/acq_pkg.sv" "$cases/sweeps.hex" \
     "$top_netlist" "$channel_netlist"; do
   if [[ ! -f $input ]]; then
     echo "power_func_lo: FAIL, $input is missing"
@@ -19,6 +25,23 @@ for input in "$source_tree/tb/wareham_acq_tb.sv" "$source_tree/rtl/acq_pkg.sv" "
 done
 mkdir -p "$work"
 work=$(realpath "$work")
+
+# The package, the partition netlist and the cases must have one delay count
+if ! python3 "$root/tests/num_delays.py" --label power_func_lo --package "$source_tree/rtl/acq_pkg.sv" \
+    --netlist "$channel_netlist" --cases "$cases"; then
+  echo "power_func_lo: FAIL, the delay counts differ, nothing simulated"
+  exit 1
+fi
+
+# A bench that cannot move its case folder reads the tree's own
+case_plusargs=()
+if [[ $cases != "$source_tree/tests/cases" ]]; then
+  if ! grep -q '"cases=%s"' "$source_tree/tb/wareham_acq_tb.sv"; then
+    echo "power_func_lo: FAIL, the bench of $source_tree reads only its own tests/cases, not $cases"
+    exit 1
+  fi
+  case_plusargs=("+cases=$cases")
+fi
 
 # Take the SRAM models from the kit's list, and write the standard cells' from their Liberty
 grep -v sg13g2_stdcell "$root/tests/models/kit_cells.f" | envsubst > "$work/kit_cells.f"
@@ -51,7 +74,7 @@ rm -f "$saif" "$window_saif"
 echo "power_func_lo: running the workload, log $log"
 set +e
 "$work/obj/power_func_lo_tb" +test=workload +verilator+rand+reset+2 +verilator+seed+7 \
-  +watchdog_us=10000 +activity="$saif" > "$log" 2>&1
+  +watchdog_us=10000 +activity="$saif" "${case_plusargs[@]}" > "$log" 2>&1
 status=$?
 set -e
 grep -e '^power_func_lo' -e '^FIGURE' -e 'BENCH' "$log" || true

@@ -38,7 +38,7 @@ CONTROL = ("operands_swapped", "rtl/top/handoff_if.sv", FLAG_LINE,
            "replaced <= (waiting & detection) | (replaced & ~restart);", ["replaced_flags"])
 
 
-def run_mutant(source, work, mutant):
+def run_mutant(source, work, cases, mutant):
     name, path, text, faulty, runs = mutant
     copy = os.path.abspath(os.path.join(work, name))
     shutil.rmtree(copy, ignore_errors=True)
@@ -53,7 +53,8 @@ def run_mutant(source, work, mutant):
     log = os.path.abspath(os.path.join(work, name + ".log"))
     env = dict(os.environ, BENCH_BUILD=os.path.abspath(os.path.join(work, name + "_build")))
     with open(log, "w") as handle:
-        result = subprocess.run([os.path.join(copy, "tests", "run_bench.sh"), *runs], cwd=copy, env=env,
+        case_options = ["--cases", cases] if cases else []
+        result = subprocess.run([os.path.join(copy, "tests", "run_bench.sh"), *case_options, *runs], cwd=copy, env=env,
                                 stdout=handle, stderr=subprocess.STDOUT)
     with open(log) as handle:
         failures = [line.strip() for line in handle if "BENCH FAIL" in line]
@@ -70,6 +71,7 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--control", action="store_true", help="add the equivalent rewrite, which must survive")
     parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--cases", help="case folder of the bench runs, inside the copy unless absolute")
     args = parser.parse_args()
 
     mutants = list(MUTANTS) + ([CONTROL] if args.control else [])
@@ -77,7 +79,7 @@ def main():
     print(f"bench_mutants: {len(mutants)} faulty copies of {args.source}, {args.jobs} at a time")
     results = []
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        for name, verdict, detail in pool.map(lambda m: run_mutant(args.source, args.work, m), mutants):
+        for name, verdict, detail in pool.map(lambda m: run_mutant(args.source, args.work, args.cases, m), mutants):
             print(f"bench_mutants: {name}: {verdict}: {detail}", flush=True)
             results.append(verdict)
     caught = results.count("caught")

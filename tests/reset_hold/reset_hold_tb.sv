@@ -498,7 +498,7 @@ module reset_hold_tb;
 
   // fields of a channel's detection word that the test can predict
   function automatic bit word_of(input logic [63:0] word, input int trial, input int c, input logic [31:0] epoch);
-    return word[63:58] == prn_of(trial, c) && word[57:56] == 2'(c) && word[55:51] < 5'(acq_pkg::NUM_DELAYS)
+    return word[63:58] == prn_of(trial, c) && word[57:56] == 2'(c) && int'(word[55:51]) < acq_pkg::NUM_DELAYS
            && word[45:32] == 14'd0 && word[31:0] == epoch;
   endfunction
 

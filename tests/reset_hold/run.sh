@@ -7,14 +7,27 @@ repo=$(cd "$here/../.." && pwd)
 
 # options
 mutants=0
-if [ "${1:-}" = "--mutants" ]; then
-  mutants=1
-  shift
-fi
+cases=
+while [ $# -gt 0 ]; do
+  case $1 in
+    --mutants) mutants=1; shift ;;
+    --cases)
+      if [ $# -lt 2 ]; then
+        echo "reset_hold: FAIL, --cases needs a folder"
+        exit 1
+      fi
+      cases=$2
+      shift 2
+      ;;
+    --*) echo "reset_hold: FAIL, unknown option $1"; exit 1 ;;
+    *) break ;;
+  esac
+done
 if ! source_root=$(cd "${1:-$repo}" 2>/dev/null && pwd); then
   echo "reset_hold: FAIL, no source root ${1:-}"
   exit 1
 fi
+cases=${cases:-$source_root/tests/cases}
 build=${BUILD_DIR:-$repo/build/reset_hold}
 seed=${SEED:-7}
 export PDK_ROOT=${PDK_ROOT:-/opt/pdk}
@@ -45,6 +58,18 @@ if [ ${#rtl[@]} -eq 0 ]; then
   exit 1
 fi
 echo "reset_hold: ${#rtl[@]} RTL files from $source_root, build in $build"
+
+# The package must have the delay count of the cases that the run is for
+package=
+for file in "${rtl[@]}"; do
+  if [ "$(basename "$file")" = acq_pkg.sv ]; then
+    package=$file
+  fi
+done
+if [ -z "$package" ] || ! python3 "$repo/tests/num_delays.py" --label reset_hold --package "$package" --cases "$cases"; then
+  echo "reset_hold: FAIL, the package ${package:-acq_pkg.sv} does not match the cases in $cases"
+  exit 1
+fi
 
 # kit cell and SRAM models, with the PDK path expanded
 mkdir -p "$build"
