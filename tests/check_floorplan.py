@@ -11,6 +11,7 @@ ORIENT_DEF = {"R0": "N", "MY": "FN", "MX": "FS", "R180": "S"}
 MAX_CELL_FREE_CHANNEL_UM = 60.0
 UTILIZATION_TOLERANCE = 0.015
 PLACED_UTILIZATION_CEILING = 0.75
+TOP_ASPECT_RANGE = (1.9, 2.1)
 SRAM_PREFIX = "RM_IHPSG13_"
 SCAN_FLOP_PREFIX = "sg13g2_sdf"
 SPARE_PREFIX = "spare_"
@@ -389,6 +390,16 @@ def check_channel_macros(checker, layout, masters, settings):
                    if not wrong else "; ".join(wrong))
 
 
+def check_top_aspect(checker, layout):
+    width = layout.die[2] - layout.die[0]
+    height = layout.die[3] - layout.die[1]
+    ratio = width / height
+    low, high = TOP_ASPECT_RANGE
+    checker.report("aspect ratio", low <= ratio <= high,
+                   f"{width:.2f} x {height:.2f} um, {ratio:.3f}:1 with the long side east-west, "
+                   f"wanted {low}:1 to {high}:1")
+
+
 def check_top_macros(checker, layout, masters, settings):
     macros = macros_of(layout, masters)
     die = layout.die
@@ -698,6 +709,7 @@ def main():
             check_channel_macros(checker, placed, masters, settings)
             check_channel_pins(checker, placed, settings)
         else:
+            check_top_aspect(checker, placed)
             check_top_macros(checker, placed, masters, settings)
             check_top_pins(checker, placed, settings)
         check_keepouts(checker, placed, masters, settings)
