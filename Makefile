@@ -9,6 +9,7 @@ include eco/profile_span/profile_span.mk
 include eco/low_power/low_power.mk
 include eco/recovery/recovery.mk
 include eco/replaced_flags/replaced_flags.mk
+include eco/wide/wide.mk
 
 CHANNEL_DIR ?= build/acq_channel
 TOP_DIR ?= build/wareham_acq
@@ -26,10 +27,10 @@ CHANNEL_SDC_FILES := $(foreach mode,$(MODES),constraints/acq_channel_$(mode).sdc
 # Last layout of the CI flow
 CHANNEL_CI_LAYOUT := $(CHANNEL_DIR)/scan_stitch.def
 
-.PHONY: tm2-spacing clock-switch-routed own-checks unit-tests reset-xcheck scan-shift flat-timing power-func-lo handoff handoff-1.1 handoff-1.0 ci-model help \
+.PHONY: ci-design-channel-current tm2-spacing clock-switch-routed own-checks unit-tests reset-xcheck scan-shift flat-timing power-func-lo handoff handoff-1.1 handoff-1.0 ci-model help \
 	ci-design-low-power ci-design-top-low-power ci-design-channel-low-power ci-layout-low-power ci-layout-recovery synth-channel synth-top bench equiv-channel early early-channel early-top \
 	check-channel-placed check-floorplan ci ci-design ci-design-top ci-design-channel ci-design-eco ci-design-replaced-flags ci-layout signoff signoff-channel signoff-top \
-	signoff-all release-gds handoff-1.2 handoff-1.3
+	signoff-all release-gds handoff-1.2 handoff-1.3 handoff-1.4 handoff-2.0
 
 help:
 	@echo "synth-channel synth-top bench equiv-channel early ci signoff"
@@ -135,19 +136,43 @@ ci-layout: | build
 	$(MAKE) early
 	$(MAKE) check-floorplan
 
+# Current releases only: release 1.4's top and partition (the release 1.2 copy, which releases 1.3 and 1.4
+# keep) with the 1.3 partition placed, and release 2.0's two levels with its partition placed. The copies
+# of releases 1.0 and 1.1 and the release 1.2 partition's early placement, which these supersede, are
+# checked in make signoff-all, whose sign-off runs include their function checks.
 ci: ci-model | build
-	$(MAKE) -j7 ci-design-top ci-design-channel ci-design-replaced-flags ci-layout ci-design-low-power
+	$(MAKE) --no-print-directory lp-patches rf-patches wide-patches
+	$(MAKE) -j5 ci-design-replaced-flags ci-design-channel-current ci-design-wide ci-layout-wide
 
-# Sign-off of the current release, release 1.4: the release 1.3 partition and the 1.4 top, then the
-# project's own checks on the netlists and parasitics that sign-off exported
-signoff: release-gds signoff-channel-recovery signoff-replaced-flags own-checks-replaced-flags
+ci-design-channel-current: lp-check-patches
+	$(MAKE) lp-patches
+	$(MAKE) ci-design-channel-low-power ci-layout-recovery
 
-# Every release's sign-off: releases 1.0 to 1.3 again, then release 1.4
+# Sign-off of the current release of each line, release 1.4 (the release 1.3 partition and the 1.4 top) and
+# release 2.0 (both levels), then the project's own checks on both current tops. The earlier releases and
+# the derivative are built side by side, and each line's sign-off runs beside the other's on seven cores.
+SIGNOFF_JOBS ?= 7
+
+signoff:
+	$(MAKE) --no-print-directory -j2 release-gds layout-wide
+	$(MAKE) --no-print-directory -j2 signoff-current-1.4 signoff-current-2.0
+	$(MAKE) --no-print-directory -j2 own-checks-replaced-flags own-checks-wide
+
+.PHONY: signoff-current-1.4 signoff-current-2.0
+signoff-current-1.4:
+	$(MAKE) --no-print-directory signoff-channel-recovery SIGNOFF_FLAGS="$(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)"
+	$(MAKE) --no-print-directory signoff-replaced-flags SIGNOFF_FLAGS="$(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)"
+
+signoff-current-2.0:
+	$(MAKE) --no-print-directory signoff-channel-wide SIGNOFF_FLAGS="$(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)"
+	$(MAKE) --no-print-directory signoff-top-wide SIGNOFF_FLAGS="$(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)"
+
+# Every release's sign-off: releases 1.0 to 1.3 again, then releases 1.4 and 2.0
 signoff-all: release-gds signoff-channel signoff-top own-checks signoff-eco own-checks-eco signoff-low-power own-checks-low-power \
-	signoff-recovery own-checks-recovery signoff-replaced-flags own-checks-replaced-flags
+	signoff-recovery own-checks-recovery signoff-replaced-flags own-checks-replaced-flags signoff-wide own-checks-wide
 
-# Releases 1.0 to 1.3 rebuilt from this checkout, against the GDS of their release records
-release-gds: $(CHANNEL_DIR)/final.gds $(TOP_DIR)/final.gds $(ECO_DIR)/final.gds layout-low-power layout-recovery
+# Releases 1.0 to 1.4 rebuilt from this checkout, against the GDS of their release records
+release-gds: $(CHANNEL_DIR)/final.gds $(TOP_DIR)/final.gds $(ECO_DIR)/final.gds layout-low-power layout-recovery rf-layout
 	sha256sum -c runs/release-gds.sha256
 
 own-checks: unit-tests reset-xcheck scan-shift flat-timing tm2-spacing clock-switch-routed
@@ -172,15 +197,18 @@ flat-timing:
 	$(flat_timing)
 
 # Workload power in func_lo, from the netlists and parasitics that sign-off exported.
-# Release 1.1 by default; give another release's sources, sign-off runs and partition views.
+# Release 1.1 by default; give another release's sources, sign-off runs and partition views, and its
+# case folder where the sources' own tests/cases do not hold its cases.
 POWER_SOURCE ?= $(ECO_DIR)/src
 POWER_TOP_SIGNOFF ?= build/signoff/wareham_acq_profile_span
 POWER_CHANNEL_SIGNOFF ?= build/signoff/acq_channel
 POWER_CHANNEL_VIEWS ?= $(CHANNEL_DIR)
 POWER_WORK ?= build/power_func_lo
+POWER_CASES ?=
 
 power-func-lo:
-	tests/power_func_lo/run.sh $(POWER_SOURCE) $(POWER_TOP_SIGNOFF) $(POWER_CHANNEL_SIGNOFF) $(POWER_CHANNEL_VIEWS) $(POWER_WORK)
+	tests/power_func_lo/run.sh $(if $(POWER_CASES),--cases $(POWER_CASES)) $(POWER_SOURCE) $(POWER_TOP_SIGNOFF) \
+	  $(POWER_CHANNEL_SIGNOFF) $(POWER_CHANNEL_VIEWS) $(POWER_WORK)
 
 clock-switch-routed:
 	$(clock_switch_routed)
@@ -233,16 +261,27 @@ define hand_off
 	  $(if $(3),--also $(3))
 endef
 
-# Release 1.4, the top from the replaced-flags ECO with release 1.3's partition; release 1.3, the
-# recovered layout of both levels with spare cells; release 1.2, the gated layout; release 1.1, the top
-# from the profile span ECO's layout; and release 1.0
-handoff: rf-views
+# The current release of each line, each in a folder of its own: release 1.4, the top from the
+# replaced-flags ECO with release 1.3's partition, and release 2.0, the 32-delay derivative
+handoff: handoff-1.4 handoff-2.0
+
+handoff-1.4: HANDOFF_DIR := build/handoff/release-1.4
+handoff-1.4: rf-views
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)/acq_channel $(HANDOFF_DIR)/wareham_acq
 	cp $(REC_CHANNEL_DIR)/spare_cells.csv $(HANDOFF_DIR)/acq_channel/acq_channel_spare_cells.csv
 	cp $(RF_TOP_DIR)/spare_cells.csv $(HANDOFF_DIR)/wareham_acq/wareham_acq_spare_cells.csv
 	$(call hand_off,acq_channel,$(REC_CHANNEL_DIR),build/signoff/wareham_acq_replaced_flags/report.json,acq_channel_recovery)
 	$(call hand_off,wareham_acq,$(RF_TOP_DIR),,wareham_acq_replaced_flags)
+
+handoff-2.0: HANDOFF_DIR := build/handoff/release-2.0
+handoff-2.0: layout-wide
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/acq_channel $(HANDOFF_DIR)/wareham_acq
+	cp $(WIDE_CHANNEL_DIR)/spare_cells.csv $(HANDOFF_DIR)/acq_channel/acq_channel_spare_cells.csv
+	cp $(WIDE_TOP_DIR)/spare_cells.csv $(HANDOFF_DIR)/wareham_acq/wareham_acq_spare_cells.csv
+	$(call hand_off,acq_channel,$(WIDE_CHANNEL_DIR),build/signoff/wareham_acq_wide/report.json,acq_channel_wide)
+	$(call hand_off,wareham_acq,$(WIDE_TOP_DIR),,wareham_acq_wide)
 
 handoff-1.3: HANDOFF_DIR := build/handoff-1.3
 handoff-1.3: layout-recovery

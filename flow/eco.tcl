@@ -3,7 +3,17 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set mode $::env(MODE)
-load_stage $::env(ECO_INPUT) {slow fast}
+
+# Read the constraints after the routed parasitics where the release asks for it, so that the port
+# budgets take their reference register from the routed tree, as sign-off does
+if {[info exists eco_constraints_after_parasitics] && $eco_constraints_after_parasitics} {
+  read_views {slow fast}
+  read_db $build_dir/$::env(ECO_INPUT).odb
+  read_signoff_parasitics $build_dir/reports/eco_$mode {slow fast}
+  read_timing_setup $::env(ECO_INPUT)
+} else {
+  load_stage $::env(ECO_INPUT) {slow fast}
+}
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set report [open $build_dir/reports/eco_$mode.rpt w]

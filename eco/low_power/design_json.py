@@ -10,6 +10,7 @@ def main():
     parser.add_argument("design", help="design file inside the patched copy")
     parser.add_argument("--prefix", required=True, help="folder of the copy, from the project root")
     parser.add_argument("--runs-from", help="design file whose bench runs this one takes, from the project root")
+    parser.add_argument("--cases", help="case folder of the bench runs (default: the copy's tests/cases)")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -29,7 +30,7 @@ def main():
         with open(args.runs_from) as handle:
             bench["plusargs"] = json.load(handle)["bench"]["plusargs"]
     else:
-        cases = prefix + "tests/cases"
+        cases = args.cases or prefix + "tests/cases"
         bench["plusargs"] = [entry + " +cases=" + cases for entry in bench["plusargs"]]
     if not bench["plusargs"]:
         raise SystemExit("design_json: no bench runs")
