@@ -123,11 +123,11 @@ add_placement_blockage [expr {$profile_x - $halo_side}] [expr {$profile_y - $hal
 add_placement_blockage $profile_x [expr {$profile_y - $halo_pin_row - $hold_strip_depth}] \
   [expr {$profile_x + $profile_width}] [expr {$profile_y - $halo_pin_row}] $hold_strip_density
 
-# Cap the placement density in the vertical channels, where a release asks for it, so that the logic
-# whose wires spread into the band is placed in the band
-if {[info exists vertical_channel_density]} {
-  add_placement_blockage $channel_width 0 [expr {$channel_width + $gap}] $band_bottom $vertical_channel_density
-  add_placement_blockage $channel_width $band_top [expr {$channel_width + $gap}] $height $vertical_channel_density
+# Cap the placement density in the vertical channel north of the band, where a release asks for it, so
+# that the logic whose wires spread into the band is placed in the band. The south channel holds the
+# front end's fence.
+if {[info exists north_channel_density]} {
+  add_placement_blockage $channel_width $band_top [expr {$channel_width + $gap}] $height $north_channel_density
 }
 
 cut_rows

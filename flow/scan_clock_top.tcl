@@ -58,6 +58,16 @@ dict for {index group} $groups {
   }
 }
 note_figure $report "scan clock: [dict size $groups] groups of loads, $repeaters repeaters"
+
+# Drive the chains from one strong buffer at the port, where a release asks for it, so that the port
+# itself sees one short wire
+if {[info exists scan_clock_port_buffer]} {
+  set loads [lmap iterm [[$port getNet] getITerms] {pin_name $iterm}]
+  set point [list [ord::dbu_to_microns $source_x] [expr {[ord::dbu_to_microns $source_y] + 10.0}]]
+  insert_buffer -buffer_cell $scan_clock_port_buffer -load_pins $loads -location $point \
+    -buffer_name scan_clock_port_buffer -net_name scan_clock_port
+  note_figure $report "scan clock port buffer $scan_clock_port_buffer for [llength $loads] loads"
+}
 estimate_parasitics -placement
 
 # Test mux that a register clock pin hangs from, through buffers and clock gates

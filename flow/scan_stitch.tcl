@@ -555,6 +555,21 @@ if {![info exists scan_order_by_branch]} {
               lappend rest [lindex $entry 1]
             }
           }
+          # Give the western part a unit that can end its chain, the next one east, where it has none
+          set endable 0
+          foreach unit $taken {
+            if {[unit_can_end $unit]} {
+              set endable 1
+              break
+            }
+          }
+          if {!$lead && !$endable} {
+            set index [lsearch -exact [lmap unit $rest {unit_can_end $unit}] 1]
+            if {$index >= 0} {
+              lappend taken [lindex $rest $index]
+              set rest [lreplace $rest $index $index]
+            }
+          }
           lappend current [list $branch $taken $lead]
           incr position [llength [concat {*}$taken]]
           lappend pieces_of $current

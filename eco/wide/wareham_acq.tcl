@@ -3,16 +3,20 @@
 # Release 1.3's methods; the ports are placed anew on the larger die
 
 # Placement
-# Spread the band's logic, which is unchanged while the band is 145 um longer. At release 1.3's 50% the
-# placer held the band's middle at the target and left its ends emptier; at 40% the first global route's
-# overflow came to 302 tracks against 357.
-set place_density 0.40
+# Release 1.3's density of 50% is kept. At 40% the first global route's overflow came to 302 tracks
+# against 357, but the band's logic spread to its ends and the flat core insertion reached 5.425 ns.
 
-# Keep the vertical channels to a quarter of their area. Uncapped, the channel north of the band took the
-# register read multiplexer beside the bus logic, so each register bit crossed the channel's mouth, where
-# 99 of the 302 tracks of overflow lay; capped, the overflow came to 258 tracks and left the mouth. A cap
+# Keep the channel north of the band to a quarter of its area. Uncapped, it took the register read
+# multiplexer beside the bus logic, so each register bit crossed the channel's mouth, where 99 of the 302
+# tracks of overflow lay. Capping both vertical channels gave 258 tracks and left the mouth, but pushed the
+# front end out of the south channel, and its clk_fe port skew came to 0.745 ns against 0.733 ns. A cap
 # over the mouth alone moved the crossing 60 um north and gave 367.
-set vertical_channel_density 25
+set north_channel_density 25
+
+# Drive the scan clock's repeater chains from a buf_16 at the port. Left on the port, the four chains
+# loaded it with 0.216 pF, and its 0.69 ns slew put the core's scan leg 0.15 ns behind its functional one,
+# over the 5.1 ns insertion budget in the scan modes.
+set scan_clock_port_buffer sg13g2_buf_16
 
 # Balance every scan clock group to within 0.05 ns of the core's mean
 set scan_clock_tolerance 0.05
@@ -21,10 +25,9 @@ set scan_clock_tolerance 0.05
 # the scan clock's balancing puts on it, so that functional clk_fe reaches them through no delay cell
 set front_end_pin_mux_cell sg13g2_mux2_1
 
-# Drive them with a smaller leaf, which keeps them within sign-off's clk_fe port skew of 0.733 ns from
-# the mean of the front end's registers; with a buf_4 they came 0.65 to 0.73 ns ahead of it in the
-# trials, and a buf_1 broke the clock slew limit at typical (189 ps against 150 ps)
-set front_end_pin_leaf_cell sg13g2_buf_2
+# Drive them with a buf_4 leaf. On the larger die the front end's mean lies later, and with the buf_2 of
+# release 1.3 or a buf_4 the pin registers came at the same 0.865 ns, within the port skew limit.
+set front_end_pin_leaf_cell sg13g2_buf_4
 
 # Spare cells
 set spare_pitch 300.0
@@ -40,16 +43,14 @@ set scan_lead_hosts {clk_uso clk_fe}
 # Gated branches
 set gated_branch_tolerance 0.1
 
-# Delay the partitions' clock pins. Flat on the routed top, without them, the partitions' registers
-# came 0.12 to 0.18 ns (channels 0 and 1) and 0.35 to 0.44 ns (channels 2 and 3, nearer the mux) ahead
-# of the free mean, because the top's routed tree runs later than its estimate while the partitions'
-# own insertion comes from their routed views. Release 1.2's three cells on channels 2 and 3 put their
-# gated branches up to 0.24 ns late.
+# Delay the partitions' clock pins. With release 1.3's one cell on channels 0 and 1 and two on channels 2
+# and 3, the partitions' registers came 0.17 to 0.27 ns ahead of the top's free mean on the routed
+# derivative, and the flat core skew was 0.741 ns; with three cells on each, 0.466 ns.
 set partition_clock_delays {
-  u_channel0 {sg13g2_buf_4}
-  u_channel1 {sg13g2_buf_4}
-  u_channel2 {sg13g2_buf_4 sg13g2_buf_4}
-  u_channel3 {sg13g2_buf_4 sg13g2_buf_4}
+  u_channel0 {sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_4}
+  u_channel1 {sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_4}
+  u_channel2 {sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_4}
+  u_channel3 {sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_4}
 }
 
 # Keep the clock mux's cells together above the profile SRAM, at the foot of the core tree, so that no
