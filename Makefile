@@ -111,7 +111,7 @@ ci-design-top-low-power: | build
 	signoff run signoff/wareham_acq_low_power.toml -j 4 --only $(CI_CHECKS) --out build/signoff/ci-wareham_acq_low_power
 
 ci-design-channel-low-power: | build
-	signoff run signoff/acq_channel_low_power.toml -j 4 --only $(CI_CHECKS) --out build/signoff/ci-acq_channel_low_power
+	signoff run signoff/acq_channel_low_power.toml -j $(CI_JOBS_1.4_CHANNEL) --only $(CI_CHECKS) --out build/signoff/ci-acq_channel_low_power
 
 ci-layout-low-power: lp-patches
 	$(MAKE) early-channel-low-power
@@ -124,7 +124,7 @@ ci-layout-recovery: lp-patches
 # function checks, which release 1.4 supersedes, run in make signoff-all with that release's sign-off.
 ci-design-replaced-flags: rf-check-patches eco-check-patches
 	$(MAKE) rf-patches
-	signoff run signoff/wareham_acq_replaced_flags.toml -j 4 --only $(CI_CHECKS) --out build/signoff/ci-wareham_acq_replaced_flags
+	signoff run signoff/wareham_acq_replaced_flags.toml -j $(CI_JOBS_1.4_TOP) --only $(CI_CHECKS) --out build/signoff/ci-wareham_acq_replaced_flags
 
 ci-model:
 	python3 model/check_model.py
@@ -140,9 +140,15 @@ ci-layout: | build
 # keep) with the 1.3 partition placed, and release 2.0's two levels with its partition placed. The copies
 # of releases 1.0 and 1.1 and the release 1.2 partition's early placement, which these supersede, are
 # checked in make signoff-all, whose sign-off runs include their function checks.
+# Cores of each function check run; the derivative's top has the most mutants to run
+CI_JOBS_1.4_TOP ?= 3
+CI_JOBS_1.4_CHANNEL ?= 2
+CI_JOBS_2.0_TOP ?= 5
+CI_JOBS_2.0_CHANNEL ?= 3
+
 ci: ci-model | build
 	$(MAKE) --no-print-directory lp-patches rf-patches wide-patches
-	$(MAKE) -j5 ci-design-replaced-flags ci-design-channel-current ci-design-wide ci-layout-wide
+	$(MAKE) -j6 ci-design-replaced-flags ci-design-channel-current ci-design-wide-top ci-design-wide-channel ci-layout-wide
 
 ci-design-channel-current: lp-check-patches
 	$(MAKE) lp-patches

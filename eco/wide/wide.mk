@@ -71,11 +71,17 @@ early-channel-wide: global-place-channel-wide
 
 # What CI runs of release 2.0: the patches apply cleanly, the cases are the generator's, then the function
 # checks of both levels; and the partition placed, checked early and against its floorplan
-.PHONY: ci-design-wide ci-layout-wide
-ci-design-wide: wide-check-patches
+.PHONY: ci-design-wide ci-design-wide-top ci-design-wide-channel ci-layout-wide wide-ci-sources
+ci-design-wide: ci-design-wide-top ci-design-wide-channel
+
+wide-ci-sources: wide-check-patches
 	$(MAKE) --no-print-directory wide-patches wide-cases-check
-	signoff run signoff/wareham_acq_wide.toml -j 4 --only $(CI_CHECKS) --out build/signoff/ci-wareham_acq_wide
-	signoff run signoff/acq_channel_wide.toml -j 4 --only $(CI_CHECKS) --out build/signoff/ci-acq_channel_wide
+
+ci-design-wide-top: wide-ci-sources
+	signoff run signoff/wareham_acq_wide.toml -j $(CI_JOBS_2.0_TOP) --only $(CI_CHECKS) --out build/signoff/ci-wareham_acq_wide
+
+ci-design-wide-channel: wide-ci-sources
+	signoff run signoff/acq_channel_wide.toml -j $(CI_JOBS_2.0_CHANNEL) --only $(CI_CHECKS) --out build/signoff/ci-acq_channel_wide
 
 ci-layout-wide: early-channel-wide
 	python3 tests/check_floorplan.py acq_channel --build $(WIDE_DIR) --def $(WIDE_CHANNEL_DIR)/scan_stitch.def
