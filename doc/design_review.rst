@@ -7,7 +7,9 @@ plan added cases R2-1 to R2-6, the review of the profile span change
 after release 1.0 added DR-17 to DR-22, and the review of the activity
 clock gating of release 1.2 added DR-23 to DR-27, the review of the
 area and routability recovery of release 1.3 added DR-28 to DR-32, and the
-review of the replaced-detection flags of release 1.4 added DR-33 to DR-39.
+review of the replaced-detection flags of release 1.4 added DR-33 to DR-39,
+and the review of the 32-delay derivative of release 2.0 added DR-40 to
+DR-44.
 Each row gives the failing case,
 its severity, the fix, and the test or run that covers it. Bench runs are
 named by their plusargs (``test=...``) in ``tb/wareham_acq_tb.sv`` and
@@ -642,3 +644,95 @@ their results, since none of them had run when the rows were written.
        ``rst_n`` (flags cleared), ``hresetn`` and the front-end soft reset
        (flags kept), ``trk_rst_n`` (queue emptied, no flag, waiting words
        and flags kept)
+
+32-delay derivative
+-------------------
+
+Release 2.0 searches 32 delays in every channel instead of 20, with the ID
+0x5741_0200, and lays out both levels anew at a larger outline
+(specification, "Release 2.0: 32 delays"). Its plan was reviewed against
+the requirements, the derivative's locked limits and the landed release
+1.4 project in the same way, which found two serious and three minor
+faults. Worked through by hand at 32 delays, the RTL's schedule held. The
+last dump write of a block lands one cycle before the block's read starts,
+the grid's read-modify-write takes 1,024 cycles, the tail is 1,085 cycles,
+and address 511, the 10-bit read count and the 5-bit delay fit. The rows
+name the checks and not their results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-40
+     - ``tests/reset_hold`` takes a handoff word only if
+       ``word[55:51] < 5'(acq_pkg::NUM_DELAYS)``. At 32 delays the cast
+       gives 0, so no correct word passes the compare, and all eight
+       trials report that tracking did not take the word.
+     - serious
+     - The delay field is compared with ``NUM_DELAYS`` as an integer. No
+       other bench or test casts a package constant to a sized type.
+     - ``tests/reset_hold`` on the derivative
+       (``make reset-hold-wide``) and on release 1.4
+       (``make reset-hold-replaced-flags``)
+   * - DR-41
+     - The routed clock switch hook compiles the checkout's ``acq_pkg``
+       (20 delays) and reads the release cases by fixed name. On the
+       32-delay netlists it compares grid entries 0 to 639 and never reads
+       grid words 320 to 511, so a netlist that loses every grid write
+       above word 319 passes the exit criterion. The case generator also
+       reads the checkout's package and writes fixed names, so it cannot
+       write the derivative's cases without overwriting the locked ones.
+     - serious
+     - The hook and the case generator take the source tree and the case
+       folder as arguments, and the derivative's cases are kept in
+       ``tests/cases/wide``. ``tests/num_delays.py`` makes each bench fail
+       when the ``NUM_DELAYS`` that it compiles differs from the
+       netlist's or the cases'.
+     - the routed clock switch simulation of the release 2.0 top
+       (``make clock-switch-routed-wide``); the same run with the release
+       cases, which must fail
+       (``make clock-switch-routed-wide-release-cases``); every bench's
+       guard on inputs of the other delay count, each of which must fail
+       (``make wide-guards-bad``)
+   * - DR-42
+     - Release 1.3's modules (release 1.2's figures, since release 1.3
+       changed only the layout) scaled by 32/20 give 9.685 mW for the
+       partition and 56.42 mW for the block, not the plan's 9.4 and
+       55.3 mW. Its goals of 9.9 and 58.0 mW were then only 2 to 3% over
+       the estimate, and the recorder's repair buffers, which grow with
+       the die width (about 0.35 mW), were left out.
+     - minor
+     - Goals of 10.2 mW for the partition and 59.6 mW for the block, each
+       the estimate with the repair buffers plus 5%, derived in the
+       specification.
+     - sign-off's power goals in ``signoff/acq_channel_wide.toml`` and
+       ``signoff/wareham_acq_wide.toml``
+   * - DR-43
+     - The partition's floorplan script keeps its 2.75:1 shape, which
+       gives about 1,777 x 646 um and a top of about 3,705 x 1,830 um
+       (2.03:1). The plan's example kept the release height instead
+       (3,860 x 1,777 um, 2.17:1). A partition at the 1.2e6 um2 ceiling
+       at that height would make the top 2.26:1, and no check measured
+       the ratio.
+     - minor
+     - The plan states the script's shape and derives the top's die-area
+       ceiling (7.10e6 um2) from it. The floorplan check holds the top's
+       aspect ratio between 1.9:1 and 2.1:1.
+     - ``tests/check_floorplan.py``, which reports the top's ratio, on the
+       release 2.0 layouts (``make floorplan-wide``) and on the top's
+       placement with the die stretched east-west by 10%, which must fail
+       on the ratio (``make floorplan-wide-stretched``)
+   * - DR-44
+     - The requirements' estimate of 16,000 cells was made for the planned
+       32 delays, and the derivative's partition comes to about 20,200
+       cells after synthesis, under the release ceiling of 32,000. The
+       raised ceiling of 38,800 would pass a partition grown by mistake to
+       35,000.
+     - minor
+     - The derivative keeps the ceiling of 32,000 cells.
+     - sign-off's size check on ``acq_channel_wide``

@@ -6,14 +6,19 @@ Wareham-ACQ (`wareham_acq`) and of its search-channel partition
 (`acq_channel`). You can build a testbench or a reference model from it
 alone. All numbers are exact unless they are marked as typical.
 
-It covers releases 1.0 to 1.4. Releases 1.0 and 1.1 differ only in
-the range of PROFILE_SHIFT that the profile interpolation uses, and in what
-follows from it (Bias search). Release 1.2 adds clock gating and release
+It covers releases 1.0 to 1.4 and release 2.0. Releases 1.0 and 1.1
+differ only in the range of PROFILE_SHIFT that the profile interpolation
+uses, and in what follows from it (Bias search). Release 1.2 adds clock gating and release
 1.3 is a new layout. Neither changes what is seen at the ports or
 registers, so every statement about release 1.1 also holds for releases 1.2
 and 1.3. Release 1.4 adds a replaced-detection flag for each channel to
 HANDOFF_STATUS and changes the ID value (Core registers). Everything else
 holds for release 1.4 as for release 1.3.
+
+Release 2.0 is a derivative of release 1.4 in which every channel searches
+32 delays instead of 20. It changes the delay count and the figures that
+follow from it (Delay count), and the ID value. Every statement about
+release 1.4 also holds for release 2.0.
 
 Conventions
 -----------
@@ -183,6 +188,51 @@ correlator sums are
 
 Each lies in -2,304 to +2,304 and needs 13 bits.
 
+Delay count
+~~~~~~~~~~~
+
+NUM_DELAYS is a constant of `acq_pkg`, and the figures below depend on
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Releases 1.0 to 1.4
+     - Release 2.0
+   * - NUM_DELAYS, delays d
+     - 20, d = 0 to 19
+     - 32, d = 0 to 31
+   * - delay window, half a chip a delay
+     - 10 chips
+     - 16 chips
+   * - CHANNEL_TAIL_CYCLES = 61 + 32 NUM_DELAYS (Pass timing)
+     - 701
+     - 1,085
+   * - hypothesis period in core cycles (Pass timing)
+     - 33,473
+     - 33,857
+   * - grid words written by a pass (Magnitude and grid)
+     - 320, addresses 0 to 319
+     - 512, every address from 0 to 511
+   * - ping-pong words written per block, two delays a word
+     - 320, address 16 s + p for segment s (0 to 31) and pair p (0 to 9)
+     - 512, every address
+   * - ping-pong writes at each segment end
+     - 10
+     - 16
+
+The last two rows are accesses to the partition's own SRAMs and are not
+seen at its ports.
+
+The delay fields are 5 bits wide in every release: `peak_delay`, bits
+[55:51] of the handoff word, BEST_INFO[12:8] and GRID_READ[9:5]. A peak, a
+handoff word and BEST_INFO carry a delay from 0 to NUM_DELAYS - 1. In
+releases 1.0 to 1.4 no pass writes the grid entries of delays 20 to 31, so
+a read of them, through GRID_READ or the grid window, returns a value that
+is not defined.
+
 Doppler transform
 ~~~~~~~~~~~~~~~~~
 
@@ -323,7 +373,9 @@ G+6   first phase accumulate with the new word
 
 The hypothesis period, from one `replay_start` to the next, is
 32,772 + CHANNEL_TAIL_CYCLES core cycles. CHANNEL_TAIL_CYCLES and
-GRID_READ_LATENCY are constants of `acq_pkg`.
+GRID_READ_LATENCY are constants of `acq_pkg`. GRID_READ_LATENCY is 4 in
+every release, and CHANNEL_TAIL_CYCLES and the period of each release are
+given in Delay count.
 
 Top-level ports
 ---------------
@@ -507,8 +559,9 @@ ERROR response.
 ======  ===============  ====  ==============================================
 offset  name             type  bits
 ======  ===============  ====  ==============================================
-0x000   ID               RO    0x5741_0101 in release 1.4, 0x5741_0100 in
-                               releases 1.0 to 1.3
+0x000   ID               RO    0x5741_0200 in release 2.0, 0x5741_0101 in
+                               release 1.4, 0x5741_0100 in releases 1.0
+                               to 1.3
 0x004   CONTROL          RW    [0] clock select (0 clk_sys, 1 clk_uso);
                                [5:4] decimation (0: 2, 1: 8, 2: 20; 3 as 2)
 0x008   COMMAND          WO    [0] capture, [1] replay start, [2] replay stop

@@ -84,6 +84,18 @@ The change's budgets are held against release 1.3 at the top:
      - 43.911 mW
      - 47.4 mW
 
+Sign-off's size check counts 17,573 logic cells at the release 1.4 top
+against 17,514 at release 1.3, 59 more, although the ECO uses only 40
+spare cells. The size check counts the synthesis netlist of the patched
+RTL, which is synthesized anew as the reference for equivalence, and not
+the ECO layout, which adds no cell. Between the two syntheses the flops
+rose by 4, the four flags. The other 55 are a different mapping of the
+whole top by the new synthesis run, for example 102 more `inv_1` and 67
+fewer `nand2_1`. So the 59 are not cells of the layout. In the layout the
+flag logic is the 40 spare cells, while synthesis maps the same function
+into more, and different, cells. The run record "Release run of release
+1.4" lists the cell types (section "Cell count").
+
 What stays open
 ---------------
 

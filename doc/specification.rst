@@ -56,6 +56,12 @@ partition is release 1.3's. The RTL change is the patch
 is `signoff/wareham_acq_replaced_flags.toml`. Make still rebuilds releases
 1.0 to 1.3 as they were.
 
+Release 2.0 is a derivative of release 1.4 for a chip with room for a
+larger block. Every channel searches 32 delays, a window of 16 chips, and
+both levels are laid out anew at a larger outline ("Release 2.0: 32
+delays"). The 1.x line stays the 20-delay part, and make still rebuilds
+releases 1.0 to 1.4 as they were.
+
 What you see at the ports and registers, and the exact computation of the
 grid, are in the interface document (`doc/interface.rst`). This document
 gives the structure, clocking, floorplan and budgets.
@@ -900,6 +906,131 @@ insertion and mux phases in every mode, TopMetal2 spacing, the floorplan
 check, the clock switch on the routed netlist with the release 1.4 ID, and
 the reset hold cases. The timing budgets of the change are in "Targets".
 
+Release 2.0: 32 delays
+----------------------
+
+Rising occultations start in the lower troposphere with no earlier lock,
+and there the open-loop model's delay is least certain. Releases 1.0 to 1.4
+search 20 delays, the accepted value nearest the planned 16,000 cells
+("Partition"). Release 2.0 searches 32, the 16-chip window of the first
+plan, for a chip with room for a larger block. Function, clocks,
+modes, pins, the register map apart from ID and every target of the
+requirements are those of release 1.4.
+
+Logic
+~~~~~
+
+The sources are release 1.4's with one more change, which sets
+`NUM_DELAYS` to 32 in `acq_pkg` and the ID to 0x5741_0200. Every unit is
+written for any delay count from 20 to 32, but some paths are reached only
+at 32: the last address (511) of the ping-pong and grid SRAMs, delay 31 on
+`peak_delay` and in the handoff word, a block's FFT stream of 1,024 points
+that fills the whole grid pass, and the tail count with which
+`snapshot_ctrl` starts the next pass in step with the bias loop. The bench
+of release 2.0 reads cases that the model writes at 32 delays, expects the
+new ID and adds a detection at delay 31 and at the last Doppler bin. The
+interface document ("Delay count") gives the tail and the hypothesis
+period, which stays 143 core cycles under the limit of 34,000.
+
+The gate windows of "Partition gates" follow from READS = 1,024 and
+PAIRS = 16. The buffer gate opens for 17 edges at each segment end and for
+1,026 at each block read, the FFT gate for 1,059 edges a block and the grid
+gate for 1,028.
+
+Size and outline
+~~~~~~~~~~~~~~~~
+
+Each added delay costs about 221 cells (54 registers and 167 other cells),
+so twelve more bring the partition to about 19,600 cells counted as in
+"Sizes" (about 20,200 with buffers and tie cells). The requirements' estimate
+of 16,000 cells was made for the planned 32 delays, so the partition keeps
+its ceiling of 32,000. The top's own logic is release 1.4's apart from the
+ID.
+
+.. measured: partition cells of release 2.0, sign-off's size check
+
+Both outlines follow from the partition's standard-cell area at the 53%
+starting utilization.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Level
+     - Outline, planned
+     - Derivation
+   * - `acq_channel`
+     - about 1,777 x 646 um, 1.15e6 um2
+     - about 302,000 um2 of standard cells at 20 delays and 50,000 for the
+       twelve added delays, at 53% starting utilization (standard cells
+       over the core area outside the SRAMs and their halos), in the
+       floorplan script's 2.75:1 shape
+   * - `wareham_acq`
+     - about 3,705 x 1,830 um, 6.78e6 um2, 2.03:1
+     - two partitions and the 150 um channel wide, two partitions and the
+       537 um band high
+
+.. measured: die of both levels, from the floorplan check
+
+The floorplan check holds the top between 1.9:1 and 2.1:1, with the long
+side east-west. The partition keeps the structure of "Floorplan". Its
+ports stay on the band-facing edge near the die's centre line, the
+ping-pong SRAMs along the outer edge and the grid SRAM at the outer end of
+the band-facing edge. The correlator bank grows by 60% and stays at the
+replay corner, so `replay_sample` fans out to 32 correlators and is
+buffered inside the partition. The band grows east-west with the
+partitions and keeps its logic, so it is less dense than in release 1.4,
+and the recorder bus, the handoff queue and the `clk_trk` tree run across
+the wider die.
+
+The die-area ceilings of the release 2.0 sign-off configurations come from
+these estimates. The partition's, 1.20e6 um2, is about 4% over its
+estimate. The top's, 7.10e6 um2, is what four partitions at that ceiling in
+the 2.75:1 shape give with the channels and the band, plus 1%. The outline
+itself is set by the starting utilization.
+
+Clock trees and loops
+~~~~~~~~~~~~~~~~~~~~~
+
+The main risks are the clock trees and the loops that cross the larger
+block. Flat core insertion in release 1.4 is 4.715 ns (func_lo) against
+5.1 ns, so the partition's tree is built to the release partition's
+insertion delay and the top trunk takes up the longer distance. Skew stays
+within 0.7 ns, the bias loop within 7 core cycles, and the recorder bus
+keeps its two stages at 100 MHz across the wider die.
+
+Power goals
+~~~~~~~~~~~
+
+The workload power goals are 10.2 mW for the partition and 59.6 mW for the
+block, each the estimate below plus 5%. Release 1.3's partition takes
+6.551 mW, and its modules keep release 1.2's figures, since release 1.3
+changed only the layout. The correlator bank (3.210 mW), `fft32` (0.468 mW),
+`grid_accum` (0.077 mW) and the partition's clock network (1.468 mW) work
+on every delay, so they are scaled by 32/20. That adds 3.134 mW and gives
+9.685 mW for the partition. The block is release 1.3's 43.885 mW plus four
+times 3.134 mW and about 0.35 mW for the recorder's repair buffers, which
+grow with the die width, so 56.8 mW.
+
+.. measured: workload power of both levels, func_hi typical
+
+Checks
+~~~~~~
+
+Both levels are laid out with the methods of release 1.3: chains ordered
+by clock branch with lockup latches, gated branches balanced against the
+free ones, the front end's pin registers on their own test mux, and spare
+cells at the release 1.3 pitch. `make signoff` signs off release 1.4 and
+release 2.0, each at both levels, and runs the project's own checks on both
+tops. On release 2.0 these are the unit tests with the bias loop and phase
+accumulator assertions, scan shift through every chain, the four-state
+reset check, flat timing with skew, insertion and mux phases,
+TopMetal2 spacing, the floorplan check of both levels, the routed clock
+switch with the 2.0 ID and the 32-delay grids, and the reset hold cases.
+Every check that compiles `acq_pkg` or reads the cases takes the source
+tree and the case folder, and fails when its delay count differs from the
+netlist's or the cases' (design review, "32-delay derivative").
+
 Power
 -----
 
@@ -1345,6 +1476,17 @@ the project's own checks measure the rest.
      - die area at most 6,400,000 um2. The die is now 3,560.16 x 1,776.60
        um (6,324,980 um2).
      - sign-off goal
+   * - outline of `acq_channel`, release 2.0
+     - die area at most 1,200,000 um2 ("Release 2.0: 32 delays")
+     - sign-off goal
+   * - outline of `wareham_acq`, release 2.0
+     - die area at most 7,100,000 um2, aspect ratio 1.9:1 to 2.1:1 with the
+       long side east-west ("Release 2.0: 32 delays")
+     - sign-off goal, floorplan check
+   * - workload power at func_hi, typical corner, release 2.0
+     - 10.2 mW for one partition, 59.6 mW for the whole block ("Release
+       2.0: 32 delays")
+     - sign-off goal of the release 2.0 configurations
 
 The outlines joined the limits at RTL freeze (run record "RTL freeze"). The
 partition's die is the one that the 53% starting utilization gives for the

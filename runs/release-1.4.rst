@@ -67,10 +67,49 @@ RTL coverage lines / br. (%)   100 / 100      99.6 / 99.1    99.6 / 99.1
 DRC / LVS                      clean / clean  clean / clean  clean / clean
 =============================  =============  =============  =============
 
-Logic cells are sign-off's count of the final netlist; it counts 59 more
-at the 1.4 top than at the 1.3 top, with the same cells placed, the 40
-used spare cells among them. The power goal was 47.4 mW; the block's figure
-counts its four partitions.
+Logic cells are the count of sign-off's size check, and placed cells and
+cell area come from the layout. The power goal was 47.4 mW; the block's
+figure counts its four partitions.
+
+Cell count
+----------
+
+The size check counts 59 more logic cells at the 1.4 top than at 1.3,
+while the ECO uses 40 spare cells and adds none. The two figures count
+different netlists. The size check counts the synthesis netlist of each
+configuration's RTL, and for release 1.4 that is the patched RTL,
+synthesized anew as the reference for the equivalence check. It does not
+count the ECO layout. The two synthesis reports of this run differ as
+follows, buffers and tie cells left out as the size check leaves them out:
+
+==================================  ==========  ==========  ======
+cell (``sg13g2_``)                  1.3         1.4         change
+==================================  ==========  ==========  ======
+``dfrbpq_1`` and ``dfrbpq_2``       4,737       4,741       +4
+``inv_1``                           3,032       3,134       +102
+``a22oi_1``                         3,543       3,590       +47
+``xor2_1``                          210         239         +29
+``nor2b_1``                         240         264         +24
+``nand3_1``                         194         213         +19
+``a21o_1``                          278         296         +18
+``nand3b_1``                        7           21          +14
+``nand2_1``                         1,512       1,445       -67
+``o21ai_1``                         1,253       1,209       -44
+``xnor2_1``                         327         296         -31
+``or2_1``                           182         155         -27
+``a221oi_1``                        183         157         -26
+``nand4_1``                         143         121         -22
+``and2_1``                          216         196         -20
+other logic cells                   1,457       1,496       +39
+logic cells                         17,514      17,573      +59
+==================================  ==========  ==========  ======
+
+The four flops are the four flags. The other 55 cells are the net change
+of a different mapping of the whole top by the new synthesis run
+(``buf_2``, which is not counted, fell by 94). The 59 are therefore not
+cells of the layout. In the layout the flag logic is the 40 spare cells,
+and synthesis maps the same function, with the rest of the top, into more
+and different cells.
 
 Own checks
 ----------
