@@ -160,18 +160,32 @@ ci-design-channel-current: lp-check-patches
 SIGNOFF_JOBS ?= 7
 
 signoff:
-	$(MAKE) --no-print-directory -j2 release-gds layout-wide
+	$(MAKE) --no-print-directory -j2 layouts-1.x layouts-2.0
 	$(MAKE) --no-print-directory -j2 signoff-current-1.4 signoff-current-2.0
-	$(MAKE) --no-print-directory -j2 own-checks-replaced-flags own-checks-wide
+	$(MAKE) --no-print-directory -j2 own-checks-current-1.4 own-checks-current-2.0
 
-.PHONY: signoff-current-1.4 signoff-current-2.0
+# Each line's steps run in a make of their own, one at a time, since the releases of a line share
+# folders and a parallel make would build them twice at once
+.PHONY: layouts-1.x layouts-2.0 signoff-current-1.4 signoff-current-2.0 own-checks-current-1.4 own-checks-current-2.0
+layouts-1.x:
+	$(MAKE) --no-print-directory -j1 release-gds
+
+layouts-2.0:
+	$(MAKE) --no-print-directory -j1 layout-wide
+
 signoff-current-1.4:
-	$(MAKE) --no-print-directory signoff-channel-recovery SIGNOFF_FLAGS="$(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)"
-	$(MAKE) --no-print-directory signoff-replaced-flags SIGNOFF_FLAGS="$(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)"
+	$(MAKE) --no-print-directory -j1 signoff-channel-recovery SIGNOFF_FLAGS="$(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)"
+	$(MAKE) --no-print-directory -j1 signoff-replaced-flags SIGNOFF_FLAGS="$(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)"
 
 signoff-current-2.0:
-	$(MAKE) --no-print-directory signoff-channel-wide SIGNOFF_FLAGS="$(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)"
-	$(MAKE) --no-print-directory signoff-top-wide SIGNOFF_FLAGS="$(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)"
+	$(MAKE) --no-print-directory -j1 signoff-channel-wide SIGNOFF_FLAGS="$(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)"
+	$(MAKE) --no-print-directory -j1 signoff-top-wide SIGNOFF_FLAGS="$(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)"
+
+own-checks-current-1.4:
+	$(MAKE) --no-print-directory -j1 own-checks-replaced-flags
+
+own-checks-current-2.0:
+	$(MAKE) --no-print-directory -j1 own-checks-wide
 
 # Every release's sign-off: releases 1.0 to 1.3 again, then releases 1.4 and 2.0
 signoff-all: release-gds signoff-channel signoff-top own-checks signoff-eco own-checks-eco signoff-low-power own-checks-low-power \
