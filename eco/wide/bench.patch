@@ -283,7 +283,7 @@
 +
 +  task automatic pass_boundaries();
 +    note("collisions: sweep starts on the last cycle for pass 1 and one cycle late for pass 2");
-+    configure_flat(REC_SINGLE_CA, 1'b1, 6'd50, 0);
++    configure_flat(REC_RECEDING_L5, 1'b0, rec(REC_RECEDING_L5, 14), 0);
 +    configure_flat(REC_SINGLE_L5, 1'b1, 6'd51, 0);
 +    ready_mode = 1;
 +    auto_stop = 1'b0;
@@ -296,15 +296,15 @@
 +    mark_sweep_started(0, 1);
 +    locked_write(bias_reg(1, OFS_SWEEP_CMD), SWEEP_START, boundary_start_time(2, 1), "channel 1 start");
 +
-+    // In pass 2, channel 0 has detected in pass 1, and the stop ends the replay after pass 2.
++    // In pass 2, channel 0 has ended its one-pass sweep in pass 1, and the stop ends the replay after pass 2.
 +    wait_us(2.0);
 +    reg_write(REG_COMMAND, CMD_REPLAY_STOP);
 +    replay_stop_sent = 1'b1;
-+    reg_expect(bias_reg(0, OFS_SWEEP_STATUS), 32'h2, "channel 0 SWEEP_STATUS in pass 2");
++    reg_expect(bias_reg(0, OFS_SWEEP_STATUS), rec(REC_RECEDING_L5, 19), "channel 0 SWEEP_STATUS in pass 2");
 +    wait_replay_idle();
 +    reg_expect(bias_reg(1, OFS_SWEEP_STATUS), 32'h1, "channel 1 SWEEP_STATUS after pass 2");
 +
-+    // the detection of channel 0, then channel 1 stopped and disarmed
++    // the result and grid of channel 0, at a code rate 7 km/s below nominal, then channel 1 stopped and disarmed
 +    finish_sweep(0);
 +    check_handoffs(10.0);
 +    reg_write(bias_reg(1, OFS_SWEEP_CMD), SWEEP_STOP);
@@ -337,17 +337,18 @@
  
    // sweep records written by tests/gen_cases.py
    localparam int REC_REVIEW_CA = 0;
-@@ -89,7 +94,8 @@
+@@ -89,7 +94,9 @@
    localparam int REC_SINGLE_L5 = 20;
    localparam int REC_SINGLE_E5A = 21;
    localparam int REC_SINGLE_L2C = 22;
 -  localparam int REC_COUNT = 23;
 +  localparam int REC_CORNER_CA = 23;
-+  localparam int REC_COUNT = 24;
++  localparam int REC_RECEDING_L5 = 24;
++  localparam int REC_COUNT = 25;
  
    // timing
    localparam realtime RESET_NS = 1000.0;
-@@ -336,6 +342,15 @@
+@@ -336,6 +343,15 @@
        if (records[r * RECORD_WORDS] !== {8'hA5, 8'h00, r[7:0], records[r * RECORD_WORDS + 1][7:0]})
          fail($sformatf("%s/sweeps.hex: record %0d is missing or out of order", cases_dir, r));
      end
@@ -363,7 +364,7 @@
      if ($isunknown(raw_words[RAW_PERIOD / 16 - 1]) || $isunknown(decimated_d20[20 * D20_SAMPLES / 16 - 1])
          || $isunknown(snapshot_noise[2047]) || $isunknown(profile[63]) || $isunknown(span_words[SPAN_PROFILE_WORDS]))
        fail($sformatf("%s: a case file is short", cases_dir));
-@@ -2079,10 +2094,10 @@
+@@ -2079,10 +2095,10 @@
        note($sformatf("workload: hypothesis period %0d core cycles at the handoff port, %0d from polling", cycles, polled));
        $display("FIGURE hypothesis_cycles %0d", cycles);
        if (cycles > 34000) fail($sformatf("hypothesis period %0d cycles is over 34,000", cycles));
@@ -378,7 +379,7 @@
      end
      check_handoffs(20.0);
    endtask
-@@ -2236,16 +2251,40 @@
+@@ -2236,16 +2252,40 @@
      for (int c = 0; c < 4; c++) start_sweep(c, 0);
      replay_start();
      fork
@@ -420,7 +421,7 @@
    task automatic run_set_disturbed();
      ready_mode = 2;
      auto_stop = 1'b0;
-@@ -3066,6 +3105,9 @@
+@@ -3066,6 +3106,9 @@
      if (test_name == "test_mode") hclk_half = 20.0;
      load_cases();
      note($sformatf("run %s, NUM_DELAYS %0d, hypothesis period %0d cycles", test_name, NUM_DELAYS, PASS_PERIOD));
@@ -457,18 +458,15 @@
  
  BIN = 1 << 19
  STEP = 28 * BIN
-@@ -24,28 +27,41 @@
+@@ -24,28 +27,42 @@
  PASS_SLOTS = 8
  RAW_PERIOD = 65536
  D20_SAMPLES = 3072
 +GRID_ENTRIES = 1024
-+
-+# record word that holds the delay count of the cases
-+RECORD_DELAYS = 25
  
- # 7 km/s range rate on a nominal half chip a sample
- RATE_7KMS = int(round((1 << 31) * (1.0 + 7000.0 / 299792458.0)))
- 
+-# 7 km/s range rate on a nominal half chip a sample
+-RATE_7KMS = int(round((1 << 31) * (1.0 + 7000.0 / 299792458.0)))
+-
 -
 -def package_constant(name):
 -    """Integer localparam of rtl/acq_pkg.sv."""
@@ -478,8 +476,13 @@
 -    if not match:
 -        raise SystemExit("acq_pkg.sv has no %s" % name)
 -    return int(match.group(1).replace("_", ""))
--
--
++# record word that holds the delay count of the cases
++RECORD_DELAYS = 25
+ 
++# 7 km/s range rate on a nominal half chip a sample, approaching and receding
++RATE_7KMS = int(round((1 << 31) * (1.0 + 7000.0 / 299792458.0)))
++RATE_RECEDING_7KMS = int(round((1 << 31) * (1.0 - 7000.0 / 299792458.0)))
+ 
 -NUM_DELAYS = package_constant("NUM_DELAYS")
 +# set in main from the package and the output folder
 +NUM_DELAYS = None
@@ -512,7 +515,7 @@
          handle.write("// %s\n" % note)
          for word in words:
              handle.write("%0*x\n" % (digits, int(word)))
-@@ -259,6 +275,7 @@
+@@ -259,6 +276,7 @@
          record[22] = (outcome["handoff"] >> 32) if outcome["detected"] else 0
          record[23] = 1 if outcome["detected"] else 0
          record[24] = NEVER
@@ -520,7 +523,7 @@
          if grid:
              record[24] = len(self.grids)
              self.grids.append(passes[-1]["grid"])
-@@ -281,13 +298,14 @@
+@@ -281,13 +299,14 @@
                    "%d sweep records of %d words" % (len(self.records), RECORD_WORDS))
          words = []
          for grid in self.grids:
@@ -537,7 +540,7 @@
  
  
  PRN_OF = {}
-@@ -324,7 +342,22 @@
+@@ -324,7 +343,22 @@
  
  
  def main():
@@ -560,7 +563,7 @@
      front_end_files()
      samples = snapshot_files()
      profile = profile_file()
-@@ -379,6 +412,14 @@
+@@ -379,6 +413,19 @@
      cases.add("single_l5", 1, 0, b, fb, 1, NEVER, 64, 5, grid=True)
      cases.add("single_e5a", 2, 0, c, fc, 1, first_above(0), 64, 5)
      cases.add("single_l2c", 3, 0, d, fd, 1, NEVER, 64, 5)
@@ -572,6 +575,11 @@
 +    record = cases.add("corner_ca", 0, 0, corner, fa + BIN + STEP, 3, first_above(2), 2048, 7, prn=63, grid=True)
 +    if record[33 + 4 * 2] != ((NUM_DELAYS - 1) << 8) | 31:
 +        raise SystemExit("corner_ca detects at %04x, not at the last delay and bin" % record[33 + 4 * 2])
++
++    # Below the nominal code rate the first code step of a pass already
++    # comes late, whereas 7 km/s above it adds no step within a pass.
++    receding = config(SIGNAL_B, start_chip=7000, rate=RATE_RECEDING_7KMS)
++    cases.add("receding_l5", 0, 0, receding, fb, 1, NEVER, 0, 0, grid=True)
      cases.write()
      profile_span_file()
  
