@@ -1,14 +1,20 @@
 Integration notes
 =================
 
-Wareham-ACQ comes to the chip as one hard block, `wareham_acq`, of
-3,560.16 x 1,776.60 um in IHP SG13G2. It holds the top level's logic and
-five SRAMs, and the four search-channel partitions (`u_channel0` to
-`u_channel3`) with their twelve SRAMs, all placed and merged into its GDS.
-You place it as a macro, feed it from its TopMetal2 straps and connect its
-501 signal pins on the four die edges.
+Wareham-ACQ comes to the chip as one hard block, `wareham_acq`, in IHP
+SG13G2. It holds the top level's logic and five SRAMs, and the four
+search-channel partitions (`u_channel0` to `u_channel3`) with their twelve
+SRAMs, all placed and merged into its GDS. You place it as a macro, feed it
+from its TopMetal2 straps and connect its 501 signal pins on the four die
+edges.
 
-This guide describes release 1.4, which is the block you integrate.
+The block comes in two current releases. Release 1.4 is the block of the
+1.x line. Release 2.0 is its derivative for a chip with room for a larger
+block, whose channels search more delays and whose levels are both laid out
+anew at a larger outline. The sections from "Pins" on describe release 1.4,
+and they hold for release 2.0 apart from what "Release 2.0 against release
+1.4" gives.
+
 Release 1.4 is release 1.3 with a replaced-detection flag for each channel
 in HANDOFF_STATUS and a new ID value, made in the metal layers of the
 routed release 1.3 top from its spare cells (see "Release 1.4 against
@@ -28,24 +34,262 @@ Release 1.3 is signed off. Its release run (run record "Release run of
 release 1.3") ran `make signoff` from a clean clone of commit deac4b1
 and gave SIGNOFF PASS for both release 1.3 levels, `acq_channel_recovery`
 and `wareham_acq_recovery`, and every own check passed on the release 1.3
-top. `make signoff` now signs off release 1.4, that is, the release 1.3
-partition and the release 1.4 top (`wareham_acq_replaced_flags`), and it
-runs the own checks on the release 1.4 top. The release note of release
-1.4 gives their results. The items of the plan that stay open are listed
-under "Open items".
+top. `make signoff` now signs off the current release of each line. These
+are release 1.4, that is, the release 1.3 partition and the release 1.4 top
+(`wareham_acq_replaced_flags`), and release 2.0 at both levels
+(`acq_channel_wide` and `wareham_acq_wide`). It then runs the own checks
+on both tops. The release note of release 1.4 gives release 1.4's results.
+The items of the plan that stay open are listed under "Open items".
 
 The figures of this guide are release 1.3's unless a section says
 otherwise. They come from its release run: the sign-off runs
 `build/signoff/acq_channel_recovery/` and
 `build/signoff/wareham_acq_recovery/` of that build, flat timing of the
 hierarchy on their netlists and parasitics (`make flat-timing-recovery`),
-the layout figures (`make layout-figures-recovery`) and `make handoff` on
-the same build (`build/handoff/`). The partition's figures hold for
+the layout figures (`make layout-figures-recovery`) and the hand-off
+built from the same build. The partition's figures hold for
 release 1.4 as they are, and so do the top's cells, places, pins and clock
 tree buffers. The top's timing, power and routing figures move with the
 new wires. Sections that release 1.3 did not change give release 1.2's
 figures, from its release run (run record "Release run of release 1.2"),
 and say so.
+
+Release 2.0 against release 1.4
+-------------------------------
+
+Release 2.0 searches a window of 16 chips in every channel, where release
+1.4 searches 10 chips. Its sources are release 1.4's with the delay count
+raised and a new ID value, and the interface document (section "Delay
+count") gives the figures that follow from the delay count. The
+ports, clocks, modes, resets, constraints and port budgets, the replaced
+flags and the register map apart from ID are those of release 1.4. Read ID
+to tell a release 2.0 part.
+
+Both levels are synthesized from the derivative's sources and laid out
+anew with the methods of release 1.3. The scan chains are ordered by
+clock branch, the gated clock branches are balanced against the free ones,
+the front end's pin registers have a test mux of their own, and spare cells
+stand at both levels. The outlines are larger and every pin has a new
+place, so release 2.0 does not take the place of release 1.4 in your
+floorplan. Plan the block's area, its pin routes and its supply anew, and
+take the views of both levels from release 2.0.
+
+The release 2.0 figures in this section are read from its layouts in
+`build/wide/` and from flat timing of its hierarchy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Release 1.4
+     - Release 2.0
+   * - delays searched by each channel
+     - 20
+     - 32
+   * - ID (0x000)
+     - 0x5741_0101
+     - 0x5741_0200
+   * - outline of the top, `wareham_acq`
+     - 3,560.16 x 1,776.60 um
+     - 3,705.12 x 1,829.52 um
+   * - outline of the partition, `acq_channel`
+     - 1,704.96 x 619.92 um
+     - 1,777.44 x 646.38 um
+   * - band between the partition rows / vertical channels
+     - 536.76 / 150.24 um
+     - 536.76 / 150.24 um
+   * - signal pins, top / partition
+     - 501 / 164
+     - 501 / 164
+   * - TopMetal2 straps, `VDD` / `VSS`
+     - 35 / 36
+     - 36 / 37
+   * - scan flops, top's own / each partition
+     - 4,741 / 3,370
+     - 4,741 / 4,018
+   * - longest scan chain, shift cycles
+     - 843
+     - 1,005
+   * - lock-up latches, top / partition
+     - 44 / 7
+     - 44 / 7
+
+Pins of release 2.0
+~~~~~~~~~~~~~~~~~~~
+
+Every port stays on its edge of release 1.4, with the pin shape and the two
+layers of that edge (see "Pins"), at a new place along the longer edges.
+The north and south pins lie in the vertical channel between the
+partitions (x = 1,777.44 to 1,927.68 um), and the west and east pins on the
+band (y = 646.38 to 1,183.14 um). The table counts the pins of the release
+2.0 top's final layout, and its LEF gives every position.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 34 40
+
+   * - Edge
+     - Pins
+     - Layers
+     - Span along the edge (um)
+   * - south
+     - 9
+     - Metal2 7, Metal4 2
+     - x = 1,783.20 to 1,922.40
+   * - north
+     - 116
+     - Metal2 71, Metal4 45
+     - x = 1,783.20 to 1,922.40
+   * - west
+     - 197
+     - Metal3 154, Metal5 43
+     - y = 769.86 to 1,062.18
+   * - east
+     - 179
+     - Metal3 140, Metal5 39
+     - y = 651.42 to 1,178.10
+
+The clock pins and the front end's pins moved as follows. The front end's
+data pins now lie 110.4 um east of `clk_fe`, where they lay beside it in
+release 1.4, so match the routes of `clk_fe`, `fe_i` and `fe_q` up to their
+own pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 34 34
+
+   * - Pin
+     - Edge
+     - Release 1.4
+     - Release 2.0
+   * - `clk_sys`
+     - south
+     - x = 1,710.24, Metal4
+     - x = 1,812.00, Metal2
+   * - `clk_uso`
+     - south
+     - x = 1,713.12, Metal4
+     - x = 1,793.76, Metal2
+   * - `clk_fe`
+     - south
+     - x = 1,710.24, Metal2
+     - x = 1,811.04, Metal2
+   * - `fe_i[0]`, `fe_i[1]`
+     - south
+     - x = 1,711.20, Metal2 and Metal4
+     - x = 1,921.44 Metal4, x = 1,922.40 Metal2
+   * - `fe_q[0]`, `fe_q[1]`
+     - south
+     - x = 1,712.16, Metal2 and Metal4
+     - x = 1,921.44 Metal2, x = 1,922.40 Metal4
+   * - `scan_clk`
+     - south
+     - x = 1,713.12, Metal2
+     - x = 1,787.04, Metal2
+   * - `hclk`
+     - north
+     - x = 1,711.20, Metal2
+     - x = 1,817.76, Metal2
+   * - `clk_trk`
+     - west
+     - y = 788.34, Metal5
+     - y = 805.14, Metal3
+
+The `recorder_in` pins lie at y = 769.86 to 1,062.18 um and the
+`recorder_out` pins at y = 769.02 to 1,062.18 um, so the recorder bus can
+still run straight across the chip. On the east edge the scan pins of
+chains 0 to 7 lie at y = 651 to 658 um, those of chains 8 to 15 at 1,172
+to 1,179 um, the top's `scan_in[23:16]` at 658 to 661 um and its
+`scan_out[23:16]` between 853 and 974 um. `scan_en` is at 963.9 um and
+`test_mode` at 870.7 um.
+
+The LEF obstructs TopMetal2 from 7.5 um to 1,817.5 um above the south edge,
+and Metal1 to Metal5 over nearly all of the outline, with openings of their
+own. The rim that it leaves open on TopMetal1 at the west and east pins has
+other widths than in release 1.4, so read it from the LEF.
+
+The partition's 164 ports lie on the east half of its north edge, the edge
+that faces the band, on Metal4 at x = 900.48 to 1,712.64 um, and its supply
+pins are its TopMetal1 straps. They were placed anew for the larger
+outline, so the release 2.0 partition abstract does not replace the
+release 1.4 one in place either.
+
+Clocks of release 2.0
+~~~~~~~~~~~~~~~~~~~~~
+
+The top's clock trees are built anew for the larger die, with three changes
+that move the arrivals at the registers.
+
+* Each partition's clock pin is driven through three `sg13g2_buf_4`
+  cells, against one for `u_channel0` and `u_channel1` and two for
+  `u_channel2` and `u_channel3` in release 1.4.
+* An `sg13g2_buf_16` at the `scan_clk` pin drives the scan clock's four
+  repeater chains.
+* The front end's four pin registers take `clk_fe` through an
+  `sg13g2_buf_4` leaf, against an `sg13g2_buf_2`.
+
+The port budgets count from the mean arrival of each clock at the block's
+registers, and these means differ from release 1.4's. Take them for release
+2.0 from the clock latency reports of its hand-off, and balance your chip
+clock tree against them. Flat timing of both hierarchies gives the figures
+below. Release 1.4's are those of the release 1.3 layout, whose clock trees
+it keeps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure (flat timing)
+     - Release 1.4
+     - Release 2.0
+   * - core insertion, func_hi, slow
+     - 4.070 to 4.663 ns
+     - 4.427 to 5.032 ns
+   * - core insertion, func_lo, slow, at most
+     - 4.713 ns
+     - 5.092 ns
+   * - core skew, slow / fast
+     - 0.592 / 0.295 ns
+     - 0.605 / 0.370 ns
+   * - `clk_fe` at the front end's pin registers, slow / fast
+     - 0.813 / 0.307 ns
+     - 0.862 / 0.328 ns
+   * - clock mux output high / low phase, func_hi, slow
+     - 4.348 / 4.347 ns
+     - 4.340 / 4.355 ns
+   * - clock mux output high / low phase, func_hi, fast
+     - 4.349 / 4.346 ns
+     - 4.347 / 4.348 ns
+   * - setup slack, func_hi, slow
+     - +0.734 ns
+     - +0.381 ns
+   * - hold slack, scan modes, fast
+     - +0.011 ns
+     - +0.010 ns
+
+The front end's pin registers lie 0.668 ns ahead of the mean `clk_fe`
+arrival at the slow corner, within sign-off's 0.733 ns. The mux output's
+high phase is 8 ps shorter than the pin's at the slow corner. Your
+`clk_sys` must therefore keep its high phase at the pin at least 4.308 ns
+and its low phase at least 4.300 ns, which is a duty cycle between 49.54%
+and 50.55% (see "Core clock selection").
+
+Supply and scan
+~~~~~~~~~~~~~~~
+
+The TopMetal2 straps keep the widths, centre lines and pitch of release 1.4
+(see "Power"), and the taller die holds one more of each net. Outside the
+outline your TopMetal2 is at least 7.5 um from the lowest strap and
+12.0 um from the highest. The straps cover 39.9% of the block's area in
+TopMetal2.
+
+The 24 scan chains keep their pins and their clock domains. Each
+partition's four chains hold 1,004 or 1,005 flops, so a shift takes
+40.2 us at 25 MHz, and the top's own chains hold 129 to 791 flops. The
+replaced flags of release 2.0 are registers of its netlist
+(`u_handoff_if.replaced[3:0]`) on the top's core chains, not spare flops.
+Take the release 2.0 scan netlists for your patterns.
 
 Release 1.4 against release 1.3
 -------------------------------
@@ -295,9 +539,8 @@ shape is 0.20 x 0.72 um. The north and south pins lie in the 150.24 um
 vertical channel between the partitions (x = 1,704.96 to 1,855.20 um), and
 the west and east pins on the band between the partition rows
 (y = 619.92 to 1,156.68 um). The LEF gives every position. The table counts
-the pins of the release 1.2 LEF (`build/handoff/wareham_acq/wareham_acq.lef`).
-A comparison of this file with the release 1.1 LEF, pin by pin, found the
-same 501 signal pins with the same direction, layer and rectangle, the same
+the pins of the release 1.2 LEF. A comparison of this LEF with the release
+1.1 LEF, pin by pin, found the same 501 signal pins with the same direction, layer and rectangle, the same
 outline, and the same 213 supply pin rectangles. The partition's LEF
 matches release 1.1's in the same way (164 signal pins, 255 supply pin
 rectangles).
@@ -349,7 +592,8 @@ later release.
 
 The antenna figures of the pins (gate area, partial metal area and the
 ratios) come from the new routing and differ from release 1.1's on every
-top pin. Run your antenna check with the release 1.2 LEF.
+top pin. Run your antenna check with the LEF of the release that you
+integrate.
 
 Clocks
 ------
@@ -858,9 +1102,24 @@ whole run (3.10 ms), about half of which is the capture with the channels
 disabled. The release 1.2 sign-off configurations set goals of 10.0 mW for
 a partition and 68.0 mW for the block, and release 1.3's goals of 6.95 and
 47.4 mW (release 1.2 plus 2%). Release 1.4 keeps the block's goal of
-47.4 mW, and its partition is release 1.3's.
+47.4 mW, and its partition is release 1.3's. Release 2.0's sign-off
+configurations set the goals below, which are the specification's
+estimates for 32 delays plus 5%.
 
-.. list-table:: Workload power in func_hi, typical corner (sign-off)
+.. list-table:: Workload power of release 2.0 in func_hi, typical corner
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Part
+     - Goal 2.0 (mW)
+   * - partition, each
+     - 10.2
+   * - whole block
+     - 59.6
+
+.. measured: power
+
+.. list-table:: Workload power of releases 1.1 to 1.3 in func_hi, typical corner (sign-off)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -1273,23 +1532,77 @@ table of release 1.4 marks each used cell and lists the nets that its pins
 take, so pick a later fix's spares among the cells that it does not mark.
 The partition's 360 spares are all unused.
 
+Release 2.0 holds the same groups at the pitches of release 1.3, and every
+register lies within 200 um of a group centre at both levels. None of its
+spare cells is in use. The table gives each level's spare cells from its
+spare table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 12 12 12 12 20
+
+   * - Level
+     - Release
+     - Pitch (um)
+     - Groups
+     - Cells
+     - Flops
+     - Farthest register (um)
+   * - partition
+     - 1.3 and 1.4
+     - 160
+     - 20
+     - 360
+     - 40
+     - 123.9
+   * - partition
+     - 2.0
+     - 160
+     - 24
+     - 432
+     - 48
+     - 130.6
+   * - top
+     - 1.3 and 1.4
+     - 300
+     - 28
+     - 504
+     - 56
+     - 181.5
+   * - top
+     - 2.0
+     - 300
+     - 28
+     - 504
+     - 56
+     - 191.2
+
 Hand-off files
 --------------
 
-`make signoff` builds every release and signs off release 1.4. After it,
-`make handoff` writes the views of release 1.4 into one folder for each
-level, `build/handoff/wareham_acq/` and `build/handoff/acq_channel/`. The
-top's views come from the ECO layout in `build/replaced_flags/wareham_acq/`
-and its sign-off run `build/signoff/wareham_acq_replaced_flags/`. The
-partition's views are release 1.3's, from `build/recovery/acq_channel/`
-and `build/signoff/acq_channel_recovery/`. If you need an earlier release,
-`make handoff-1.3` writes release 1.3's views in the same way into
-`build/handoff-1.3/`, `make handoff-1.2` release 1.2's into
-`build/handoff-1.2/` (after `make signoff-all`, which signs off the earlier
+`make signoff` builds every release and signs off releases 1.4 and 2.0.
+After it, `make handoff` writes the views of both releases, release 1.4's
+into `build/handoff/release-1.4/` and release 2.0's into
+`build/handoff/release-2.0/`. Each of the two holds one folder for each
+level, `wareham_acq/` and `acq_channel/`. `make handoff-1.4` and
+`make handoff-2.0` write one release alone.
+
+Release 1.4's top views come from the ECO layout in
+`build/replaced_flags/wareham_acq/` and its sign-off run
+`build/signoff/wareham_acq_replaced_flags/`. Its partition's views are
+release 1.3's, from `build/recovery/acq_channel/` and
+`build/signoff/acq_channel_recovery/`. Release 2.0's views come from its
+layouts in `build/wide/wareham_acq/` and `build/wide/acq_channel/` and
+their sign-off runs `build/signoff/wareham_acq_wide/` and
+`build/signoff/acq_channel_wide/`.
+
+If you need an earlier release, `make handoff-1.3` writes release 1.3's
+views in the same way into `build/handoff-1.3/`, `make handoff-1.2`
+release 1.2's into `build/handoff-1.2/` (after `make signoff-all`, which signs off the earlier
 releases again), `make handoff-1.1` release 1.1's into `build/handoff-1.1/`,
 and `make handoff-1.0` release 1.0's into `build/handoff-1.0/`. Each target
 first empties its own folder. In every release the files are named after
-the level (`wareham_acq`, `acq_channel`). Releases 1.2 and 1.3 have
+the level (`wareham_acq`, `acq_channel`). Releases 1.2, 1.3 and 2.0 have
 partitions of their own, and release 1.4 shares release 1.3's, so take
 both folders from the same release.
 
@@ -1307,8 +1620,9 @@ already contains the partitions. None of these files are committed.
      - GDS with the partitions and the SRAM macros merged, filler cells in
        the rows, no metal fill
    * - abstract
-     - LEF with the signal pins, the TopMetal2 straps as supply pins and
-       the obstructions described under "Pins"
+     - LEF with the signal pins, the supply pins and the obstructions
+       described under "Pins". The supply pins are the TopMetal2 straps of
+       the top and the TopMetal1 straps of the partition.
    * - timing
      - Liberty at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
        (1.32 V, -40 C) corners, each written in a session of its own from
@@ -1387,6 +1701,14 @@ rests on a typical-only model.
 
 What was run
 ------------
+
+On release 2.0 both levels were synthesized and laid out
+(`make layout-wide`). Sign-off runs of both levels
+limited to the layout and timing checks exported their netlists and
+parasitics, and flat timing of the whole hierarchy ran on these in all four
+modes at the slow and fast corners and passed. The release 2.0 figures of
+this guide come from these layouts and from that flat timing. None comes
+from a full sign-off of release 2.0, its own checks or its hand-off.
 
 On release 1.4 the ECO stage ran on the release 1.3 database. Its edit
 report (`build/replaced_flags/wareham_acq/reports/eco_edit.rpt`) gives 40
@@ -1486,3 +1808,30 @@ the release 1.3 layout, which release 1.4 keeps cell for cell.
 The top's flat hold slack in the scan modes at the fast corner is
 0.011 ns, measured with both levels flat; sign-off, which times the top
 with the partition's views, gives +0.113 ns.
+
+The same items stay open on the release 2.0 layouts. The table gives them
+from the first global route of each top layout and from flat timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Item
+     - Target
+     - Release 2.0
+   * - the top's global route overflow before hold repair
+     - at most 144 tracks
+     - 381 tracks on the layout that this guide describes, 188 at best on
+       the layouts tried. Detailed routing ended with no violations on every layout.
+   * - gated branches more than 0.1 ns from the free registers' mean,
+       slow / fast corner
+     - none
+     - 7 / 1 of 70, all of them top branches whose registers spread along
+       the band (worst +0.380 ns)
+   * - `clk_fe` at the front end's pin registers, slow corner
+     - 0.813 ns
+     - 0.858 to 0.865 ns on every layout of the larger die, with a
+       `buf_2` or a `buf_4` leaf alike
+   * - core insertion, func_lo, slow corner
+     - at most 5.1 ns
+     - 8 ps inside the limit
