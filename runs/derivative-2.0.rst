@@ -58,6 +58,17 @@ inside the partition. The partition's first layout met every layout and
 timing check of sign-off (setup +1.017 ns, hold +0.083 ns, 4 tracks of
 global route overflow) and was not changed again.
 
+.. figure:: acq_channel_wide_routed.png
+
+   The routed release 2.0 partition: the grid SRAM at the north-west, the
+   two ping-pong SRAMs along the south edge, the ports on the east half of
+   the north edge.
+
+.. figure:: wareham_acq_wide_routed.png
+
+   The routed release 2.0 top with its four partitions, the band across the
+   middle and the two vertical channels.
+
 Top trials
 ----------
 
@@ -129,7 +140,7 @@ change of the figure alone. Three changes aimed at its causes were tried:
 a lower placement density (302 against 357), a cap over the channel mouths
 (367) and a cap over the north channel (258, and kept). The target of at
 most 144 tracks was missed on every top layout; the best figure was 188, on
-a trial layout, and the final layout's is given in the release run record.
+a trial layout, and the release layout's is 381.
 Once the mouth was cleared, the crowded squares were those at the profile
 SRAM's two ends (x 1,350 to 1,500 um and 2,200 to 2,300 um, y 750 to
 1,050 um), as in release 1.3. Detailed routing ended clean on every layout.
@@ -140,12 +151,28 @@ What stays open
 * Global route overflow before hold repair, at most 144 tracks: missed, as
   above.
 * Gated branches within 0.1 ns of the free mean, flat: 7 of 70 outside at
-  the slow corner and 1 at the fast corner on the final trial layout, all
-  of them top branches whose registers spread along the band
-  (``u_snapshot_ctrl.u_data_gate`` up to +0.38 ns). The branches are
+  the slow corner and 1 at the fast corner on the release layout, all
+  of them top branches: five late, four of ``bias_ctrl`` and
+  ``u_snapshot_ctrl.u_data_gate`` (+0.380 ns), whose registers spread along
+  the band, and two small ones 0.105 to 0.113 ns early. The branches are
   balanced on the tree stage's estimates.
 * Front-end pin registers' ``clk_fe`` insertion, at most 0.813 ns: 0.858 to
   0.865 ns on every layout of the larger die, whose front end mean lies
   at 1.53 ns; a ``buf_2`` or ``buf_4`` leaf gave the same figure.
-* The flat core insertion in func_lo is 5.092 ns on the final trial
-  layout, 8 ps inside its budget.
+* The flat core insertion in func_lo is 5.092 ns on the release layout,
+  8 ps inside its budget, and the flat hold in the scan modes at the fast
+  corner is +0.010 ns.
+* The mutants that survive the bench: at the top the four of release 1.4
+  (two registers that differ only before the first clock edge after power
+  up, two registers loaded again before any use); in the partition the
+  grid gate's enable stuck open (power only), an idle ping-pong read that
+  nothing uses, the grid pipeline's clear after an abort (the grid content
+  of a read between an abort and the next full pass is not specified), and
+  one control mutant, a bias load in the cycle of a pass start, which the
+  next pass start loads again. A first draw also left a stuck bit of the
+  code NCO's phase alive, because at 7 km/s above the nominal rate no carry
+  reaches it within a pass; a receding case at 7 km/s below it now catches
+  it.
+* The four-state simulator stops the bench's ``registers`` run at the
+  profile window with unknown AHB outputs, on releases 1.4 and 2.0 alike.
+  Sign-off's two-state runs of the same bench pass.

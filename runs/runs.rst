@@ -8,9 +8,9 @@ timer, with the platform's extraction rules up to the first sign-off and,
 from the closure runs on, with the routed layout extracted as sign-off
 extracts it; sign-off rows come from `signoff run`.
 
-==========  ===========  =====================  ========  ============  =======  ==========  ===  =============  ================
+==========  ===========  =====================  ========  ============  =======  ==========  ===  =============  ====================
 date        level        stage reached          setup ns  TNS ns        hold ns  overflow    DRC  cell area um2  record
-==========  ===========  =====================  ========  ============  =======  ==========  ===  =============  ================
+==========  ===========  =====================  ========  ============  =======  ==========  ===  =============  ====================
 2026-12-25  acq_channel  synthesis x3           n/a       n/a           n/a      n/a         n/a  n/a            `sizing.rst`
 2026-12-25  acq_channel  placed, 32 delays      +0.955    0             -0.594   n/a         n/a  not recorded   `layout-1.rst`
 2026-12-25  wareham_acq  placed, 32 delays      +0.549    0             -0.640   n/a         n/a  not recorded   `layout-1.rst`
@@ -57,7 +57,17 @@ date        level        stage reached          setup ns  TNS ns        hold ns 
 2026-12-26  wareham_acq  sign-off, 1.4 trial    +0.735    0             +0.113   n/a         0    528,580        `replaced-flags-eco.rst`
 2026-12-26  acq_channel  sign-off, 1.4 release  +0.740    0             +0.105   6 tracks    0    385,061        `release-1.4.rst`
 2026-12-26  wareham_acq  sign-off, 1.4 release  +0.735    0             +0.113   n/a         0    528,580        `release-1.4.rst`
-==========  ===========  =====================  ========  ============  =======  ==========  ===  =============  ================
+2026-12-26  acq_channel  synthesis, 2.0         n/a       n/a           n/a      n/a         n/a  n/a            `derivative-2.0.rst`
+2026-12-26  acq_channel  sign-off, 2.0 first    +1.017    0             +0.083   4 tracks    0    454,010        `derivative-2.0.rst`
+2026-12-26  wareham_acq  sign-off, 2.0 first    -0.102    -0.131        +0.039   357         0    549,995        `derivative-2.0.rst`
+2026-12-26  wareham_acq  global route, 2.0 d40  n/a       n/a           n/a      302         n/a  not recorded   `derivative-2.0.rst`
+2026-12-26  wareham_acq  global route, 2.0 cap  n/a       n/a           n/a      259         n/a  not recorded   `derivative-2.0.rst`
+2026-12-26  wareham_acq  flat, 2.0 trial d      +0.730    0             +0.066   239         n/a  not recorded   `derivative-2.0.rst`
+2026-12-26  wareham_acq  flat, 2.0 trial g      +0.403    0             +0.008   267         n/a  not recorded   `derivative-2.0.rst`
+2026-12-26  wareham_acq  sign-off, 2.0 trial    +0.384    0             +0.093   381         0    530,380        `derivative-2.0.rst`
+2026-12-26  acq_channel  sign-off, 2.0 release  +1.017    0             +0.083   4 tracks    0    454,010        `release-2.0.rst`
+2026-12-26  wareham_acq  sign-off, 2.0 release  +0.384    0             +0.093   381         0    530,380        `release-2.0.rst`
+==========  ===========  =====================  ========  ============  =======  ==========  ===  =============  ====================
 
 The hold figures of the placed rows are before the clock tree and hold
 repair. The ECO rows are the profile span ECO on the release 1.0 top; its
@@ -71,5 +81,9 @@ clocks only, and the top's trials differ in where the clock mux was held.
 The 1.4 rows are the metal-only ECO on the release 1.3 top
 (`wareham_acq_replaced_flags`); its ECO rows are the stage's own timing
 at func_hi, with sign-off's extraction, and the first put a mux ahead of
-each changed read data register. Overflow is the global router's count of tracks over the adjusted
+each changed read data register. The 2.0 rows are release 2.0's new layouts
+(`acq_channel_wide`, `wareham_acq_wide`): d40 is the top placed at 40%
+density, cap the top with the channel north of the band capped, and the flat
+rows are trial layouts timed flat across the hierarchy, whose hold is the
+scan modes' at the fast corner. Overflow is the global router's count of tracks over the adjusted
 capacity; DRC is the router's own count after detailed routing.

@@ -38,6 +38,19 @@ acq_channel_recovery,setup_slack_ns,0.740345
 acq_channel_recovery,synth_cells,17519
 acq_channel_recovery,timed_endpoints,29764
 acq_channel_recovery,wire_length_um,962444
+acq_channel_wide,bench_hypothesis_cycles,33857
+acq_channel_wide,cell_area_um2,454010
+acq_channel_wide,core_area_um2,1.1489e+06
+acq_channel_wide,die_area_um2,1.1489e+06
+acq_channel_wide,excepted_endpoints,0
+acq_channel_wide,exceptions,4
+acq_channel_wide,hold_slack_ns,0.082515
+acq_channel_wide,period_ns,8.6957
+acq_channel_wide,power_mw,9.38118
+acq_channel_wide,setup_slack_ns,1.01673
+acq_channel_wide,synth_cells,19937
+acq_channel_wide,timed_endpoints,34948
+acq_channel_wide,wire_length_um,1.0723e+06
 wareham_acq,bench_hypothesis_cycles,33474
 wareham_acq,cell_area_um2,517050
 wareham_acq,core_area_um2,6.32498e+06
@@ -108,3 +121,17 @@ wareham_acq_replaced_flags,setup_slack_ns,0.735272
 wareham_acq_replaced_flags,synth_cells,18762
 wareham_acq_replaced_flags,timed_endpoints,49182
 wareham_acq_replaced_flags,wire_length_um,3.92556e+06
+wareham_acq_wide,bench_hypothesis_cycles,33857
+wareham_acq_wide,cell_area_um2,530380
+wareham_acq_wide,core_area_um2,6.77859e+06
+wareham_acq_wide,die_area_um2,6.77859e+06
+wareham_acq_wide,excepted_endpoints,1336
+wareham_acq_wide,exceptions,29
+wareham_acq_wide,hold_slack_ns,0.092556
+wareham_acq_wide,max_delays_ns,8.6957
+wareham_acq_wide,period_ns,8.6957
+wareham_acq_wide,power_mw,55.2044
+wareham_acq_wide,setup_slack_ns,0.383689
+wareham_acq_wide,synth_cells,18763
+wareham_acq_wide,timed_endpoints,49180
+wareham_acq_wide,wire_length_um,4.12051e+06
