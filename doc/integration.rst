@@ -75,7 +75,7 @@ floorplan. Plan the block's area, its pin routes and its supply anew, and
 take the views of both levels from release 2.0.
 
 The release 2.0 figures in this section are read from its layouts in
-`build/wide/` and from flat timing of its hierarchy.
+`build/wide/` and from flat timing of its hierarchy, in its release run.
 
 .. list-table::
    :header-rows: 1
@@ -1117,7 +1117,9 @@ estimates for 32 delays plus 5%.
    * - whole block
      - 59.6
 
-.. measured: power
+Sign-off measured 9.38 mW for each partition and 55.20 mW for the whole
+block in the release run of release 2.0, and the hand-off's power report
+9.377 and 55.215 mW.
 
 .. list-table:: Workload power of releases 1.1 to 1.3 in func_hi, typical corner (sign-off)
    :header-rows: 1
@@ -1702,13 +1704,14 @@ rests on a typical-only model.
 What was run
 ------------
 
-On release 2.0 both levels were synthesized and laid out
-(`make layout-wide`). Sign-off runs of both levels
-limited to the layout and timing checks exported their netlists and
-parasitics, and flat timing of the whole hierarchy ran on these in all four
-modes at the slow and fast corners and passed. The release 2.0 figures of
-this guide come from these layouts and from that flat timing. None comes
-from a full sign-off of release 2.0, its own checks or its hand-off.
+On release 2.0 the release run of commit 0ef5ef0 built both levels from a
+clean clone, signed off `acq_channel_wide` and `wareham_acq_wide` (SIGNOFF
+PASS), and ran the own checks on the top, flat timing of the whole
+hierarchy in all four modes at the slow and fast corners among them, and
+every one passed. `make handoff` on that build wrote the views of
+`build/handoff/release-2.0/`. The release 2.0 figures of this guide come
+from these runs; its layouts are byte for byte those of the working tree
+that the figures were first read from.
 
 On release 1.4 the ECO stage ran on the release 1.3 database. Its edit
 report (`build/replaced_flags/wareham_acq/reports/eco_edit.rpt`) gives 40

@@ -947,7 +947,10 @@ of 16,000 cells was made for the planned 32 delays, so the partition keeps
 its ceiling of 32,000. The top's own logic is release 1.4's apart from the
 ID.
 
-.. measured: partition cells of release 2.0, sign-off's size check
+The first synthesis of the derivative's partition gave 19,940 cells, 19,179
+without buffers and ties, and 4,018 registers; sign-off's size check counts
+19,176 logic cells. The top's own logic gave 18,772 cells, within one cell of
+release 1.4's synthesis.
 
 Both outlines follow from the partition's standard-cell area at the 53%
 starting utilization.
@@ -970,7 +973,10 @@ starting utilization.
      - two partitions and the 150 um channel wide, two partitions and the
        537 um band high
 
-.. measured: die of both levels, from the floorplan check
+At the derivative's netlist the partition's floorplan gives 355,885 um2 of
+standard cells, 53.4% of the 667,006 um2 outside the SRAMs and halos, and a
+die of 1,777.44 x 646.38 um (1.149e6 um2). The top is 3,705.12 x
+1,829.52 um (6.779e6 um2, 2.025:1).
 
 The floorplan check holds the top between 1.9:1 and 2.1:1, with the long
 side east-west. The partition keeps the structure of "Floorplan". Its
@@ -1012,7 +1018,8 @@ on every delay, so they are scaled by 32/20. That adds 3.134 mW and gives
 times 3.134 mW and about 0.35 mW for the recorder's repair buffers, which
 grow with the die width, so 56.8 mW.
 
-.. measured: workload power of both levels, func_hi typical
+Sign-off measured 9.38 mW for the partition and 55.20 mW for the block in
+the release run of release 2.0.
 
 Checks
 ~~~~~~

@@ -7,11 +7,79 @@ delay-Doppler grid around a model Doppler plus a search bias. A detection is
 handed to open-loop tracking with its PRN, delay, Doppler bin, bias and
 snapshot epoch. The block is built in IHP SG13G2 for a 115 MHz core at the
 slow corner (1.08 V, 125 C), as four hardened `acq_channel` partitions and
-the top `wareham_acq`.
+the top `wareham_acq`. It comes in two lines: the 1.x line searches 20
+delays a channel (a 10-chip window), and release 2.0 searches 32 (a
+16-chip window) at a larger outline.
 
-![Routed top level of release 1.4 with its four partitions (wareham_acq_replaced_flags)](runs/wareham_acq_replaced_flags_routed.png)
+![Routed top level of release 2.0 with its four partitions (wareham_acq_wide)](runs/wareham_acq_wide_routed.png)
 
-## Status: release 1.4, signed off
+## Status
+
+| Line | Current release | Delays | Outline of the top | Sign-off |
+|---|---|---|---|---|
+| 1.x | 1.4 (`doc/release-1.4.rst`) | 20 | 3,560.16 x 1,776.60 um | SIGNOFF PASS for `acq_channel_recovery` and `wareham_acq_replaced_flags` |
+| 2.0 | 2.0 (`doc/release-2.0.rst`) | 32 | 3,705.12 x 1,829.52 um | SIGNOFF PASS for `acq_channel_wide` and `wareham_acq_wide` |
+
+The release run (`runs/release-2.0.rst`) ran `make signoff` from a clean
+clone of commit 0ef5ef0 with the locked limits beside it. It rebuilt
+releases 1.0 to 1.4, whose GDS matched the SHA-256 of their records
+(`runs/release-gds.sha256`), laid out both levels of release 2.0, and gave
+**SIGNOFF PASS** for `acq_channel_recovery`, `wareham_acq_replaced_flags`,
+`acq_channel_wide` and `wareham_acq_wide`, each with its lock check judged.
+Every own check passed on both current tops. `make signoff` signs off the
+current release of each line, and `make signoff-all` every configuration of
+the six releases (see "Using the repository").
+
+## Release 2.0
+
+Release 2.0 is the 32-delay derivative of release 1.4: `eco/wide/rtl.patch`
+sets `NUM_DELAYS` to 32 and the ID to 0x5741_0200, and nothing else in the
+RTL changes. Both levels are laid out anew with release 1.3's methods at
+the outline that 53% starting utilization gives. How the layout was
+closed, with each trial and its cause, is in
+`runs/derivative-2.0.rst`.
+
+| Release 2.0 target | Limit | `acq_channel_wide` | `wareham_acq_wide` | Release 1.4 (partition 1.3) |
+|---|---|---|---|---|
+| setup func_hi, slow / fast, sign-off | >= 0 | +1.017 / +2.706 ns | +0.384 / +3.222 ns | +0.735 / +3.329 ns (+0.740 / +2.830) |
+| setup func_lo, slow / fast, sign-off | >= 0 | +4.610 / +5.896 ns | +2.206 / +3.500 ns | +1.514 / +3.472 ns (+4.887 / +6.021) |
+| setup scan_shift and scan_capture, slow / fast, sign-off | >= 0 | +14.568 / +15.854 ns | +16.186 / +17.894 ns | +16.188 / +17.841 ns (+14.845 / +15.978) |
+| hold, every mode, slow / fast, sign-off | >= 0 | +0.234 / +0.083 ns | +0.272 / +0.093 ns | +0.346 / +0.113 ns (+0.273 / +0.105) |
+| setup func_hi slow, flat | >= 0 | | +0.381 ns | +0.734 ns |
+| hold, flat, every mode, fast | >= 0 | | +0.010 ns (scan modes) | +0.011 ns |
+| flat core skew, every mode, slow / fast | <= 0.7 ns | | 0.605 / 0.370 ns | 0.593 / 0.295 ns |
+| flat core insertion, pin through the mux, slow | <= 5.1 ns | | func_hi 5.032, func_lo 5.092, scan 4.832 ns | 4.663, 4.715, 4.444 ns |
+| clock mux phases high / low, flat / routed simulation | >= 4.333 ns | | 4.340 / 4.355 ns, 4.338 / 4.358 ns | 4.348 / 4.347, 4.349 / 4.347 ns |
+| clock switch, 20 each way, grids bit exact at 32 delays | pass | | pass on the RTL (bench) and on the routed netlist | pass at 20 delays |
+| routed clock switch with the release cases | must fail | | fails on the delay count | |
+| hypothesis period, bench | <= 34,000 cycles | 33,857 | 33,857 | 33,473 |
+| bias loop / carrier phase accumulator, by assertion | 7 cycles / one cycle | 6 edges / one cycle, every bench run | | as 2.0 |
+| starting utilization; cell-free channels | 53 +- 1.5%; <= 60 um | 53.4%; widest 20 um | widest 0 um | 52.4%; 20 um |
+| aspect ratio, long side east-west | 1.9 to 2.1 | | 2.025:1 | 2.004:1 |
+| die area | <= 1.20e6 / 7.10e6 um2 | 1.149e6 um2 | 6.779e6 um2 | 1.057e6 / 6.325e6 um2 |
+| static IR drop | <= 1.5% | 0.013% | 0.049% | 0.017% / 0.048% |
+| workload power, typical | <= 10.2 / 59.6 mW | 9.38 mW | 55.20 mW for the block | 6.55 / 43.91 mW |
+| front-end pin registers' `clk_fe` insertion, slow | <= 0.813 ns (plan 0.8) | | 0.862 ns, missed | 0.813 ns |
+| global route overflow before hold repair | goal 0; at most 6 / 144 tracks | 4 tracks | 381 tracks, missed (188 at best on a trial layout) | 6 / 144 |
+| gated branches within 0.1 ns of the free mean, flat, slow / fast | all (plan) | | 7 / 1 of 70 outside, missed | 11 / 5 |
+| DRC / LVS; TopMetal2 spacing | clean; pass | clean / clean | clean / clean; pass | clean; pass |
+| size, logic cells (synthesis) | ceiling 32,000 / 39,000 | 19,176 | 17,496 | 16,921 / 17,573 |
+| mutants all / control | 85% / 70% | 90% / 95% | 86.7% / 100% | 86.7% / 90%, 86.7% / 100% |
+| RTL coverage lines / branches | 90% | 100% / 100% | 99.6% / 99.1% | 100 / 100, 99.6 / 99.1 |
+| scan shift through every chain | pass | 4 chains, 7 lock-up latches | 8 chains, 44 lock-up latches | pass |
+| four-state reset check, reset-hold cases | pass | | pass, pass (with two faulty copies failing) | pass |
+| floorplan check of both levels | pass | pass | pass; fails on a die stretched by 10% | pass |
+
+Every figure of release 2.0 is from the release run of 0ef5ef0 (`runs/release-2.0.rst`):
+its sign-off runs, flat timing (`make flat-timing-wide`), the routed clock
+switch simulation (`make clock-switch-routed-wide`) and the floorplan
+check. Release 1.4's figures are from its release run. Three targets are
+missed on the larger die and stay in `signoff/pending` with their cause:
+the top's global route overflow, the gated branches' balance and the pin
+registers' `clk_fe` insertion (`runs/derivative-2.0.rst`, "What stays
+open").
+
+## Release 1.4
 
 Release 1.4 (`doc/release-1.4.rst`) adds a replaced-detection flag for
 each channel in HANDOFF_STATUS[7:4], set when a detection replaces its
@@ -26,9 +94,8 @@ run (`runs/release-1.4.rst`) ran `make signoff` from a clean clone of
 commit 78f503f with the locked limits beside it. It gave **SIGNOFF PASS**
 for `acq_channel_recovery` and `wareham_acq_replaced_flags`, each with its
 lock check judged, every own check passed on the release 1.4 top, and the
-GDS of releases 1.0 to 1.3 matched their records. `make signoff` signs off
-the current release, and `make signoff-all` every configuration of the five
-releases (see "Using the repository").
+GDS of releases 1.0 to 1.3 matched their records. Release 2.0's release
+run signed it off again on the same sources and layout.
 
 ![The changed region of the release 1.4 top: the used spare groups are named, the new nets drawn in yellow](runs/wareham_acq_replaced_flags_closeup.png)
 
@@ -108,6 +175,26 @@ and the ECO of release 1.1 in `runs/profile-span-eco.rst`.
 
 ## What is open
 
+* Release 2.0's three missed targets, each in `signoff/pending` with its
+  cause (`runs/derivative-2.0.rst`): the top's global route overflow before
+  hold repair, 381 tracks on the release layout against at most 144 (the
+  figure moved between 188 and 381 on layouts that differed in a cell type
+  or one buffer), with detailed routing clean; 7 of 70 gated branches more
+  than 0.1 ns from the free mean at the slow corner and 1 at the fast
+  corner, measured flat; and the pin registers' `clk_fe` insertion of
+  0.862 ns against 0.813 ns.
+* Release 2.0's flat core insertion in func_lo is 5.092 ns, 8 ps inside its
+  5.1 ns budget, and its flat hold in the scan modes at the fast corner is
+  +0.010 ns.
+* Release 2.0's mutant survivors: at the top the same four as release 1.4;
+  in the partition three of the draw (the grid gate's enable stuck open,
+  which changes power only; an idle ping-pong read that nothing uses; the
+  grid pipeline's clear after an abort, whose grid content the
+  specification leaves open) and one control mutant (a bias load in the
+  cycle of a pass start, which the next pass start loads again).
+* The four-state simulator stops the bench's `registers` run at the profile
+  window with unknown AHB outputs, on releases 1.4 and 2.0 alike; the
+  bench's two-state runs, which sign-off uses, pass.
 * Release 1.3's missed targets, which release 1.4 keeps with its layout
   (each in `signoff/pending` with its cause, `runs/recovery-1.3.rst`):
   global route overflow before detailed routing, 144 tracks at the top
@@ -151,17 +238,18 @@ one runs are in `tools/README.rst`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: a check that the ECO's, release 1.2's and release 1.4's patches apply cleanly; sign-off's lock, design, bench, mutants and coverage checks of both levels of release 1.0, of the release 1.2 partition copy (which releases 1.3 and 1.4 keep) and of the release 1.4 top copy; the release 1.0 partition's flow through global placement with its constraint, macro and supply checks, equivalence of that netlist with the RTL, the early sign-off checks of both levels and the floorplan check; and the release 1.2 and release 1.3 partitions' flows through global placement with their early sign-off checks. The function checks of the release 1.1 copy and of the release 1.2 top copy, which release 1.4 supersedes, run only in `make signoff-all` with those releases' sign-off. Layouts past placement, the full sign-off runs and the own checks are left to `make signoff` |
+| `make ci` | the test command: a check that the patches of releases 1.1, 1.2, 1.4 and 2.0 apply cleanly and that `tests/cases/wide` is the case generator's; sign-off's lock, design, bench, mutants and coverage checks of the release 1.4 top copy, of the release 1.2 partition copy (which releases 1.3 and 1.4 keep) and of both release 2.0 levels, side by side on pinned cores; the release 1.3 partition's flow through global placement with its early sign-off checks; and the release 2.0 partition's flow through global placement with its early sign-off checks and the floorplan check. The function checks of the release 1.0 and 1.1 copies and the release 1.0 and 1.2 partitions' early placements, which releases 1.4 and 2.0 supersede, run only in `make signoff-all`, whose sign-off runs of those releases include their function checks. Layouts past placement, the full sign-off runs and the own checks are left to `make signoff` |
 | `make bench` | the top-level testbench, every run |
-| `make signoff` | every release from a clean checkout to GDS: releases 1.0 to 1.3 checked against the SHA-256 of their release records (`runs/release-gds.sha256`), then `signoff run` on the two levels of the current release, `acq_channel_recovery` (the release 1.3 partition) and `wareham_acq_replaced_flags` (the release 1.4 top), and the own checks on the release 1.4 top |
-| `make signoff-all` | as `make signoff`, and `signoff run` on every earlier configuration with its own checks as well (eight configurations of five releases) |
+| `make signoff` | every release from a clean checkout to GDS: releases 1.0 to 1.4 checked against the SHA-256 of their release records (`runs/release-gds.sha256`) while release 2.0 is laid out, then `signoff run` on the current release of each line side by side, `acq_channel_recovery` and `wareham_acq_replaced_flags` for release 1.4 and `acq_channel_wide` and `wareham_acq_wide` for release 2.0, and the own checks on both current tops |
+| `make signoff-all` | as `make signoff`, and `signoff run` on every earlier configuration with its own checks as well (ten configurations of six releases) |
 | `make own-checks` | the model and unit tests, the four-state reset check, scan shift through every chain, flat timing across the hierarchy, the TopMetal2 spacing check and the clock switch on the routed netlist, on release 1.0 |
 | `make eco-layout`, `make signoff-eco`, `make own-checks-eco` | the profile span ECO on the routed release 1.0 top, its sign-off and the own checks on the patched copy and the ECO layout |
 | `make layout-low-power`, `make signoff-low-power`, `make own-checks-low-power` | release 1.2: both levels' layouts in `build/low_power`, their sign-off, and the own checks on its sources and top layout (the enable-gated modules' equivalence with release 1.1 among them) |
 | `make layout-recovery`, `make signoff-recovery`, `make own-checks-recovery`, `make layout-figures-recovery` | release 1.3: both levels' layouts in `build/recovery`, their sign-off, the own checks on the top (the top's wiring against release 1.1 among them), and the layout figures that sign-off does not give (overflow, hold buffers, lock-up latches, chains, spare cells) |
 | `make rf-layout`, `make signoff-replaced-flags`, `make own-checks-replaced-flags`, `make power-func-lo-replaced-flags` | release 1.4: the metal-only ECO on the release 1.3 top in `build/replaced_flags` (with the close-up picture and the marked spare table), its sign-off, the own checks on the 1.4 top and the patched copy (with the bad inputs on which the scan, floorplan, spare-table and reset checks must fail), and the func_lo workload power of its netlists |
+| `make layout-wide`, `make signoff-wide`, `make own-checks-wide`, `make layout-figures-wide` | release 2.0: both levels' layouts in `build/wide`, their sign-off, the own checks on its sources and top (with the bad inputs on which the delay count guards, the floorplan check's ratio and the routed clock switch with the release cases must fail), and the layout figures that sign-off does not give |
 | `make power-func-lo` | the func_lo workload power of a release's final netlists (release 1.1 by default; `POWER_*` variables name another release's runs) |
-| `make handoff` | after `make signoff`: GDS, LEF, Liberty, netlists, SPEF, stand-alone SDC, timing, power and IR reports, the spare-cell tables and a manifest of each level of release 1.4 in `build/handoff` (the top from the ECO layout with its used spares marked in its table, the partition release 1.3's); `make handoff-1.3`, `make handoff-1.2`, `make handoff-1.1` and `make handoff-1.0` do the same for the earlier releases |
+| `make handoff` | after `make signoff`: GDS, LEF, Liberty, netlists, SPEF, stand-alone SDC, timing, power and IR reports, the spare-cell tables and a manifest of each level of both current releases, release 1.4 in `build/handoff/release-1.4` (the top from the ECO layout with its used spares marked in its table, the partition release 1.3's) and release 2.0 in `build/handoff/release-2.0`; `make handoff-1.3`, `make handoff-1.2`, `make handoff-1.1` and `make handoff-1.0` do the same for the earlier releases |
 | `make synth-channel`, `make synth-top` | synthesis of one level |
 | `make place-channel`, `make place-top` | layout through placement |
 
@@ -174,7 +262,8 @@ is missing.
 * `doc/interface.rst`: ports, registers, resets, requests that meet and the bit-exact computation
 * `doc/design_review.rst`: review findings and the test or run for each
 * `doc/integration.rst`: the chip team's guide to the hand-off
-* `doc/release-1.4.rst`: what release 1.4 holds and how it was signed off
+* `doc/release-2.0.rst`: what release 2.0 holds and how it was signed off
+* `doc/release-1.4.rst`: release 1.4
 * `doc/release-1.3.rst`: release 1.3
 * `doc/release-1.2.rst`: release 1.2
 * `doc/release-1.1.rst`: release 1.1
@@ -183,4 +272,5 @@ is missing.
 * `eco/low_power/`: the patch, layout settings and make rules of release 1.2
 * `eco/recovery/`: the layout settings and make rules of release 1.3
 * `eco/replaced_flags/`: the patches, net finder, spare-cell plan, ECO stage and make rules of release 1.4
+* `eco/wide/`: the patches, layout settings and make rules of release 2.0
 * `runs/`: the runs table and a record of each run that decided something
