@@ -140,8 +140,8 @@ ci-layout: | build
 # keep) with the 1.3 partition placed, and release 2.0's two levels with its partition placed. The copies
 # of releases 1.0 and 1.1 and the release 1.2 partition's early placement, which these supersede, are
 # checked in make signoff-all, whose sign-off runs include their function checks.
-# Cores of each function check run; the derivative's top has the most mutants to run
-CI_JOBS_1.4_TOP ?= 3
+# Cores of each function check run; the two tops have the most mutants to run
+CI_JOBS_1.4_TOP ?= 4
 CI_JOBS_1.4_CHANNEL ?= 2
 CI_JOBS_2.0_TOP ?= 5
 CI_JOBS_2.0_CHANNEL ?= 3
