@@ -650,9 +650,11 @@ modes"), and each has its own SDC.
      - 25 MHz (40 ns), every register
 
 `clk_sys` and `clk_uso` feed the block's glitch-free clock mux, which
-drives the core. Do not gate either of them at chip level. After `rst_n`
-the core always starts on `clk_sys`, so `clk_sys` must run whenever `rst_n`
-is released. `clk_fe` comes with the samples, and the front-end inputs are
+drives the core. You may stop the source that the core does not use once
+STATUS bit 5 shows the switch ("Core clock selection"). Restart it before
+a switch back to it and before any reset of the core domain, because every
+clock must run while a reset is asserted and the core restarts on
+`clk_sys`. `clk_fe` comes with the samples, and the front-end inputs are
 timed against the `clk_fe` pin, so keep the `clk_fe`, `fe_i` and `fe_q`
 routes outside the block matched. The block's own clock gates all lie
 below the mux and need nothing from you.

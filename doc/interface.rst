@@ -231,7 +231,7 @@ The delay fields are 5 bits wide in every release: `peak_delay`, bits
 handoff word and BEST_INFO carry a delay from 0 to NUM_DELAYS - 1. In
 releases 1.0 to 1.4 no pass writes the grid entries of delays 20 to 31, so
 a read of them, through GRID_READ or the grid window, returns a value that
-is not defined.
+is not defined, and a read through the window ends with OKAY.
 
 Doppler transform
 ~~~~~~~~~~~~~~~~~
@@ -441,7 +441,8 @@ bits     field
 =======  ===============================================
 
 The queue holds four words. A detection that finds it full waits in its
-channel (one word a channel) and enters when space is free. A later
+channel (one word a channel) and enters when space is free. The time from
+a transfer to a waiting word entering the queue is free. A later
 detection of the same channel replaces its waiting word, and the earlier
 word never reaches tracking. HANDOFF_STATUS shows the waiting words, and in
 release 1.4 also which channels lost a word this way.
@@ -535,19 +536,23 @@ At each `peak_valid`:
   otherwise the sweep ends with no detection and the best peak stays in
   BEST_PEAK and BEST_INFO.
 
-The end of a sweep sets IRQ_STATUS.sweep_done[c]. `SWEEP_CMD.stop` ends a
-sweep at once with no result, and also sets sweep_done. Where start and
-stop are written together, start wins. A write to a channel's configuration
-registers 0 to 6 during a sweep restarts the sweep as a start does. A peak
-of a pass that started before the latest start or stop is discarded.
-BIAS_COUNT = 0 is taken as 1. When the replay is running, the next pass
-waits for the bias 0 load of every sweep that has just started.
+The end of a sweep sets IRQ_STATUS.sweep_done[c], and a restart does not
+set it. `SWEEP_CMD.stop` ends a sweep at once with no result, and also sets
+sweep_done. The channel's armed or running pass still runs to its end and
+writes the grid. Until then a grid read ends with ERROR, and the peak of
+that pass is discarded. Where start and stop are written together, start
+wins. A write to a channel's configuration registers 0 to 6 during a sweep
+restarts the sweep as a start does. A peak of a pass that started before
+the latest start or stop is discarded. BIAS_COUNT = 0 is taken as 1.
+When a replay starts, its first pass waits for the bias 0 load of every
+sweep already started, and later passes keep their period.
 
 Registers
 ---------
 
 Every register resets to 0 unless stated. Writes to read-only registers
-and to the reserved bits are ignored.
+and to the reserved bits are ignored. A read of a write-only register
+returns 0 with OKAY.
 
 Core registers
 ~~~~~~~~~~~~~~
@@ -563,7 +568,8 @@ offset  name             type  bits
                                release 1.4, 0x5741_0100 in releases 1.0
                                to 1.3
 0x004   CONTROL          RW    [0] clock select (0 clk_sys, 1 clk_uso);
-                               [5:4] decimation (0: 2, 1: 8, 2: 20; 3 as 2)
+                               [5:4] decimation (0: 2, 1: 8, 2: 20, 3: 2),
+                               read back as written
 0x008   COMMAND          WO    [0] capture, [1] replay start, [2] replay stop
 0x00C   STATUS           RO    [0] capturing, [1] snapshot valid,
                                [2] replaying, [3] capture aborted,
@@ -597,14 +603,16 @@ offset  name           type  bits
                              [13:8] index of the current or last pass
 0x24    BEST_PEAK      RO    best peak value of the sweep
 0x28    BEST_INFO      RO    [21:16] index, [12:8] delay, [4:0] bin
-0x2C    MODEL_FREQ     RO    Fm
+0x2C    MODEL_FREQ     RO    Fm, left unchanged by a stop before the word
+                             is formed
 ======  =============  ====  ==================================================
 
-A start clears SWEEP_STATUS[2:1], BEST_PEAK and BEST_INFO.
+A start clears SWEEP_STATUS[2:1], BEST_PEAK and BEST_INFO. A stop leaves
+them.
 
 `irq` is high while any bit of IRQ_STATUS AND IRQ_ENABLE is 1. It is
-synchronized into `hclk`, so it follows the register a few `hclk` cycles
-later.
+synchronized into `hclk`, so it follows the register within one core
+cycle and three `hclk` cycles.
 
 HANDOFF_STATUS
 ~~~~~~~~~~~~~~
@@ -642,9 +650,11 @@ capture, then replay start.
 * capture: refused while a capture or a replay runs (STATUS.command
   refused is set, and cleared by the next accepted command). An accepted
   capture clears STATUS.capture aborted. Otherwise
-  STATUS.snapshot valid clears, the capture starts at the next decimated
-  sample and ends after 32,768 samples with snapshot valid set and
-  IRQ_STATUS.capture done.
+  STATUS.snapshot valid clears, the capture starts at a decimated sample
+  after the command (the delay is free, and EPOCH gives its first input
+  sample) and ends after 32,768 samples with snapshot valid set and
+  IRQ_STATUS.capture done. STATUS.capturing reads 1 once the write of an
+  accepted capture has completed.
 * replay start: refused while a capture runs, without a valid snapshot, or
   while a replay runs. Otherwise passes follow one another with the
   hypothesis period until a replay stop.
@@ -665,7 +675,8 @@ offset                            contents
 A grid read while the channel is busy, and a snapshot access while a
 capture or a replay runs, end with ERROR. A profile access waits while
 `bias_ctrl` reads the profile for a sweep start. A write to one half of a
-64-bit word leaves the other half unchanged.
+64-bit word leaves the other half unchanged. A snapshot write while no
+capture or replay runs leaves STATUS.snapshot valid set.
 
 AHB-domain registers
 ~~~~~~~~~~~~~~~~~~~~
@@ -697,9 +708,11 @@ Resets
 
 `rst_n` resets the core and front-end domains, `hresetn` the AHB domain
 and `trk_rst_n` the tracking domain. Each is asserted asynchronously and
-released through a synchronizer in its own clock. The core soft reset acts
-as `rst_n` on the core domain alone, the front-end soft reset on the
-front-end domain alone. The epoch counter is the exception, because only
+released through a synchronizer in its own clock. The tracking domain
+leaves reset at the second rising edge of `clk_trk` after `trk_rst_n`
+rises, or the third where the pin rises close to an edge. The core soft
+reset acts as `rst_n` on the core domain alone, the front-end soft reset on
+the front-end domain alone. The epoch counter is the exception, because only
 `rst_n` clears it.
 
 Every reset and soft reset must stay asserted for at least 1.0 us, and
@@ -741,8 +754,9 @@ HANDOFF_STATUS read in the first core access accepted after the reset ends
 (First core access after a reset) shows the flags and the waiting words as
 the table gives them, with one exception. After `trk_rst_n` the queue
 reopens in the core domain a few cycles after the tracking domain leaves
-reset, so a read at that time may find the kept words still waiting or
-already taken into the queue (order free).
+reset. The kept words then enter it one per core cycle, earliest detection
+first, so a read at that time may find any of the later ones still
+waiting.
 
 .. list-table::
    :header-rows: 1
@@ -800,7 +814,7 @@ and an access is placed by the edge that samples its address phase.
      - edge 4
      - Edges 1 and 2 are not seen by the slave. They complete with OKAY and
        no wait cycle, a read returns 0 and a write has no effect. Edge 3
-       ends with ERROR.
+       ends with ERROR after one wait cycle.
    * - `rst_n`
      - the fourth rising edge of `clk_sys` after `rst_n` rises, at which
        the core domain leaves reset
@@ -827,7 +841,7 @@ Otherwise, for example while `rst_n` is still low, it ends with ERROR:
 `hresp` rises after edge 16 and the transfer ends at edge 18. A write that
 leaves bit 0 set does not open this wait, and an access right behind it
 ends with ERROR after one wait cycle. An access right behind the write
-that sets bit 0 also ends with ERROR.
+that sets bit 0 also ends with ERROR, after at most four wait cycles.
 
 Clock switch
 ------------
@@ -1013,7 +1027,8 @@ names the bench run that shows the case.
        running sweep), in the same core cycle
      - The flag is set, because a set wins over a clear. The restart still
        clears SWEEP_STATUS[2:1] on the same edge and begins the sweep at
-       bias 0, and the new word keeps the replaced word's place. From the
+       bias 0, and the new word takes the replaced word's place in its
+       channel and leaves after every word detected before it. From the
        pins this cycle can only be chosen by timing a SWEEP_CMD start
        against the detection. A start one core cycle earlier discards the
        peak (row "SWEEP_CMD, peak"), and one cycle later it clears the flag
