@@ -10,6 +10,7 @@ include eco/low_power/low_power.mk
 include eco/recovery/recovery.mk
 include eco/replaced_flags/replaced_flags.mk
 include eco/wide/wide.mk
+include eco/repair/repair.mk
 
 CHANNEL_DIR ?= build/acq_channel
 TOP_DIR ?= build/wareham_acq
@@ -27,10 +28,10 @@ CHANNEL_SDC_FILES := $(foreach mode,$(MODES),constraints/acq_channel_$(mode).sdc
 # Last layout of the CI flow
 CHANNEL_CI_LAYOUT := $(CHANNEL_DIR)/scan_stitch.def
 
-.PHONY: ci-design-channel-current tm2-spacing clock-switch-routed own-checks unit-tests reset-xcheck scan-shift flat-timing power-func-lo handoff handoff-1.1 handoff-1.0 ci-model help \
+.PHONY: tm2-spacing clock-switch-routed own-checks unit-tests reset-xcheck scan-shift flat-timing power-func-lo handoff handoff-1.1 handoff-1.0 ci-model help \
 	ci-design-low-power ci-design-top-low-power ci-design-channel-low-power ci-layout-low-power ci-layout-recovery synth-channel synth-top bench equiv-channel early early-channel early-top \
 	check-channel-placed check-floorplan ci ci-design ci-design-top ci-design-channel ci-design-eco ci-design-replaced-flags ci-layout signoff signoff-channel signoff-top \
-	signoff-all release-gds handoff-1.2 handoff-1.3 handoff-1.4 handoff-2.0
+	signoff-all release-gds handoff-1.2 handoff-1.3 handoff-1.4 handoff-2.0 handoff-1.5 handoff-2.1
 
 help:
 	@echo "synth-channel synth-top bench equiv-channel early ci signoff"
@@ -136,63 +137,71 @@ ci-layout: | build
 	$(MAKE) early
 	$(MAKE) check-floorplan
 
-# Current releases only: release 1.4's top and partition (the release 1.2 copy, which releases 1.3 and 1.4
-# keep) with the 1.3 partition placed, and release 2.0's two levels with its partition placed. The copies
-# of releases 1.0 and 1.1 and the release 1.2 partition's early placement, which these supersede, are
-# checked in make signoff-all, whose sign-off runs include their function checks.
+# Current releases only: release 1.5's top and partition (the release 1.3 netlist with the repaired sources)
+# with the 1.3 partition placed, and release 2.1's top and partition (the release 2.0 netlist with the
+# repaired sources) with the 2.0 partition placed. The copies of the earlier releases, which these supersede,
+# are checked in make signoff-all, whose sign-off runs include their function checks.
 # Cores of each function check run; the two tops have the most mutants to run
-CI_JOBS_1.4_TOP ?= 4
-CI_JOBS_1.4_CHANNEL ?= 2
-CI_JOBS_2.0_TOP ?= 5
-CI_JOBS_2.0_CHANNEL ?= 3
+CI_JOBS_1.5_TOP ?= 4
+CI_JOBS_1.5_CHANNEL ?= 2
+CI_JOBS_2.1_TOP ?= 5
+CI_JOBS_2.1_CHANNEL ?= 3
 
 ci: ci-model | build
-	$(MAKE) --no-print-directory lp-patches rf-patches wide-patches
-	$(MAKE) -j6 ci-design-replaced-flags ci-design-channel-current ci-design-wide-top ci-design-wide-channel ci-layout-wide
+	$(MAKE) --no-print-directory lp-patches rf-patches wide-patches repair-patches
+	$(MAKE) -j6 ci-design-r15 ci-design-channel-r15 ci-design-r21 ci-design-channel-r21 ci-layout-wide
 
-ci-design-channel-current: lp-check-patches
-	$(MAKE) lp-patches
-	$(MAKE) ci-design-channel-low-power ci-layout-recovery
-
-# Sign-off of the current release of each line, release 1.4 (the release 1.3 partition and the 1.4 top) and
-# release 2.0 (both levels), then the project's own checks on both current tops. The earlier releases and
-# the derivative are built side by side, and each line's sign-off runs beside the other's on seven cores.
+# Sign-off of the current release of each line, release 1.5 (the release 1.3 partition and the 1.5 top) and
+# release 2.1 (the release 2.0 partition and the 2.1 top), then the project's own checks on both current tops.
+# The earlier releases are rebuilt and checked against their GDS records while each line's new top is laid
+# out, and each line's sign-off runs beside the other's on seven cores.
 SIGNOFF_JOBS ?= 7
 
 signoff:
-	$(MAKE) --no-print-directory -j2 layouts-1.x layouts-2.0
-	$(MAKE) --no-print-directory -j2 signoff-current-1.4 signoff-current-2.0
-	$(MAKE) --no-print-directory -j2 own-checks-current-1.4 own-checks-current-2.0
+	$(MAKE) --no-print-directory -j2 layouts-1.x layouts-2.x
+	$(MAKE) --no-print-directory release-gds-check
+	$(MAKE) --no-print-directory -j2 signoff-current-1.5 signoff-current-2.1
+	$(MAKE) --no-print-directory -j2 own-checks-current-1.5 own-checks-current-2.1
 
 # Each line's steps run in a make of their own, one at a time, since the releases of a line share
 # folders and a parallel make would build them twice at once
-.PHONY: layouts-1.x layouts-2.0 signoff-current-1.4 signoff-current-2.0 own-checks-current-1.4 own-checks-current-2.0
+.PHONY: layouts-1.x layouts-2.x signoff-current-1.5 signoff-current-2.1 own-checks-current-1.5 own-checks-current-2.1 \
+	release-gds-1.x release-gds-check
 layouts-1.x:
-	$(MAKE) --no-print-directory -j1 release-gds
+	$(MAKE) --no-print-directory -j1 release-gds-1.x
+	$(MAKE) --no-print-directory -j1 layout-top-r15
 
-layouts-2.0:
+layouts-2.x:
 	$(MAKE) --no-print-directory -j1 layout-wide
+	$(MAKE) --no-print-directory -j1 layout-top-r21
 
-signoff-current-1.4:
-	$(MAKE) --no-print-directory -j1 signoff-channel-recovery SIGNOFF_FLAGS="$(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)"
-	$(MAKE) --no-print-directory -j1 signoff-replaced-flags SIGNOFF_FLAGS="$(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)"
+signoff-current-1.5:
+	$(MAKE) --no-print-directory -j1 signoff-channel-r15 SIGNOFF_FLAGS="$(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)"
+	$(MAKE) --no-print-directory -j1 signoff-top-r15 SIGNOFF_FLAGS="$(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)"
 
-signoff-current-2.0:
-	$(MAKE) --no-print-directory -j1 signoff-channel-wide SIGNOFF_FLAGS="$(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)"
-	$(MAKE) --no-print-directory -j1 signoff-top-wide SIGNOFF_FLAGS="$(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)"
+signoff-current-2.1:
+	$(MAKE) --no-print-directory -j1 signoff-channel-r21 SIGNOFF_FLAGS="$(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)"
+	$(MAKE) --no-print-directory -j1 signoff-top-r21 SIGNOFF_FLAGS="$(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)"
 
-own-checks-current-1.4:
-	$(MAKE) --no-print-directory -j1 own-checks-replaced-flags
+own-checks-current-1.5:
+	$(MAKE) --no-print-directory -j1 own-checks-r15
 
-own-checks-current-2.0:
-	$(MAKE) --no-print-directory -j1 own-checks-wide
+own-checks-current-2.1:
+	$(MAKE) --no-print-directory -j1 own-checks-r21 repair-tests-before
 
-# Every release's sign-off: releases 1.0 to 1.3 again, then releases 1.4 and 2.0
-signoff-all: release-gds signoff-channel signoff-top own-checks signoff-eco own-checks-eco signoff-low-power own-checks-low-power \
-	signoff-recovery own-checks-recovery signoff-replaced-flags own-checks-replaced-flags signoff-wide own-checks-wide
+# Every laid-out release's sign-off: releases 1.0, 1.2, 1.3 and 2.0 again, then releases 1.5 and 2.1.
+# The metal-only ECOs of releases 1.1 and 1.4, which no current layout needs, are left out (see the README).
+signoff-all: release-gds signoff-channel signoff-top own-checks signoff-low-power own-checks-low-power \
+	signoff-recovery own-checks-recovery signoff-wide own-checks-wide \
+	signoff-r15 own-checks-r15 signoff-r21 own-checks-r21 repair-tests-before
 
-# Releases 1.0 to 1.4 rebuilt from this checkout, against the GDS of their release records
-release-gds: $(CHANNEL_DIR)/final.gds $(TOP_DIR)/final.gds $(ECO_DIR)/final.gds layout-low-power layout-recovery rf-layout
+# Releases 1.0, 1.2, 1.3 and 2.0 rebuilt from this checkout, against the GDS of their release records
+release-gds-1.x: $(CHANNEL_DIR)/final.gds $(TOP_DIR)/final.gds layout-low-power layout-recovery
+
+release-gds: release-gds-1.x layout-wide
+	$(MAKE) --no-print-directory release-gds-check
+
+release-gds-check:
 	sha256sum -c runs/release-gds.sha256
 
 own-checks: unit-tests reset-xcheck scan-shift flat-timing tm2-spacing clock-switch-routed
@@ -281,9 +290,27 @@ define hand_off
 	  $(if $(3),--also $(3))
 endef
 
-# The current release of each line, each in a folder of its own: release 1.4, the top from the
-# replaced-flags ECO with release 1.3's partition, and release 2.0, the 32-delay derivative
-handoff: handoff-1.4 handoff-2.0
+# The current release of each line, each in a folder of its own: release 1.5, the repaired top with
+# release 1.3's partition, and release 2.1, the repaired 32-delay top with release 2.0's partition
+handoff: handoff-1.5 handoff-2.1
+
+handoff-1.5: HANDOFF_DIR := build/handoff/release-1.5
+handoff-1.5: layout-top-r15
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/acq_channel $(HANDOFF_DIR)/wareham_acq
+	cp $(REC_CHANNEL_DIR)/spare_cells.csv $(HANDOFF_DIR)/acq_channel/acq_channel_spare_cells.csv
+	cp $(R15_TOP_DIR)/spare_cells.csv $(HANDOFF_DIR)/wareham_acq/wareham_acq_spare_cells.csv
+	$(call hand_off,acq_channel,$(REC_CHANNEL_DIR),build/signoff/wareham_acq_repair/report.json,acq_channel_repair)
+	$(call hand_off,wareham_acq,$(R15_TOP_DIR),,wareham_acq_repair)
+
+handoff-2.1: HANDOFF_DIR := build/handoff/release-2.1
+handoff-2.1: layout-top-r21
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/acq_channel $(HANDOFF_DIR)/wareham_acq
+	cp $(WIDE_CHANNEL_DIR)/spare_cells.csv $(HANDOFF_DIR)/acq_channel/acq_channel_spare_cells.csv
+	cp $(R21_TOP_DIR)/spare_cells.csv $(HANDOFF_DIR)/wareham_acq/wareham_acq_spare_cells.csv
+	$(call hand_off,acq_channel,$(WIDE_CHANNEL_DIR),build/signoff/wareham_acq_wide_repair/report.json,acq_channel_wide_repair)
+	$(call hand_off,wareham_acq,$(R21_TOP_DIR),,wareham_acq_wide_repair)
 
 handoff-1.4: HANDOFF_DIR := build/handoff/release-1.4
 handoff-1.4: rf-views

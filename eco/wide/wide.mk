@@ -165,14 +165,14 @@ reset-hold-wide: $(WIDE_SRC)/applied
 	BUILD_DIR=$(WIDE_DIR)/reset_hold tests/reset_hold/run.sh --mutants --cases $(WIDE_SRC)/$(WIDE_CASES) $(WIDE_SRC)
 
 # Bad inputs for the delay count guards: each run must stop on its guard, before it builds or simulates.
-# The trees, cases and release 1.4 runs can be given on the command line.
+# The trees, cases and release 1.5 runs can be given on the command line.
 WIDE_GUARD_DIR := $(WIDE_DIR)/guards_bad
 WIDE_GUARD_SOURCE := $(WIDE_SRC)
 WIDE_GUARD_CASES := $(WIDE_SRC)/$(WIDE_CASES)
-WIDE_GUARD_RELEASE_SOURCE := $(RF_SRC)
-WIDE_GUARD_RELEASE_TOP := $(RF_SIGNOFF)
-WIDE_GUARD_RELEASE_CHANNEL := $(REC_CHANNEL_SIGNOFF)
-WIDE_GUARD_RELEASE_VIEWS := $(REC_CHANNEL_DIR)
+WIDE_GUARD_RELEASE_SOURCE = $(R15_SRC)
+WIDE_GUARD_RELEASE_TOP = $(R15_TOP_SIGNOFF)
+WIDE_GUARD_RELEASE_CHANNEL = $(R15_CHANNEL_SIGNOFF)
+WIDE_GUARD_RELEASE_VIEWS = $(REC_CHANNEL_DIR)
 
 # Run a check that must fail on its guard, and print PASS only if its log names the counts that differ
 # $(call wide_guard_bad,NAME,LOG,WHAT DIFFERS,COMMAND)
@@ -187,39 +187,39 @@ wide_guard_bad = mkdir -p $(dir $(2)); \
 wide-guards-bad: wide-guard-bad-clock-switch wide-guard-bad-reset-hold wide-guard-bad-reset-xcheck \
 	wide-guard-bad-scan-shift wide-guard-bad-power wide-guard-bad-bench
 
-# Routed clock switch on the release 1.4 netlists, with the derivative's package, then with the release's
+# Routed clock switch on the release 1.5 netlists, with the derivative's package, then with the release's
 wide-guard-bad-clock-switch: $(WIDE_GUARD_SOURCE)/applied $(WIDE_GUARD_RELEASE_SOURCE)/applied
-	@$(call wide_guard_bad,the routed clock switch with the derivative's package on release 1.4 netlists,\
+	@$(call wide_guard_bad,the routed clock switch with the derivative's package on release 1.5 netlists,\
 	  $(WIDE_GUARD_DIR)/clock_switch_source.log,netlist,\
 	  SWITCH_EXPECTED_ID=5741_0200 $(clock_switch_routed) --source $(WIDE_GUARD_SOURCE) --cases $(WIDE_GUARD_CASES) \
 	  $(WIDE_GUARD_RELEASE_TOP)/layout/final.v $(WIDE_GUARD_RELEASE_CHANNEL)/layout/final.v \
 	  $(WIDE_GUARD_RELEASE_TOP)/parasitics/slow_1p08V_125C.spef $(WIDE_GUARD_RELEASE_CHANNEL)/parasitics/slow_1p08V_125C.spef \
 	  $(WIDE_GUARD_DIR)/clock_switch_source)
-	@$(call wide_guard_bad,the routed clock switch with the 32-delay cases on release 1.4,\
+	@$(call wide_guard_bad,the routed clock switch with the 32-delay cases on release 1.5,\
 	  $(WIDE_GUARD_DIR)/clock_switch_cases.log,cases,\
 	  SWITCH_EXPECTED_ID=5741_0101 $(clock_switch_routed) --source $(WIDE_GUARD_RELEASE_SOURCE) --cases $(WIDE_GUARD_CASES) \
 	  $(WIDE_GUARD_RELEASE_TOP)/layout/final.v $(WIDE_GUARD_RELEASE_CHANNEL)/layout/final.v \
 	  $(WIDE_GUARD_RELEASE_TOP)/parasitics/slow_1p08V_125C.spef $(WIDE_GUARD_RELEASE_CHANNEL)/parasitics/slow_1p08V_125C.spef \
 	  $(WIDE_GUARD_DIR)/clock_switch_cases)
 
-# Reset checks of the release 1.4 sources against the 32-delay cases
+# Reset checks of the release 1.5 sources against the 32-delay cases
 wide-guard-bad-reset-hold: $(WIDE_GUARD_RELEASE_SOURCE)/applied
-	@$(call wide_guard_bad,the reset-hold cases of release 1.4 with the 32-delay cases,$(WIDE_GUARD_DIR)/reset_hold.log,cases,\
+	@$(call wide_guard_bad,the reset-hold cases of release 1.5 with the 32-delay cases,$(WIDE_GUARD_DIR)/reset_hold.log,cases,\
 	  BUILD_DIR=$(WIDE_GUARD_DIR)/reset_hold tests/reset_hold/run.sh --mutants --cases $(WIDE_GUARD_CASES) $(WIDE_GUARD_RELEASE_SOURCE))
 
 wide-guard-bad-reset-xcheck: $(WIDE_GUARD_RELEASE_SOURCE)/applied
-	@$(call wide_guard_bad,the reset check of release 1.4 with the 32-delay cases,$(WIDE_GUARD_DIR)/reset_xcheck.log,cases,\
+	@$(call wide_guard_bad,the reset check of release 1.5 with the 32-delay cases,$(WIDE_GUARD_DIR)/reset_xcheck.log,cases,\
 	  BUILD_DIR=$(WIDE_GUARD_DIR) $(reset_xcheck) --source $(WIDE_GUARD_RELEASE_SOURCE) --cases $(WIDE_GUARD_CASES))
 
-# Scan shift of the release 1.4 partition given as the derivative's
+# Scan shift of the release 1.5 partition given as the derivative's
 wide-guard-bad-scan-shift: $(WIDE_GUARD_SOURCE)/applied
-	@$(call wide_guard_bad,the scan shift check of the release 1.4 partition with the derivative's sources,\
+	@$(call wide_guard_bad,the scan shift check of the release 1.5 partition with the derivative's sources,\
 	  $(WIDE_GUARD_DIR)/scan_shift.log,netlist,\
 	  BUILD_DIR=$(WIDE_GUARD_DIR) $(scan_shift) --source $(WIDE_GUARD_SOURCE) acq_channel $(WIDE_GUARD_RELEASE_CHANNEL)/layout/final.v)
 
-# Workload power of the release 1.4 netlists with the 32-delay cases
+# Workload power of the release 1.5 netlists with the 32-delay cases
 wide-guard-bad-power: $(WIDE_GUARD_RELEASE_SOURCE)/applied
-	@$(call wide_guard_bad,the func_lo workload of release 1.4 with the 32-delay cases,$(WIDE_GUARD_DIR)/power_func_lo.log,cases,\
+	@$(call wide_guard_bad,the func_lo workload of release 1.5 with the 32-delay cases,$(WIDE_GUARD_DIR)/power_func_lo.log,cases,\
 	  tests/power_func_lo/run.sh --cases $(WIDE_GUARD_CASES) $(WIDE_GUARD_RELEASE_SOURCE) $(WIDE_GUARD_RELEASE_TOP) \
 	  $(WIDE_GUARD_RELEASE_CHANNEL) $(WIDE_GUARD_RELEASE_VIEWS) $(WIDE_GUARD_DIR)/power_func_lo)
 
