@@ -91,7 +91,7 @@ reason = "Gray-coded pointers of the four-entry handoff FIFO, one bit changing p
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core_regs.decimation"]
-reason = "decimation setting, written only while no capture runs and applied by the decimator at the next sum boundary"
+reason = "decimation setting, which the processor may write during a capture. The front end takes a new factor only at a sum boundary and only when two successive outputs of its two-flop synchronizer agree, because a two-bit change may arrive skewed"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -104,11 +104,29 @@ from = ["u_core_regs.clock_select", "u_clock_mux.u_sys_sync.q", "u_clock_mux.u_u
 gated_by = ["u_core_regs.clock_select", "u_clock_mux.u_sys_sync.q", "u_clock_mux.u_uso_sync.q"]
 reason = "clock mux requests: each is the core's select interlocked with the other source's enable, both from the core's clock while that source runs it, into the source's two-flop synchronizer"
 
+# Resets into reset synchronizers
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "hresetn", "trk_rst_n", "u_ahb_regs.core_soft_reset", "u_ahb_regs.fe_soft_reset", "u_ahb_reset.held", "u_core_reset.held", "u_fe_reset.held", "u_trk_reset.held"]
+from = ["hresetn", "rst_n", "trk_rst_n", "u_ahb_regs.core_soft_reset", "u_ahb_regs.fe_soft_reset", "u_ahb_reset.held", "u_core_reset.held", "u_fe_reset.held", "u_trk_reset.held"]
+to = ["u_ahb_reset.*", "u_core_reset.*", "u_epoch_reset.*", "u_fe_reset.*", "u_trk_reset.*", "*.u_link_reset.*"]
 modes = ["func_hi", "func_lo"]
-reason = "pin and soft resets assert asynchronously and release through a reset synchronizer in each receiving clock"
+reason = "pin and soft resets, and each domain's reset into the link reset of the other side's crossing guards, assert asynchronously and release through a reset synchronizer in the receiving clock"
+
+# Clock mux enables on the pin reset
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_clock_mux.u_sys_sync.*", "u_clock_mux.u_uso_sync.*"]
+modes = ["func_hi", "func_lo"]
+reason = "rst_n clears both enable synchronizers of the clock mux directly, so the core clock stops low while rst_n is asserted. The core reset holds the select at clk_sys past the release, so at the release only the first flop of the clk_sys synchronizer has a new value to take, and the second flop, which alone drives the clock gate, samples it one clk_sys cycle later"
+
+# Domain reset levels
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_reset.held", "u_core_reset.held", "u_fe_reset.held", "u_trk_reset.held"]
+to = ["*.u_peer_reset.meta", "u_ahb_regs.u_status_sync.meta"]
+modes = ["func_hi", "func_lo"]
+reason = "reset of each domain, taken as a level through a two-flop synchronizer by the crossing guards of the other side, which close that side before the shared pointer or toggle is cleared, and by the reset status register"
 
 [[crossing]]
 scheme = "qualified"
