@@ -20,6 +20,15 @@ Release 2.0 is a derivative of release 1.4 in which every channel searches
 follow from it (Delay count), and the ID value. Every statement about
 release 1.4 also holds for release 2.0.
 
+Releases 1.5 and 2.1 are releases 1.4 and 2.0 with four repairs, and
+keep their ID values. Every statement about release 1.4 holds for release
+1.5, and about release 2.0 for release 2.1. Releases 1.0 to 1.4 and 2.0
+differ from this document in two places. A capture commanded within a few
+`hclk` cycles after the front-end soft reset ends can be accepted and never
+end, so that later captures and replay starts are refused until the next
+core or front-end reset. After a BIAS_STEP write during a sweep, the biases
+not yet tried keep part of the old step (Bias search).
+
 Conventions
 -----------
 
@@ -199,8 +208,8 @@ it.
    :widths: 46 27 27
 
    * - Figure
-     - Releases 1.0 to 1.4
-     - Release 2.0
+     - Releases 1.0 to 1.5
+     - Releases 2.0 and 2.1
    * - NUM_DELAYS, delays d
      - 20, d = 0 to 19
      - 32, d = 0 to 31
@@ -229,7 +238,7 @@ seen at its ports.
 The delay fields are 5 bits wide in every release: `peak_delay`, bits
 [55:51] of the handoff word, BEST_INFO[12:8] and GRID_READ[9:5]. A peak, a
 handoff word and BEST_INFO carry a delay from 0 to NUM_DELAYS - 1. In
-releases 1.0 to 1.4 no pass writes the grid entries of delays 20 to 31, so
+releases 1.0 to 1.5 no pass writes the grid entries of delays 20 to 31, so
 a read of them, through GRID_READ or the grid window, returns a value that
 is not defined, and a read through the window ends with OKAY.
 
@@ -564,9 +573,9 @@ ERROR response.
 ======  ===============  ====  ==============================================
 offset  name             type  bits
 ======  ===============  ====  ==============================================
-0x000   ID               RO    0x5741_0200 in release 2.0, 0x5741_0101 in
-                               release 1.4, 0x5741_0100 in releases 1.0
-                               to 1.3
+0x000   ID               RO    0x5741_0200 in releases 2.0 and 2.1,
+                               0x5741_0101 in releases 1.4 and 1.5,
+                               0x5741_0100 in releases 1.0 to 1.3
 0x004   CONTROL          RW    [0] clock select (0 clk_sys, 1 clk_uso);
                                [5:4] decimation (0: 2, 1: 8, 2: 20, 3: 2),
                                read back as written
@@ -734,7 +743,12 @@ exception at the handoff port:
 * the recorder stages hold zero.
 
 A core reset stops every sweep and the replay, and clears the snapshot's
-valid flag. A front-end reset during a capture aborts it: the core returns
+valid flag. It leaves the snapshot memory's content undefined. A channel's
+grid keeps its last pass if the channel was idle, and is undefined after a
+reset that stops a pass until the next pass ends. The profile keeps its
+content through every reset, apart from the word of a profile write that
+`rst_n` ends with ERROR, which is undefined. In releases 1.0 to 1.4 and
+2.0 such a write may change another word of the profile instead. A front-end reset during a capture aborts it: the core returns
 to idle, STATUS.capture aborted and IRQ_STATUS.capture aborted are set,
 and replay is refused until a new capture completes.
 

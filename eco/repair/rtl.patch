@@ -95,6 +95,73 @@ index 3863e0b..9afa099 100644
            end else begin
              running <= 1'b0;
              no_detection <= 1'b1;
+diff --git a/rtl/top/bias_ctrl.sv b/rtl/top/bias_ctrl.sv
+index 6d8b193..b63f961 100644
+--- a/rtl/top/bias_ctrl.sv
++++ b/rtl/top/bias_ctrl.sv
+@@ -197,33 +197,43 @@ module bias_ctrl (
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       sram_enable <= 1'b0;
+-      sram_write <= 1'b0;
+-      sram_addr <= 6'd0;
+       window_owner <= 1'b0;
+       read_d1 <= 1'b0;
+       read_d2 <= 1'b0;
+       write_d1 <= 1'b0;
+     end else begin
+       sram_enable <= 1'b0;
+-      sram_write <= 1'b0;
+       read_d1 <= sram_enable && !sram_write;
+       read_d2 <= read_d1;
+       write_d1 <= sram_enable && sram_write;
+       if (profile_idle) begin
+         if (profile_request) begin
+           sram_enable <= 1'b1;
+-          sram_addr <= profile_addr;
+           window_owner <= 1'b0;
+         end else if (window_pending) begin
+           sram_enable <= 1'b1;
+-          sram_write <= window_write_hold;
+-          sram_addr <= window_addr_hold[6:1];
+           window_owner <= 1'b1;
+         end
+       end
+     end
+   end
+ 
++  // The address, write and mask of an access have no reset. A reset that
++  // meets a profile write then clears only its enable, near an edge that
++  // may still reach the SRAM, so it can cut that write but never move it
++  // to another word.
++  always_ff @(posedge clk) begin
++    sram_write <= 1'b0;
++    if (profile_idle) begin
++      if (profile_request) begin
++        sram_addr <= profile_addr;
++      end else if (window_pending) begin
++        sram_write <= window_write_hold;
++        sram_addr <= window_addr_hold[6:1];
++      end
++    end
++  end
++
+   // write mask of a processor access
+   clock_gate u_mask_gate (
+     .clk         (clk),
+@@ -232,10 +242,8 @@ module bias_ctrl (
+     .gated_clk   (clk_mask)
+   );
+ 
+-  always_ff @(posedge clk_mask or negedge rst_n) begin
+-    if (!rst_n) begin
+-      sram_wmask <= 64'd0;
+-    end else if (profile_idle && !profile_request && window_pending) begin
++  always_ff @(posedge clk_mask) begin
++    if (profile_idle && !profile_request && window_pending) begin
+       sram_wmask <= window_addr_hold[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
+     end
+   end
 diff --git a/rtl/top/fe_capture.sv b/rtl/top/fe_capture.sv
 index 8d62ea3..201f97d 100644
 --- a/rtl/top/fe_capture.sv
