@@ -152,36 +152,33 @@ ci: ci-model | build
 	$(MAKE) -j6 ci-design-r15 ci-design-channel-r15 ci-design-r21 ci-design-channel-r21 ci-layout-wide
 
 # Sign-off of the current release of each line, release 1.5 (the release 1.3 partition and the 1.5 top) and
-# release 2.1 (the release 2.0 partition and the 2.1 top), then the project's own checks on both current tops.
-# The earlier releases are rebuilt and checked against their GDS records while each line's new top is laid
-# out, and each line's sign-off runs beside the other's on seven cores.
+# release 2.1 (the release 2.0 partition and the 2.1 top), with the project's own checks on both current tops.
+# Each line rebuilds its earlier releases, lays out its new top and signs off both levels, the partition
+# first, since the top counts its power; the two lines run side by side, each sign-off on seven cores. The
+# earlier releases' GDS are then checked against their records, and the repaired partitions' synthesis
+# against their releases' netlists.
 SIGNOFF_JOBS ?= 7
 
 signoff:
-	$(MAKE) --no-print-directory -j2 layouts-1.x layouts-2.x
-	$(MAKE) --no-print-directory release-gds-check
-	$(MAKE) --no-print-directory -j2 signoff-current-1.5 signoff-current-2.1
-	$(MAKE) --no-print-directory -j2 own-checks-current-1.5 own-checks-current-2.1
+	$(MAKE) --no-print-directory -j2 line-1.x line-2.x
+	$(MAKE) --no-print-directory release-gds-check channel-netlist-unchanged
 
 # Each line's steps run in a make of their own, one at a time, since the releases of a line share
 # folders and a parallel make would build them twice at once
-.PHONY: layouts-1.x layouts-2.x signoff-current-1.5 signoff-current-2.1 own-checks-current-1.5 own-checks-current-2.1 \
-	release-gds-1.x release-gds-check
-layouts-1.x:
+.PHONY: line-1.x line-2.x own-checks-current-1.5 own-checks-current-2.1 release-gds-1.x release-gds-check
+line-1.x:
 	$(MAKE) --no-print-directory -j1 release-gds-1.x
 	$(MAKE) --no-print-directory -j1 layout-top-r15
-
-layouts-2.x:
-	$(MAKE) --no-print-directory -j1 layout-wide
-	$(MAKE) --no-print-directory -j1 layout-top-r21
-
-signoff-current-1.5:
 	$(MAKE) --no-print-directory -j1 signoff-channel-r15 SIGNOFF_FLAGS="$(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)"
 	$(MAKE) --no-print-directory -j1 signoff-top-r15 SIGNOFF_FLAGS="$(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)"
+	$(MAKE) --no-print-directory -j1 own-checks-current-1.5
 
-signoff-current-2.1:
+line-2.x:
+	$(MAKE) --no-print-directory -j1 layout-wide
+	$(MAKE) --no-print-directory -j1 layout-top-r21
 	$(MAKE) --no-print-directory -j1 signoff-channel-r21 SIGNOFF_FLAGS="$(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)"
 	$(MAKE) --no-print-directory -j1 signoff-top-r21 SIGNOFF_FLAGS="$(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)"
+	$(MAKE) --no-print-directory -j1 own-checks-current-2.1
 
 own-checks-current-1.5:
 	$(MAKE) --no-print-directory -j1 own-checks-r15
@@ -193,7 +190,7 @@ own-checks-current-2.1:
 # The metal-only ECOs of releases 1.1 and 1.4, which no current layout needs, are left out (see the README).
 signoff-all: release-gds signoff-channel signoff-top own-checks signoff-low-power own-checks-low-power \
 	signoff-recovery own-checks-recovery signoff-wide own-checks-wide \
-	signoff-r15 own-checks-r15 signoff-r21 own-checks-r21 repair-tests-before
+	signoff-r15 own-checks-r15 signoff-r21 own-checks-r21 repair-tests-before channel-netlist-unchanged
 
 # Releases 1.0, 1.2, 1.3 and 2.0 rebuilt from this checkout, against the GDS of their release records
 release-gds-1.x: $(CHANNEL_DIR)/final.gds $(TOP_DIR)/final.gds layout-low-power layout-recovery

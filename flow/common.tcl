@@ -50,6 +50,11 @@ if {[info exists ::env(RELEASE_FLOW)]} {
   source [file join $::env(RELEASE_FLOW) $level.tcl]
 }
 
+# Top settings that a release adds to those of the release whose partition it keeps
+if {$level eq "wareham_acq" && [info exists ::env(RELEASE_TOP_FLOW)] && $::env(RELEASE_TOP_FLOW) ne ""} {
+  source [file join $::env(RELEASE_TOP_FLOW) wareham_acq.tcl]
+}
+
 # The SRAM views give their output load limit in farads, which reads as almost nothing in the
 # library's picofarads, so repair gives up on every SRAM output. Read a copy with the limit in picofarads.
 proc sram_liberty {path} {

@@ -9,8 +9,10 @@ CHANNEL_SDC := constraints/acq_channel_func_hi.sdc
 TOP_SDC := constraints/wareham_acq_func_hi.sdc
 # A later release's own settings, from its make run
 RELEASE_FLOW ?=
+RELEASE_TOP_FLOW ?=
 CHANNEL_DEPS := flow/common.tcl flow/acq_channel.tcl $(wildcard constraints/acq_channel_*.sdc) $(if $(RELEASE_FLOW),$(RELEASE_FLOW)/acq_channel.tcl)
-TOP_DEPS := flow/common.tcl flow/wareham_acq.tcl $(wildcard constraints/wareham_acq_*.sdc) $(if $(RELEASE_FLOW),$(RELEASE_FLOW)/wareham_acq.tcl)
+TOP_DEPS := flow/common.tcl flow/wareham_acq.tcl $(wildcard constraints/wareham_acq_*.sdc) $(if $(RELEASE_FLOW),$(RELEASE_FLOW)/wareham_acq.tcl) \
+	$(if $(RELEASE_TOP_FLOW),$(RELEASE_TOP_FLOW)/wareham_acq.tcl)
 
 HOOK_DIR := tools/hooks
 HOOKS := $(wildcard $(HOOK_DIR)/*.tcl)

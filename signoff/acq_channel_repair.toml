@@ -2,7 +2,8 @@
 include = ["signoff/acq_channel.limits.toml", "signoff/acq_channel.common.toml"]
 design = "build/repair/acq_channel.json"
 
-# Release 1.3 build, whose netlist the repaired sources give again
+# Release 1.3 layout, kept as it is: the repairs change only simulation checks in the partition's
+# RTL, whose synthesis gives release 1.3's netlist again (make channel-netlist-unchanged)
 [vars]
 layout = "build/recovery/acq_channel"
 
@@ -10,12 +11,6 @@ layout = "build/recovery/acq_channel"
 synth = "$layout/synth.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
-
-# Release 1.3 partition, which this release keeps unchanged
-[frozen]
-start = "build/recovery/acq_channel/final.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-reason = "the repairs change only simulation checks in the partition's RTL, whose netlist stays release 1.3's, so release 1.5 keeps release 1.3's partition layout and abstract"
 
 # Lockup latches where a scan chain passes from one clock branch to another
 [[allow]]

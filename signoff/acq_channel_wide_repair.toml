@@ -2,7 +2,8 @@
 include = ["signoff/acq_channel_wide.limits.toml", "signoff/acq_channel.common.toml"]
 design = "build/wide_repair/acq_channel.json"
 
-# Release 2.0 build, whose netlist the repaired sources give again
+# Release 2.0 layout, kept as it is: the repairs change only simulation checks in the partition's
+# RTL, whose synthesis gives release 2.0's netlist again (make channel-netlist-unchanged)
 [vars]
 layout = "build/wide/acq_channel"
 
@@ -10,12 +11,6 @@ layout = "build/wide/acq_channel"
 synth = "$layout/synth.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
-
-# Release 2.0 partition, which this release keeps unchanged
-[frozen]
-start = "build/wide/acq_channel/final.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-reason = "the repairs change only simulation checks in the partition's RTL, whose netlist stays release 2.0's, so release 2.1 keeps release 2.0's partition layout and abstract"
 
 # Lockup latches where a scan chain passes from one clock branch to another
 [[allow]]

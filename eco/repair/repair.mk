@@ -2,7 +2,7 @@
 
 REPAIR_PATCH := eco/repair/rtl.patch
 
-# Release 1.5: release 1.4's sources with the repairs, the top laid out with release 1.3's settings
+# Release 1.5: release 1.4's sources with the repairs, the top laid out with release 1.3's settings and its own
 R15_DIR := build/repair
 R15_SRC := $(R15_DIR)/src
 R15_TOP_DIR := $(R15_DIR)/wareham_acq
@@ -65,11 +65,13 @@ repair-check-patches:
 	  echo "PASS: the patches of release $$release apply cleanly"; \
 	done
 
-# Each release's own make run: the repaired top synthesized and laid out anew; the partition is its release's
+# Each release's own make run: the repaired top synthesized and laid out anew (release 1.5 adds
+# eco/repair/wareham_acq.tcl to release 1.3's top settings); the partition is its release's
 # layout, whose netlist the repairs leave unchanged, so its make variables name that release's files and
 # it is never synthesized again here
 R15_MAKE = $(MAKE) --no-print-directory CHANNEL_DIR=$(REC_CHANNEL_DIR) TOP_DIR=$(R15_TOP_DIR) \
-	CHANNEL_JSON=$(REC_DIR)/acq_channel.json TOP_JSON=$(R15_DIR)/design.json CHANNEL_RTL= RELEASE_FLOW=eco/recovery
+	CHANNEL_JSON=$(REC_DIR)/acq_channel.json TOP_JSON=$(R15_DIR)/design.json CHANNEL_RTL= RELEASE_FLOW=eco/recovery \
+	RELEASE_TOP_FLOW=eco/repair
 R21_MAKE = $(MAKE) --no-print-directory CHANNEL_DIR=$(WIDE_CHANNEL_DIR) TOP_DIR=$(R21_TOP_DIR) \
 	CHANNEL_JSON=$(WIDE_DIR)/acq_channel.json TOP_JSON=$(R21_DIR)/design.json CHANNEL_RTL= RELEASE_FLOW=eco/wide
 
@@ -112,13 +114,12 @@ layout-figures-repair:
 # each partition's on its release's netlist; and the release 1.3 partition placed and checked early
 .PHONY: ci-design-r15 ci-design-r21 ci-design-channel-r15 ci-design-channel-r21
 ci-design-channel-r15: repair-check-patches
-	$(MAKE) --no-print-directory r15-patches rec-synth-channel
+	$(MAKE) --no-print-directory r15-patches
 	signoff run signoff/acq_channel_repair.toml -j $(CI_JOBS_1.5_CHANNEL) --only $(CI_CHECKS) --out build/signoff/ci-acq_channel_repair
 	$(MAKE) --no-print-directory ci-layout-recovery
 
 ci-design-channel-r21: repair-check-patches
 	$(MAKE) --no-print-directory r21-patches
-	$(WIDE_MAKE) synth-channel
 	signoff run signoff/acq_channel_wide_repair.toml -j $(CI_JOBS_2.1_CHANNEL) --only $(CI_CHECKS) --out build/signoff/ci-acq_channel_wide_repair
 
 ci-design-r15: repair-check-patches
