@@ -8,7 +8,7 @@ R15_SRC := $(R15_DIR)/src
 R15_TOP_DIR := $(R15_DIR)/wareham_acq
 R15_PATCHES := $(RF_PATCHES) $(REPAIR_PATCH)
 
-# Release 2.1: release 2.0's sources with the repairs, the top laid out with release 2.0's settings
+# Release 2.1: release 2.0's sources with the repairs, the top laid out with release 2.0's settings on its pins
 R21_DIR := build/wide_repair
 R21_SRC := $(R21_DIR)/src
 R21_TOP_DIR := $(R21_DIR)/wareham_acq
@@ -66,14 +66,16 @@ repair-check-patches:
 	done
 
 # Each release's own make run: the repaired top synthesized and laid out anew (release 1.5 adds
-# eco/repair/wareham_acq.tcl to release 1.3's top settings); the partition is its release's
+# eco/repair/wareham_acq.tcl to release 1.3's top settings, release 2.1 eco/repair/wide/wareham_acq.tcl to
+# release 2.0's); the partition is its release's
 # layout, whose netlist the repairs leave unchanged, so its make variables name that release's files and
 # it is never synthesized again here
 R15_MAKE = $(MAKE) --no-print-directory CHANNEL_DIR=$(REC_CHANNEL_DIR) TOP_DIR=$(R15_TOP_DIR) \
 	CHANNEL_JSON=$(REC_DIR)/acq_channel.json TOP_JSON=$(R15_DIR)/design.json CHANNEL_RTL= RELEASE_FLOW=eco/recovery \
 	RELEASE_TOP_FLOW=eco/repair
 R21_MAKE = $(MAKE) --no-print-directory CHANNEL_DIR=$(WIDE_CHANNEL_DIR) TOP_DIR=$(R21_TOP_DIR) \
-	CHANNEL_JSON=$(WIDE_DIR)/acq_channel.json TOP_JSON=$(R21_DIR)/design.json CHANNEL_RTL= RELEASE_FLOW=eco/wide
+	CHANNEL_JSON=$(WIDE_DIR)/acq_channel.json TOP_JSON=$(R21_DIR)/design.json CHANNEL_RTL= RELEASE_FLOW=eco/wide \
+	RELEASE_TOP_FLOW=eco/repair/wide
 
 .PHONY: repair-synth channel-netlist-unchanged layout-top-r15 layout-top-r21 layout-repair layout-figures-repair
 
