@@ -53,9 +53,10 @@ r21-patches: $(R21_DIR)/design.json $(R21_DIR)/acq_channel.json
 
 repair-patches: r15-patches r21-patches
 
-# The patches of each release must apply in turn to a clean checkout without offset or fuzz
+# The patches of each release, and the unit tests' patch after them, must apply in turn to a clean checkout
+# without offset or fuzz
 repair-check-patches:
-	@for line in 1.5:$(R15_DIR):"$(R15_PATCHES)" 2.1:$(R21_DIR):"$(R21_PATCHES)"; do \
+	@for line in 1.5:$(R15_DIR):"$(R15_PATCHES) eco/repair/tests.patch" 2.1:$(R21_DIR):"$(R21_PATCHES) eco/repair/tests.patch"; do \
 	  release=$${line%%:*}; rest=$${line#*:}; folder=$${rest%%:*}/patch_check; patches=$${rest#*:}; \
 	  rm -rf $$folder && mkdir -p $$folder && cp -r $(LP_COPIED) $$folder/; \
 	  for patch in $$patches; do \
@@ -168,8 +169,10 @@ own-checks-r15: unit-tests-r15 reset-xcheck-r15 scan-shift-r15 flat-timing-r15 t
 own-checks-r21: unit-tests-r21 reset-xcheck-r21 scan-shift-r21 flat-timing-r21 tm2-spacing-r21 floorplan-r21 \
 	clock-switch-routed-r21 reset-hold-r21 repair-tests-r21
 
-# Model, partition tests with the bias loop and phase accumulator assertions, top smoke test and flag unit test
-# $(call repair_unit_tests,SOURCE,BUILD)
+# Model, partition tests with the bias loop and phase accumulator assertions, top smoke test and flag unit test.
+# They run on a copy of the release's sources with eco/repair/tests.patch, which gives the partition test's
+# bias loop check a start in the load's own cycle as its bad input: a late start is now the top's to catch.
+# $(call repair_unit_tests,TEST COPY,BUILD)
 define repair_unit_tests
 	cd $(1) && python3 model/check_model.py
 	cd $(1) && WORK=$(CURDIR)/$(2)/channel_tests tests/channel/run.sh
@@ -177,11 +180,24 @@ define repair_unit_tests
 	BUILD_DIR=$(2)/flag_unit tests/replaced_flags/run.sh $(1)
 endef
 
-unit-tests-r15: $(R15_SRC)/applied
-	$(call repair_unit_tests,$(R15_SRC),$(R15_DIR))
+# $(call repair_test_copy,SOURCE,TEST COPY)
+define repair_test_copy
+	@rm -rf $(2) && cp -r $(1) $(2)
+	@patch -p1 -F0 -s --no-backup-if-mismatch -d $(2) < eco/repair/tests.patch || { echo "eco/repair/tests.patch does not apply"; exit 1; }
+	@touch $(2)/applied
+endef
 
-unit-tests-r21: $(R21_SRC)/applied
-	$(call repair_unit_tests,$(R21_SRC),$(R21_DIR))
+$(R15_DIR)/test_src/applied: $(R15_SRC)/applied eco/repair/tests.patch
+	$(call repair_test_copy,$(R15_SRC),$(R15_DIR)/test_src)
+
+$(R21_DIR)/test_src/applied: $(R21_SRC)/applied eco/repair/tests.patch
+	$(call repair_test_copy,$(R21_SRC),$(R21_DIR)/test_src)
+
+unit-tests-r15: $(R15_DIR)/test_src/applied
+	$(call repair_unit_tests,$(R15_DIR)/test_src,$(R15_DIR))
+
+unit-tests-r21: $(R21_DIR)/test_src/applied
+	$(call repair_unit_tests,$(R21_DIR)/test_src,$(R21_DIR))
 
 reset-xcheck-r15: $(R15_SRC)/applied
 	BUILD_DIR=$(R15_DIR) $(reset_xcheck) --source $(R15_SRC)
