@@ -8,12 +8,20 @@ SRAMs, all placed and merged into its GDS. You place it as a macro, feed it
 from its TopMetal2 straps and connect its 501 signal pins on the four die
 edges.
 
-The block comes in two current releases. Release 1.4 is the block of the
-1.x line. Release 2.0 is its derivative for a chip with room for a larger
-block, whose channels search more delays and whose levels are both laid out
-anew at a larger outline. The sections from "Pins" on describe release 1.4,
-and they hold for release 2.0 apart from what "Release 2.0 against release
-1.4" gives.
+The block comes in two current releases. Release 1.5 is the block of the
+1.x line. Release 2.1 is its derivative for a chip with room for a larger
+block, whose channels search more delays at a larger outline. Releases 1.5
+and 2.1 are releases 1.4 and 2.0 with four repairs of the RTL (release note
+"Releases 1.5 and 2.1"). Each keeps its release's partition layout, and its
+top is laid out anew on the same outline, pins and pin order, so the
+release 1.5 and 2.1 abstracts take the place of release 1.4's and 2.0's in
+your floorplan. Their tops have new cells, places, clock trees and wires,
+so their timing, power and routing figures are given in that release note;
+the figures of this guide are those of the releases named in each section.
+The sections from "Pins" on describe release 1.4, and they hold for
+release 2.0 apart from what "Release 2.0 against release 1.4" gives.
+Everything they say of release 1.4 holds for release 1.5, and of release
+2.0 for release 2.1, apart from the top's figures.
 
 Release 1.4 is release 1.3 with a replaced-detection flag for each channel
 in HANDOFF_STATUS and a new ID value, made in the metal layers of the
@@ -35,10 +43,12 @@ release 1.3") ran `make signoff` from a clean clone of commit deac4b1
 and gave SIGNOFF PASS for both release 1.3 levels, `acq_channel_recovery`
 and `wareham_acq_recovery`, and every own check passed on the release 1.3
 top. `make signoff` now signs off the current release of each line. These
-are release 1.4, that is, the release 1.3 partition and the release 1.4 top
-(`wareham_acq_replaced_flags`), and release 2.0 at both levels
-(`acq_channel_wide` and `wareham_acq_wide`). It then runs the own checks
-on both tops. The release note of release 1.4 gives release 1.4's results.
+are release 1.5, that is, the release 1.3 partition with the repaired
+sources (`acq_channel_repair`) and the release 1.5 top
+(`wareham_acq_repair`), and release 2.1, the release 2.0 partition with the
+repaired sources (`acq_channel_wide_repair`) and the release 2.1 top
+(`wareham_acq_wide_repair`). It then runs the own checks on both tops. The
+release note of releases 1.5 and 2.1 gives their results.
 The items of the plan that stay open are listed under "Open items".
 
 The figures of this guide are release 1.3's unless a section says
@@ -1584,31 +1594,34 @@ spare table.
 Hand-off files
 --------------
 
-`make signoff` builds every release and signs off releases 1.4 and 2.0.
-After it, `make handoff` writes the views of both releases, release 1.4's
-into `build/handoff/release-1.4/` and release 2.0's into
-`build/handoff/release-2.0/`. Each of the two holds one folder for each
-level, `wareham_acq/` and `acq_channel/`. `make handoff-1.4` and
-`make handoff-2.0` write one release alone.
+`make signoff` builds every laid-out release and signs off releases 1.5
+and 2.1. After it, `make handoff` writes the views of both releases,
+release 1.5's into `build/handoff/release-1.5/` and release 2.1's into
+`build/handoff/release-2.1/`. Each of the two holds one folder for each
+level, `wareham_acq/` and `acq_channel/`. `make handoff-1.5` and
+`make handoff-2.1` write one release alone.
 
-Release 1.4's top views come from the ECO layout in
-`build/replaced_flags/wareham_acq/` and its sign-off run
-`build/signoff/wareham_acq_replaced_flags/`. Its partition's views are
-release 1.3's, from `build/recovery/acq_channel/` and
-`build/signoff/acq_channel_recovery/`. Release 2.0's views come from its
-layouts in `build/wide/wareham_acq/` and `build/wide/acq_channel/` and
-their sign-off runs `build/signoff/wareham_acq_wide/` and
-`build/signoff/acq_channel_wide/`.
+Release 1.5's top views come from its layout in `build/repair/wareham_acq/`
+and its sign-off run `build/signoff/wareham_acq_repair/`. Its partition's
+views are release 1.3's, from `build/recovery/acq_channel/`, with the
+sign-off run of the repaired sources, `build/signoff/acq_channel_repair/`.
+Release 2.1's top views come from `build/wide_repair/wareham_acq/` and
+`build/signoff/wareham_acq_wide_repair/`, and its partition's from
+release 2.0's layout in `build/wide/acq_channel/` with
+`build/signoff/acq_channel_wide_repair/`.
 
-If you need an earlier release, `make handoff-1.3` writes release 1.3's
-views in the same way into `build/handoff-1.3/`, `make handoff-1.2`
-release 1.2's into `build/handoff-1.2/` (after `make signoff-all`, which signs off the earlier
-releases again), `make handoff-1.1` release 1.1's into `build/handoff-1.1/`,
-and `make handoff-1.0` release 1.0's into `build/handoff-1.0/`. Each target
-first empties its own folder. In every release the files are named after
-the level (`wareham_acq`, `acq_channel`). Releases 1.2, 1.3 and 2.0 have
-partitions of their own, and release 1.4 shares release 1.3's, so take
-both folders from the same release.
+If you need an earlier release, `make handoff-2.0` writes release 2.0's
+views in the same way into `build/handoff/release-2.0/`, `make handoff-1.3`
+release 1.3's into `build/handoff-1.3/`, `make handoff-1.2` release 1.2's
+into `build/handoff-1.2/` and `make handoff-1.0` release 1.0's into
+`build/handoff-1.0/`, each after `make signoff-all`, which signs off the
+earlier releases again. Releases 1.1 and 1.4 are metal-only ECOs, which
+`make` no longer runs; their hand-off is built at commit 0ef5ef0 with
+`make handoff-1.1` and `make handoff-1.4`. Each target first empties its
+own folder. In every release the files are named after the level
+(`wareham_acq`, `acq_channel`). Releases 1.2, 1.3 and 2.0 have partitions
+of their own, releases 1.4 and 1.5 share release 1.3's, and release 2.1
+shares release 2.0's, so take both folders from the same release.
 
 You need the top's folder to integrate. The partition's folder serves flat
 timing of the hierarchy and checks of your own, since the top's GDS

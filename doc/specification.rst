@@ -59,8 +59,15 @@ is `signoff/wareham_acq_replaced_flags.toml`. Make still rebuilds releases
 Release 2.0 is a derivative of release 1.4 for a chip with room for a
 larger block. Every channel searches 32 delays, a window of 16 chips, and
 both levels are laid out anew at a larger outline ("Release 2.0: 32
-delays"). The 1.x line stays the 20-delay part, and make still rebuilds
-releases 1.0 to 1.4 as they were.
+delays"). The 1.x line stays the 20-delay part.
+
+Releases 1.5 and 2.1 are releases 1.4 and 2.0 with four repairs of the RTL
+that both lines share, in `eco/repair/rtl.patch`, which make applies to a
+copy of each release's sources. Each partition keeps its release's layout,
+since the repairs change only simulation checks there, and each top is
+laid out anew on its release's outline and pins. Make rebuilds releases
+1.0, 1.2, 1.3 and 2.0 as they were. The metal-only ECOs of releases 1.1
+and 1.4 run at commit 0ef5ef0 (README, "Metal-only ECOs").
 
 What you see at the ports and registers, and the exact computation of the
 grid, are in the interface document (`doc/interface.rst`). This document
@@ -1356,8 +1363,9 @@ seen to fail when its gate was narrowed.
      - core, no reset
    * - `bias_channel`, each of 4
      - `u_sweep_gate` (`clk_sweep`)
-     - frequency, plus, minus and model words, index, running, detected
-       and no-detection flags, best peak and info, `detection_word` (249)
+     - frequency and model words, index, running, detected and
+       no-detection flags, best peak and info, `detection_word` (185; 249
+       with the plus and minus words before releases 1.5 and 2.1)
      - OR of the flops `start`, `reconfig`, `stop`, `model_done` and
        `peak_valid`, none of them from the peak compare
      - core, asynchronous. `detection_word` has no reset.
@@ -1376,7 +1384,7 @@ seen to fail when its gate was narrowed.
      - `u_mask_gate` (`clk_mask`)
      - `sram_wmask` (64)
      - flop `window_pending`
-     - core, asynchronous
+     - core, asynchronous before releases 1.5 and 2.1, no reset in them
    * - `bias_ctrl`
      - `u_answer_gate` (`clk_answer`)
      - `window_rdata` (32)

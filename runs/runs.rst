@@ -67,6 +67,11 @@ date        level        stage reached          setup ns  TNS ns        hold ns 
 2026-12-26  wareham_acq  sign-off, 2.0 trial    +0.384    0             +0.093   381         0    530,380        `derivative-2.0.rst`
 2026-12-26  acq_channel  sign-off, 2.0 release  +1.017    0             +0.083   4 tracks    0    454,010        `release-2.0.rst`
 2026-12-26  wareham_acq  sign-off, 2.0 release  +0.384    0             +0.093   381         0    530,380        `release-2.0.rst`
+2026-12-27  wareham_acq  ECO, 1.5 first         +0.353    0             +0.101   7,835       0    562,063        `repair-1.5-2.1.rst`
+2026-12-27  wareham_acq  ECO, 1.5 cap           +0.219    0             +0.112   4,763       0    585,295        `repair-1.5-2.1.rst`
+2026-12-27  wareham_acq  global route, 1.5 d45  +0.580    0             n/a      1,476       n/a  not recorded   `repair-1.5-2.1.rst`
+2026-12-27  wareham_acq  ECO, 2.1 first         +0.436    0             +0.104   496         0    545,964        `repair-1.5-2.1.rst`
+2026-12-27  wareham_acq  ECO, 2.1 own pins      +0.397    0             +0.115   1,452       0    not recorded   `repair-1.5-2.1.rst`
 ==========  ===========  =====================  ========  ============  =======  ==========  ===  =============  ====================
 
 The hold figures of the placed rows are before the clock tree and hold
@@ -85,5 +90,10 @@ each changed read data register. The 2.0 rows are release 2.0's new layouts
 (`acq_channel_wide`, `wareham_acq_wide`): d40 is the top placed at 40%
 density, cap the top with the channel north of the band capped, and the flat
 rows are trial layouts timed flat across the hierarchy, whose hold is the
-scan modes' at the fast corner. Overflow is the global router's count of tracks over the adjusted
+scan modes' at the fast corner. The 1.5 and 2.1 rows are the repaired tops'
+new layouts (`wareham_acq_repair`, `wareham_acq_wide_repair`); their ECO
+rows are the first post-route repair's timing at func_hi with the router's
+extraction, the 1.5 trials are release 1.3's settings, the north channel
+capped (cap) and capped at 45% density (d45), and the 2.1 trials took the
+flow's own pins, all before the profile SRAM's reset change. Overflow is the global router's count of tracks over the adjusted
 capacity; DRC is the router's own count after detailed routing.

@@ -1,0 +1,88 @@
+Releases 1.5 and 2.1
+====================
+
+Releases 1.5 and 2.1 are releases 1.4 and 2.0 with four repairs of the
+RTL that both lines share. Function, clocks, modes, ports, pins, outlines,
+the register map and the ID values are those of releases 1.4 and 2.0, so
+software cannot tell a repaired part from its release by a register. Each
+top is laid out anew on its release's partition, whose netlist the repairs
+leave unchanged, and each abstract takes the place of its release's.
+
+What changes at the ports
+-------------------------
+
+Two faults of releases 1.0 to 1.4 and 2.0 lose or corrupt data, and both
+are repaired so that the block behaves as the interface document states.
+
+* A capture commanded within a few `hclk` cycles after the front-end soft
+  reset ends (one to three in func_lo) was accepted and never ended, and
+  every later capture and replay start was refused until the next reset.
+  The front end now takes a request that reaches it before its side of the
+  capture crossing has reopened, so the capture completes, or is aborted
+  where the front end is still in reset when the request reaches the core.
+  The same request after the core soft reset and after `rst_n` is covered
+  by the same change.
+* A BIAS_STEP written during a sweep left part of the old step in every
+  bias not yet tried, since each word was formed one step beyond the last
+  word on its side. Each word is now the model word plus the index's step
+  multiple of the BIAS_STEP in force at its decision, as section "Bias
+  search" of the interface document gives it, so a detection's carrier can
+  be formed from MODEL_FREQ, BIAS_STEP and the handoff word's index.
+
+Two simulation checks of the partition stopped legal runs. They are
+narrowed to the cases they were written for, and the partition's netlist is
+unchanged.
+
+* The bias loop check expected a pass start after every load that follows
+  a peak, also when a replay stop left a sweep with passes to run. It now
+  checks the loop whenever the pass start reaches the partition, and a new
+  check at the top requires that start whenever the replay keeps running.
+* The ping-pong buffer gate check counted the one block read that an
+  abort's clear cuts off, whose word the closed transform never takes.
+
+The four faults were in every earlier release. The interface document
+lists the two that are seen at the ports as the differences of releases
+1.0 to 1.4 and 2.0. A fifth change makes what a reset leaves in the
+profile memory definite: `rst_n` now clears only the profile SRAM's
+enable, and the address, write and mask of the access hold, so a reset
+that meets a profile write can cut that write but not move it to another
+word.
+
+What it holds
+-------------
+
+* `eco/repair/rtl.patch`, applied to release 1.4's sources for release
+  1.5 and to release 2.0's for release 2.1 (`fe_capture`, `bias_channel`,
+  `bias_ctrl`, `wareham_acq` and the two checks in `acq_channel`).
+* `eco/repair/wareham_acq.tcl`, release 1.5's top settings on top of
+  release 1.3's: a density cap of 25% over the channel north of the band
+  and a placement density of 45%, since the repaired bias words add about
+  2,000 cells to the middle of the band. `eco/repair/wide/wareham_acq.tcl`
+  gives release 2.1's top release 2.0's pins.
+* `eco/repair/repair.mk`, the releases' make runs in `build/repair` and
+  `build/wide_repair`.
+* `signoff/acq_channel_repair.toml`, `signoff/wareham_acq_repair.toml`,
+  `signoff/acq_channel_wide_repair.toml` and
+  `signoff/wareham_acq_wide_repair.toml`. They include the locked limits of
+  each line unchanged and keep the power goals of releases 1.3 and 2.0. The
+  tops freeze their ports, pins, pin order and outline against release 1.3's
+  and 2.0's tops.
+* `tests/repairs`, a bench with one case for each fault, run on the
+  repaired sources with faulty copies of the narrowed checks, and on the
+  release 1.4 and 2.0 sources, where every case must fail.
+
+Layout
+------
+
+Release 1.5's top is laid out with release 1.3's settings and
+`eco/repair/wareham_acq.tcl` on release 1.3's outline and pins, beside
+release 1.3's partition. The multipliers of the repaired bias words sit in
+the middle of the band beside the channel registers, and with release
+1.3's settings alone the first global route ended 7,835 tracks over
+capacity. The density cap over the north channel and the lower placement
+density brought it to 1,290 tracks on the release layout, against release
+1.3's 144. Release 2.1's top is laid out with release 2.0's settings on
+release 2.0's pins beside release 2.0's partition, and its first global
+route ends 255 tracks over capacity, against release 2.0's 381. Detailed
+routing of both ends with no violations. The trials and their figures are
+in the run record "RTL repairs (releases 1.5 and 2.1)".
