@@ -86,3 +86,29 @@ release 2.0's pins beside release 2.0's partition, and its first global
 route ends 255 tracks over capacity, against release 2.0's 381. Detailed
 routing of both ends with no violations. The trials and their figures are
 in the run record "RTL repairs (releases 1.5 and 2.1)".
+
+How it was signed off
+---------------------
+
+The release run (run record "Release run of releases 1.5 and 2.1") built
+releases 1.0, 1.2, 1.3 and 2.0 from a clean clone, whose GDS matched their
+records, laid out both new tops and gave SIGNOFF PASS for all four levels,
+`acq_channel_repair`, `wareham_acq_repair`, `acq_channel_wide_repair` and
+`wareham_acq_wide_repair`, each with its lock check judged. The repair tests passed on both releases, with
+the faulty copies of the narrowed checks failing, and every case failed on
+the release 1.4 and 2.0 sources. The repaired partitions' synthesis gave
+their releases' netlists byte for byte.
+
+Release 2.1 is not signed off. Its flat timing across the hierarchy, one of
+the project's own checks, gives a core skew of 0.792 ns against 0.7 ns and
+an insertion of 5.144 ns against 5.1 ns at the slow corner, since the
+snapshot read data's gated branch arrives 0.541 ns late on the new layout.
+Release 2.0 stays the 2.x line's signed-off release until the 2.1 top is
+laid out again with that branch balanced.
+
+Release 1.5's flat timing passes (skew 0.580 ns, insertion at most
+4.704 ns). It misses, as release 1.3 did, the plan's pin register insertion
+(0.815 ns against 0.8 ns) and gated branch balance, and the mux's high
+phase comes to 4.331 ns, 2 ps under the plan's 4.333 ns and within the
+4.3 ns limit. The top's first global route ends 1,290 tracks over capacity
+against the plan's 144. Each stays in `signoff/pending` with its cause.

@@ -72,6 +72,10 @@ date        level        stage reached          setup ns  TNS ns        hold ns 
 2026-12-27  wareham_acq  global route, 1.5 d45  +0.580    0             n/a      1,476       n/a  not recorded   `repair-1.5-2.1.rst`
 2026-12-27  wareham_acq  ECO, 2.1 first         +0.436    0             +0.104   496         0    545,964        `repair-1.5-2.1.rst`
 2026-12-27  wareham_acq  ECO, 2.1 own pins      +0.397    0             +0.115   1,452       0    not recorded   `repair-1.5-2.1.rst`
+2026-12-27  acq_channel  sign-off, 1.5 release  +0.740    0             +0.105   6 tracks    0    385,061        `release-1.5-2.1.rst`
+2026-12-27  wareham_acq  sign-off, 1.5 release  +0.387    0             +0.099   1,290       0    545,463        `release-1.5-2.1.rst`
+2026-12-27  acq_channel  sign-off, 2.1 release  +1.017    0             +0.083   4 tracks    0    454,010        `release-1.5-2.1.rst`
+2026-12-27  wareham_acq  sign-off, 2.1 release  +0.392    0             +0.054   255         0    536,195        `release-1.5-2.1.rst`
 ==========  ===========  =====================  ========  ============  =======  ==========  ===  =============  ====================
 
 The hold figures of the placed rows are before the clock tree and hold

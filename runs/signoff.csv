@@ -38,6 +38,19 @@ acq_channel_recovery,setup_slack_ns,0.740345
 acq_channel_recovery,synth_cells,17519
 acq_channel_recovery,timed_endpoints,29764
 acq_channel_recovery,wire_length_um,962444
+acq_channel_repair,bench_hypothesis_cycles,33473
+acq_channel_repair,cell_area_um2,385061
+acq_channel_repair,core_area_um2,1.05694e+06
+acq_channel_repair,die_area_um2,1.05694e+06
+acq_channel_repair,excepted_endpoints,0
+acq_channel_repair,exceptions,4
+acq_channel_repair,hold_slack_ns,0.105132
+acq_channel_repair,period_ns,8.6957
+acq_channel_repair,power_mw,6.55085
+acq_channel_repair,setup_slack_ns,0.740345
+acq_channel_repair,synth_cells,17519
+acq_channel_repair,timed_endpoints,29764
+acq_channel_repair,wire_length_um,962444
 acq_channel_wide,bench_hypothesis_cycles,33857
 acq_channel_wide,cell_area_um2,454010
 acq_channel_wide,core_area_um2,1.1489e+06
@@ -51,6 +64,19 @@ acq_channel_wide,setup_slack_ns,1.01673
 acq_channel_wide,synth_cells,19937
 acq_channel_wide,timed_endpoints,34948
 acq_channel_wide,wire_length_um,1.0723e+06
+acq_channel_wide_repair,bench_hypothesis_cycles,33857
+acq_channel_wide_repair,cell_area_um2,454010
+acq_channel_wide_repair,core_area_um2,1.1489e+06
+acq_channel_wide_repair,die_area_um2,1.1489e+06
+acq_channel_wide_repair,excepted_endpoints,0
+acq_channel_wide_repair,exceptions,4
+acq_channel_wide_repair,hold_slack_ns,0.082515
+acq_channel_wide_repair,period_ns,8.6957
+acq_channel_wide_repair,power_mw,9.38118
+acq_channel_wide_repair,setup_slack_ns,1.01673
+acq_channel_wide_repair,synth_cells,19937
+acq_channel_wide_repair,timed_endpoints,34948
+acq_channel_wide_repair,wire_length_um,1.0723e+06
 wareham_acq,bench_hypothesis_cycles,33474
 wareham_acq,cell_area_um2,517050
 wareham_acq,core_area_um2,6.32498e+06
@@ -107,6 +133,20 @@ wareham_acq_recovery,setup_slack_ns,0.735663
 wareham_acq_recovery,synth_cells,18780
 wareham_acq_recovery,timed_endpoints,49142
 wareham_acq_recovery,wire_length_um,3.91296e+06
+wareham_acq_repair,bench_hypothesis_cycles,33473
+wareham_acq_repair,cell_area_um2,545463
+wareham_acq_repair,core_area_um2,6.32498e+06
+wareham_acq_repair,die_area_um2,6.32498e+06
+wareham_acq_repair,excepted_endpoints,1340
+wareham_acq_repair,exceptions,29
+wareham_acq_repair,hold_slack_ns,0.099216
+wareham_acq_repair,max_delays_ns,8.6957
+wareham_acq_repair,period_ns,8.6957
+wareham_acq_repair,power_mw,43.9042
+wareham_acq_repair,setup_slack_ns,0.387077
+wareham_acq_repair,synth_cells,20835
+wareham_acq_repair,timed_endpoints,46480
+wareham_acq_repair,wire_length_um,4.2191e+06
 wareham_acq_replaced_flags,bench_hypothesis_cycles,33473
 wareham_acq_replaced_flags,cell_area_um2,528580
 wareham_acq_replaced_flags,core_area_um2,6.32498e+06
@@ -135,3 +175,17 @@ wareham_acq_wide,setup_slack_ns,0.383689
 wareham_acq_wide,synth_cells,18763
 wareham_acq_wide,timed_endpoints,49180
 wareham_acq_wide,wire_length_um,4.12051e+06
+wareham_acq_wide_repair,bench_hypothesis_cycles,33857
+wareham_acq_wide_repair,cell_area_um2,536195
+wareham_acq_wide_repair,core_area_um2,6.77859e+06
+wareham_acq_wide_repair,die_area_um2,6.77859e+06
+wareham_acq_wide_repair,excepted_endpoints,1336
+wareham_acq_wide_repair,exceptions,29
+wareham_acq_wide_repair,hold_slack_ns,0.054291
+wareham_acq_wide_repair,max_delays_ns,8.6957
+wareham_acq_wide_repair,period_ns,8.6957
+wareham_acq_wide_repair,power_mw,55.0217
+wareham_acq_wide_repair,setup_slack_ns,0.391993
+wareham_acq_wide_repair,synth_cells,20782
+wareham_acq_wide_repair,timed_endpoints,46478
+wareham_acq_wide_repair,wire_length_um,4.32251e+06
