@@ -8,27 +8,99 @@ handed to open-loop tracking with its PRN, delay, Doppler bin, bias and
 snapshot epoch. The block is built in IHP SG13G2 for a 115 MHz core at the
 slow corner (1.08 V, 125 C), as four hardened `acq_channel` partitions and
 the top `wareham_acq`. It comes in two lines: the 1.x line searches 20
-delays a channel (a 10-chip window), and release 2.0 searches 32 (a
+delays a channel (a 10-chip window), and the 2.x line searches 32 (a
 16-chip window) at a larger outline.
 
-![Routed top level of release 2.0 with its four partitions (wareham_acq_wide)](runs/wareham_acq_wide_routed.png)
+![Routed top level of release 1.5 with its four partitions (wareham_acq_repair)](runs/wareham_acq_repair_routed.png)
 
 ## Status
 
 | Line | Current release | Delays | Outline of the top | Sign-off |
 |---|---|---|---|---|
-| 1.x | 1.4 (`doc/release-1.4.rst`) | 20 | 3,560.16 x 1,776.60 um | SIGNOFF PASS for `acq_channel_recovery` and `wareham_acq_replaced_flags` |
-| 2.0 | 2.0 (`doc/release-2.0.rst`) | 32 | 3,705.12 x 1,829.52 um | SIGNOFF PASS for `acq_channel_wide` and `wareham_acq_wide` |
+| 1.x | 1.5 (`doc/release-1.5-2.1.rst`) | 20 | 3,560.16 x 1,776.60 um | SIGNOFF PASS for `acq_channel_repair` and `wareham_acq_repair`; own checks pass |
+| 2.x | 2.1 (`doc/release-1.5-2.1.rst`) | 32 | 3,705.12 x 1,829.52 um | SIGNOFF PASS for `acq_channel_wide_repair` and `wareham_acq_wide_repair`; flat skew and insertion missed, not signed off (release 2.0 stays signed off) |
 
-The release run (`runs/release-2.0.rst`) ran `make signoff` from a clean
-clone of commit 0ef5ef0 with the locked limits beside it. It rebuilt
-releases 1.0 to 1.4, whose GDS matched the SHA-256 of their records
-(`runs/release-gds.sha256`), laid out both levels of release 2.0, and gave
-**SIGNOFF PASS** for `acq_channel_recovery`, `wareham_acq_replaced_flags`,
-`acq_channel_wide` and `wareham_acq_wide`, each with its lock check judged.
-Every own check passed on both current tops. `make signoff` signs off the
-current release of each line, and `make signoff-all` every configuration of
-the six releases (see "Using the repository").
+The release run (`runs/release-1.5-2.1.rst`) ran `make signoff` from a
+clean clone of commit c609ab2, moved to commit d515796 for the partition's
+unit test, with the locked limits beside it. It rebuilt releases 1.0, 1.2,
+1.3 and 2.0, whose GDS matched the SHA-256 of their records
+(`runs/release-gds.sha256`), laid out the two new tops, and gave **SIGNOFF
+PASS** for all four levels, `acq_channel_repair`, `wareham_acq_repair`,
+`acq_channel_wide_repair` and `wareham_acq_wide_repair`, each with its lock
+check judged. The own checks, which ran in the same build
+after the run's make was stopped for time, passed on release 1.5 and failed
+on release 2.1 in one place: flat timing gives the 2.1 top a core skew of
+0.792 ns against 0.7 ns and an insertion of 5.144 ns against 5.1 ns. So
+release 1.5 is signed off and release 2.1 is not; release 2.0 stays the
+signed-off release of the 2.x line until its top is laid out again. `make
+signoff` signs off the current release of each line, and `make
+signoff-all` every laid-out release (see "Using the repository").
+
+## Releases 1.5 and 2.1
+
+Releases 1.5 and 2.1 are releases 1.4 and 2.0 with four repairs of the RTL
+that both lines share (`eco/repair/rtl.patch`): a capture commanded just
+after the front-end soft reset ends no longer hangs, each bias word after a
+BIAS_STEP write is the model word plus its index's multiple of the new
+step, and two checks of the partition no longer stop legal runs (a replay
+stop that leaves a sweep with passes, an abort during a block read). `rst_n`
+also clears only the profile SRAM's enable, so that a reset cannot move a
+profile write to another word. Pins, outlines, the register map and the
+ID values stay those of releases 1.4 and 2.0. Each partition is its
+release's layout, whose netlist the repaired sources give again, and each
+top is laid out anew. How the faults were found, repaired and tested, and
+how the tops were laid out, is in `runs/repair-1.5-2.1.rst`.
+
+| Releases 1.5 and 2.1 target | Limit | `acq_channel_repair` (1.3 layout) | `wareham_acq_repair` | `acq_channel_wide_repair` (2.0 layout) | `wareham_acq_wide_repair` |
+|---|---|---|---|---|---|
+| sign-off | SIGNOFF PASS | pass (29 checks) | pass (31 checks) | pass (29 checks) | pass (31 checks) |
+| setup func_hi, slow / fast, sign-off | >= 0 | +0.740 / +2.830 ns | +0.387 / +2.965 ns | +1.017 / +2.706 ns | +0.392 / +3.142 ns |
+| setup func_lo, slow / fast, sign-off | >= 0 | +4.887 / +6.021 ns | +1.909 / +3.265 ns | +4.610 / +5.896 ns | +1.804 / +3.526 ns |
+| setup scan_shift and scan_capture, slow / fast, sign-off | >= 0 | +14.845 / +15.978 ns | +15.958 / +17.691 ns | +14.568 / +15.854 ns | +16.171 / +17.813 ns |
+| hold, every mode, slow / fast, sign-off | >= 0 | +0.273 / +0.105 ns | +0.281 / +0.099 ns | +0.234 / +0.083 ns | +0.266 / +0.054 ns |
+| setup func_hi slow, flat | >= 0 | | +0.388 ns | | +0.394 ns |
+| hold, flat, every mode, fast | >= 0 | | +0.085 ns (scan modes) | | +0.056 ns (scan modes) |
+| flat core skew, every mode, slow / fast | <= 0.7 ns | | 0.580 / 0.334 ns | | 0.792 / 0.506 ns, missed |
+| flat core insertion, pin through the mux, slow | <= 5.1 ns | | func_hi 4.587, func_lo 4.651, scan 4.704 ns | | func_hi 5.124, func_lo 5.144, scan 4.828 ns, missed |
+| clock mux phases high / low, flat, func_hi slow | >= 4.3 ns (plan 4.333) | | 4.331 / 4.363 ns, plan missed by 2 ps | | 4.344 / 4.352 ns |
+| routed clock switch, 20 each way, grids bit exact | pass | | pass on the routed netlist (ID 0x5741_0101) | | pass on the routed netlist (ID 0x5741_0200, 32-delay cases) |
+| repair tests, with the faulty copies of the narrowed checks | pass | | pass | | pass |
+| repair tests on the release 1.4 and 2.0 sources | every case fails | | every case fails with its fault, on both | | |
+| hypothesis period, bench | <= 34,000 cycles | 33,473 | 33,473 | 33,857 | 33,857 |
+| outline, pins and pin order | as release 1.3 / 2.0 | layout of 1.3 | frozen against 1.3 (sign-off) | layout of 2.0 | frozen against 2.0 (sign-off) |
+| partition netlist from the repaired sources | as its release | release 1.3's, byte for byte | | release 2.0's, byte for byte | |
+| static IR drop | <= 1.5% | 0.017% | 0.047% | 0.013% | 0.056% |
+| workload power, typical | <= 6.95 / 47.4 and 10.2 / 59.6 mW | 6.55 mW | 43.90 mW for the block | 9.38 mW | 55.02 mW for the block |
+| front-end pin registers' `clk_fe` insertion, slow | <= 0.813 ns (plan 0.8) | | 0.815 ns, missed | | 0.917 ns, missed |
+| global route overflow before hold repair | goal 0; at most 144 tracks | 6 tracks (1.3) | 1,290 tracks, missed | 4 tracks (2.0) | 255 tracks, missed |
+| gated branches within 0.1 ns of the free mean, flat, slow / fast | all (plan) | | 30 / 18 of 70 outside, missed | | 17 / 3 of 70 outside, missed |
+| DRC / LVS; TopMetal2 spacing | clean; pass | clean / clean | clean / clean; pass | clean / clean | clean / clean; pass |
+| size, logic cells (synthesis) | ceiling 48,000 / 39,000 and 32,000 / 39,000 | 16,921 | 19,669 | 19,176 | 19,556 |
+| mutants all / control | 85% / 70% | 86.7% / 90% | 86.7% / 100% | 90% / 95% | 86.7% / 100% |
+| RTL coverage lines / branches | 90% | 100% / 100% | 99.6% / 99.1% | 100% / 100% | 99.6% / 99.1% |
+| scan shift through every chain | pass | | pass | | pass |
+| four-state reset check, reset-hold cases | pass | | pass, pass (with two faulty copies failing) | | pass, pass |
+| floorplan check of both levels | pass | | pass | | pass |
+
+Every figure is from the release run (`runs/release-1.5-2.1.rst`): its
+sign-off runs, flat timing (`make flat-timing-r15`, `make
+flat-timing-r21`), the routed clock switch, the repair tests and the layout
+figures. The partitions are their releases' layouts, so their figures are
+release 1.3's and 2.0's. The missed rows stay in `signoff/pending` with
+their cause.
+
+## Metal-only ECOs
+
+The metal-only ECOs of release 1.1 (`eco/profile_span`, on the routed
+release 1.0 top) and release 1.4 (`eco/replaced_flags`, on the routed
+release 1.3 top) are needed by no current layout: releases 1.2 and 1.3
+were laid out anew from the release 1.1 sources, and release 1.5's top
+anew from the release 1.4 sources. Their scripts, make rules and sign-off
+configurations stay in the tree, but `make signoff`, `make signoff-all`
+and CI no longer run them. They run at commit 0ef5ef0, whose release run
+(`runs/release-2.0.rst`) rebuilt both ECO layouts with the SHA-256 kept in
+`runs/release-eco-gds.sha256`. Their RTL and bench patches stay part of
+the sources of every later release.
 
 ## Release 2.0
 
@@ -88,8 +160,8 @@ channel's word that still waits for the handoff queue, and reads ID
 (`eco/replaced_flags/`): 40 of the top's spare cells in seven groups build
 the flags and their read terms, and no cell is added, removed, moved or
 resized. The partition, the pins and the outline are release 1.3's, so the
-release 1.4 abstracts take release 1.3's place. `make` still rebuilds
-releases 1.0 to 1.3 with the SHA-256 of their release records. The release
+release 1.4 abstracts take release 1.3's place. Its ECO runs at commit
+0ef5ef0 (see "Metal-only ECOs"). The release
 run (`runs/release-1.4.rst`) ran `make signoff` from a clean clone of
 commit 78f503f with the locked limits beside it. It gave **SIGNOFF PASS**
 for `acq_channel_recovery` and `wareham_acq_replaced_flags`, each with its
@@ -175,58 +247,75 @@ and the ECO of release 1.1 in `runs/profile-span-eco.rst`.
 
 ## What is open
 
-* Release 2.0's three missed targets, each in `signoff/pending` with its
-  cause (`runs/derivative-2.0.rst`): the top's global route overflow before
-  hold repair, 381 tracks on the release layout against at most 144 (the
-  figure moved between 188 and 381 on layouts that differed in a cell type
-  or one buffer), with detailed routing clean; 7 of 70 gated branches more
-  than 0.1 ns from the free mean at the slow corner and 1 at the fast
-  corner, measured flat; and the pin registers' `clk_fe` insertion of
-  0.862 ns against 0.813 ns.
+* Release 2.1's flat timing misses two limits at the slow corner: core skew
+  0.792 ns against 0.7 ns and insertion 5.144 ns against 5.1 ns, set by
+  the snapshot read data's gated branch, 0.541 ns late on the new layout
+  (`signoff/pending`, `flat_core_skew_insertion`). Sign-off passes at both
+  levels, but release 2.1 is not signed off until its top is laid out
+  again with that branch balanced.
+* Release 1.5's mux high phase is 4.331 ns, flat at func_hi slow, 2 ps
+  under the plan's 4.333 ns and within the 4.3 ns limit
+  (`mux_phase_margin`).
+* Releases 1.5 and 2.1's other missed targets, each in `signoff/pending` with its
+  cause (`runs/repair-1.5-2.1.rst`): the tops' global route overflow before
+  hold repair, 1,290 tracks on release 1.5's layout (release 1.3: 144) and
+  255 on release 2.1's (release 2.0: 381), against at most 144, with
+  detailed routing clean; gated branches more than 0.1 ns from the free mean, flat, 30 / 18 of 70 on release 1.5 and 17 / 3 on release 2.1 (slow / fast); and the front end's pin registers'
+  `clk_fe` insertion of 0.815 ns on release 1.5 and 0.917 ns on release 2.1, against 0.813 ns (plan 0.8).
+* Releases 1.5 and 2.1 keep the ID values of releases 1.4 and 2.0, as the
+  repairs changed nothing else, so software cannot tell a repaired part
+  from its release by a register.
+* What the repair tests leave out (`tests/repairs/README.rst`): the core
+  clock's phase against `hclk` and `clk_fe`, a BIAS_STEP write in the exact
+  cycle of a decision, aborts of passes other than index 1, and func_lo
+  for all but the capture case. The profile SRAM's reset change is not
+  tested, since a simulation has no edge racing a reset; the four-state
+  reset check passes with it.
+* After the repair the partition's bias loop check needs the pass start at
+  its port, so a partition simulated alone no longer catches a late start;
+  the top's check does, in every bench run of the top.
+* The crossing check of sign-off does not report reset paths into the
+  memories or into registers that a reset leaves alone, so they have no
+  waiver; what a reset leaves in each memory is stated in the interface
+  document ("Resets").
+* Found by reading `handoff_if` for the interface document, not simulated:
+  a detection made in the cycle in which its channel's older word enters
+  the queue enters at once, and can leave ahead of other channels' words
+  detected earlier that still wait. The interface states detection order
+  without that exception.
+* The four-state simulator stops the bench's `registers` run at the profile
+  window with unknown AHB outputs, on releases 1.4 and 2.0 alike (not run on
+  1.5 and 2.1); the bench's two-state runs, which sign-off uses, pass.
 * Release 2.0's flat core insertion in func_lo is 5.092 ns, 8 ps inside its
   5.1 ns budget, and its flat hold in the scan modes at the fast corner is
   +0.010 ns.
-* Release 2.0's mutant survivors: at the top the same four as release 1.4;
-  in the partition three of the draw (the grid gate's enable stuck open,
-  which changes power only; an idle ping-pong read that nothing uses; the
-  grid pipeline's clear after an abort, whose grid content the
-  specification leaves open) and one control mutant (a bias load in the
-  cycle of a pass start, which the next pass start loads again).
-* The four-state simulator stops the bench's `registers` run at the profile
-  window with unknown AHB outputs, on releases 1.4 and 2.0 alike; the
-  bench's two-state runs, which sign-off uses, pass.
-* Release 1.3's missed targets, which release 1.4 keeps with its layout
-  (each in `signoff/pending` with its cause, `runs/recovery-1.3.rst`):
-  global route overflow before detailed routing, 144 tracks at the top
-  (plan 111, goal 0) and 6 in the partition (plan 0), with detailed routing
-  clean; 11 of 70 gated branches more than 0.1 ns from the free registers'
-  mean at the slow corner and 5 at the fast corner, measured flat; the
-  partition's setup slack at func_hi slow, +0.740 ns against the aim of
-  +0.90 ns; and the pin registers' `clk_fe` insertion of 0.813 ns, 13 ps
-  over the plan's 0.8 ns.
-* The top's flat hold in the scan modes at the fast corner is +0.011 ns in
-  releases 1.3 and 1.4.
-* Sign-off's mutant draw put no mutant on the flag logic (its one draw in
-  `handoff_if` was proved equivalent). The flag logic's own eight mutants
-  are caught by the bench (`make mutants-replaced-flags`, run after the
-  release run, `runs/replaced-flags-eco.rst`, "Tests"), but that target is
-  not part of `make signoff`.
-* The change needed seven spare groups, where the review expected three or
-  four, because the `waiting` registers and the read multiplexer lie 400 to
-  1,000 um apart; two long flag nets pass a spare buffer on the way.
-* Mutant survivors, the same in every release: at the top two equivalent by
-  construction and two registers without reset that differ only in the
-  first cycles after power-up (`runs/closure-1.rst`); in the partition four,
-  one of them the grid gate's enable stuck open, which changes power and
-  not function, so no functional test can catch it.
+* Mutant survivors: at the top the same four in every release, two
+  equivalent by construction and two registers without reset that differ
+  only in the first cycles after power-up (`runs/closure-1.rst`); in the
+  partition of releases 2.0 and 2.1 three of the draw (the grid gate's
+  enable stuck open, which changes power only; an idle ping-pong read that
+  nothing uses; the grid pipeline's clear after an abort, whose grid
+  content the specification leaves open) and one control mutant (a bias
+  load in the cycle of a pass start, which the next pass start loads
+  again).
+* Release 1.3's missed targets, which releases 1.4 and 1.5 keep with its
+  partition (`runs/recovery-1.3.rst`): the partition's global route overflow
+  of 6 tracks (plan 0) and its setup slack at func_hi slow, +0.740 ns
+  against the aim of +0.90 ns.
+* Sign-off's mutant draw put no mutant on the replaced-detection flag logic.
+  Its own eight mutants are caught by the bench (`make
+  mutants-replaced-flags`, `runs/replaced-flags-eco.rst`, "Tests"), which
+  `make signoff` does not run.
 * Cases of the interface's "Requests that meet" table whose exact cycle
   cannot be chosen from the pins are stated but not tested, apart from the
-  flags' set-and-clear cycle, which the bench reaches by a start swept
-  across the detection cycle (`doc/interface.rst`).
-* The bench's twelve runs of release 1.4 take 74 to 85 s, over sign-off's
-  40 s note, which makes the mutant and netlist simulations slow.
+  flags' set-and-clear cycle and the cases of `tests/repairs`
+  (`doc/interface.rst`).
+* The bench's runs take over sign-off's 40 s note, which makes the mutant
+  and netlist simulations slow.
 * The bench times the four-start wait at shift 28 to within 3 cycles, so it
   cannot tell s + 10 from s + 11 cycles a computation.
+* `tests/channel/run.sh` keeps a work folder under `/var/cache` as its
+  default when `WORK` is not set; every make target sets it.
 
 ## Using the repository
 
@@ -238,18 +327,20 @@ one runs are in `tools/README.rst`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: a check that the patches of releases 1.1, 1.2, 1.4 and 2.0 apply cleanly and that `tests/cases/wide` is the case generator's; sign-off's lock, design, bench, mutants and coverage checks of the release 1.4 top copy, of the release 1.2 partition copy (which releases 1.3 and 1.4 keep) and of both release 2.0 levels, side by side on pinned cores; the release 1.3 partition's flow through global placement with its early sign-off checks; and the release 2.0 partition's flow through global placement with its early sign-off checks and the floorplan check. The function checks of the release 1.0 and 1.1 copies and the release 1.0 and 1.2 partitions' early placements, which releases 1.4 and 2.0 supersede, run only in `make signoff-all`, whose sign-off runs of those releases include their function checks. Layouts past placement, the full sign-off runs and the own checks are left to `make signoff` |
+| `make ci` | the test command: a check that the patches of releases 1.5 and 2.1 apply cleanly and that `tests/cases/wide` is the case generator's; sign-off's lock, design, bench, mutants and coverage checks of both levels of releases 1.5 and 2.1 (each partition with the repaired sources), side by side on pinned cores; the release 1.3 partition's flow through global placement with its early sign-off checks; and the release 2.0 partition's flow through global placement with its early sign-off checks and the floorplan check. The function checks of the earlier releases, which releases 1.5 and 2.1 supersede, run only in `make signoff-all`, whose sign-off runs of those releases include them. Layouts past placement, the full sign-off runs and the own checks are left to `make signoff` |
 | `make bench` | the top-level testbench, every run |
-| `make signoff` | every release from a clean checkout to GDS: releases 1.0 to 1.4 checked against the SHA-256 of their release records (`runs/release-gds.sha256`) while release 2.0 is laid out, then `signoff run` on the current release of each line side by side, `acq_channel_recovery` and `wareham_acq_replaced_flags` for release 1.4 and `acq_channel_wide` and `wareham_acq_wide` for release 2.0, and the own checks on both current tops |
-| `make signoff-all` | as `make signoff`, and `signoff run` on every earlier configuration with its own checks as well (ten configurations of six releases) |
+| `make signoff` | every laid-out release from a clean checkout to GDS, in two lines side by side: releases 1.0, 1.2 and 1.3, then release 1.5's top, the sign-off of `acq_channel_repair` and `wareham_acq_repair` and the own checks on release 1.5; release 2.0, then release 2.1's top, the sign-off of `acq_channel_wide_repair` and `wareham_acq_wide_repair` and the own checks on release 2.1, with the repair tests on the release 1.4 and 2.0 sources, which must fail. Then the GDS of releases 1.0, 1.2, 1.3 and 2.0 are checked against the SHA-256 of their release records (`runs/release-gds.sha256`), and the repaired partitions' synthesis against their releases' netlists |
+| `make signoff-all` | as `make signoff`, and `signoff run` on the configurations of releases 1.0, 1.2, 1.3 and 2.0 with their own checks as well |
 | `make own-checks` | the model and unit tests, the four-state reset check, scan shift through every chain, flat timing across the hierarchy, the TopMetal2 spacing check and the clock switch on the routed netlist, on release 1.0 |
-| `make eco-layout`, `make signoff-eco`, `make own-checks-eco` | the profile span ECO on the routed release 1.0 top, its sign-off and the own checks on the patched copy and the ECO layout |
+| `make eco-layout`, `make signoff-eco`, `make own-checks-eco` | the profile span ECO on the routed release 1.0 top, its sign-off and the own checks on the patched copy and the ECO layout (not run by `make signoff`; see "Metal-only ECOs") |
 | `make layout-low-power`, `make signoff-low-power`, `make own-checks-low-power` | release 1.2: both levels' layouts in `build/low_power`, their sign-off, and the own checks on its sources and top layout (the enable-gated modules' equivalence with release 1.1 among them) |
 | `make layout-recovery`, `make signoff-recovery`, `make own-checks-recovery`, `make layout-figures-recovery` | release 1.3: both levels' layouts in `build/recovery`, their sign-off, the own checks on the top (the top's wiring against release 1.1 among them), and the layout figures that sign-off does not give (overflow, hold buffers, lock-up latches, chains, spare cells) |
-| `make rf-layout`, `make signoff-replaced-flags`, `make own-checks-replaced-flags`, `make power-func-lo-replaced-flags` | release 1.4: the metal-only ECO on the release 1.3 top in `build/replaced_flags` (with the close-up picture and the marked spare table), its sign-off, the own checks on the 1.4 top and the patched copy (with the bad inputs on which the scan, floorplan, spare-table and reset checks must fail), and the func_lo workload power of its netlists |
+| `make rf-layout`, `make signoff-replaced-flags`, `make own-checks-replaced-flags`, `make power-func-lo-replaced-flags` | release 1.4: the metal-only ECO on the release 1.3 top in `build/replaced_flags` (with the close-up picture and the marked spare table), its sign-off, the own checks on the 1.4 top and the patched copy, and the func_lo workload power of its netlists (not run by `make signoff`; see "Metal-only ECOs") |
 | `make layout-wide`, `make signoff-wide`, `make own-checks-wide`, `make layout-figures-wide` | release 2.0: both levels' layouts in `build/wide`, their sign-off, the own checks on its sources and top (with the bad inputs on which the delay count guards, the floorplan check's ratio and the routed clock switch with the release cases must fail), and the layout figures that sign-off does not give |
+| `make layout-top-r15`, `make layout-top-r21`, `make signoff-r15`, `make signoff-r21`, `make own-checks-r15`, `make own-checks-r21`, `make layout-figures-repair` | releases 1.5 and 2.1: each repaired top's layout in `build/repair` and `build/wide_repair` on its release's partition, the sign-off of both levels, the own checks on its sources and top (the repair tests with their faulty copies among them), and the layout figures that sign-off does not give |
+| `make repair-tests-before`, `make channel-netlist-unchanged` | the repair tests on the release 1.4 and 2.0 sources, where every case must fail with its fault; the repaired partitions synthesized and compared with release 1.3's and 2.0's netlists |
 | `make power-func-lo` | the func_lo workload power of a release's final netlists (release 1.1 by default; `POWER_*` variables name another release's runs) |
-| `make handoff` | after `make signoff`: GDS, LEF, Liberty, netlists, SPEF, stand-alone SDC, timing, power and IR reports, the spare-cell tables and a manifest of each level of both current releases, release 1.4 in `build/handoff/release-1.4` (the top from the ECO layout with its used spares marked in its table, the partition release 1.3's) and release 2.0 in `build/handoff/release-2.0`; `make handoff-1.3`, `make handoff-1.2`, `make handoff-1.1` and `make handoff-1.0` do the same for the earlier releases |
+| `make handoff` | after `make signoff`: GDS, LEF, Liberty, netlists, SPEF, stand-alone SDC, timing, power and IR reports, the spare-cell tables and a manifest of each level of both current releases, release 1.5 in `build/handoff/release-1.5` (the partition release 1.3's) and release 2.1 in `build/handoff/release-2.1` (the partition release 2.0's); `make handoff-2.0`, `make handoff-1.3`, `make handoff-1.2` and `make handoff-1.0` do the same for the earlier releases after `make signoff-all` |
 | `make synth-channel`, `make synth-top` | synthesis of one level |
 | `make place-channel`, `make place-top` | layout through placement |
 
@@ -262,7 +353,8 @@ is missing.
 * `doc/interface.rst`: ports, registers, resets, requests that meet and the bit-exact computation
 * `doc/design_review.rst`: review findings and the test or run for each
 * `doc/integration.rst`: the chip team's guide to the hand-off
-* `doc/release-2.0.rst`: what release 2.0 holds and how it was signed off
+* `doc/release-1.5-2.1.rst`: what releases 1.5 and 2.1 repair and how they were signed off
+* `doc/release-2.0.rst`: release 2.0
 * `doc/release-1.4.rst`: release 1.4
 * `doc/release-1.3.rst`: release 1.3
 * `doc/release-1.2.rst`: release 1.2
@@ -273,4 +365,6 @@ is missing.
 * `eco/recovery/`: the layout settings and make rules of release 1.3
 * `eco/replaced_flags/`: the patches, net finder, spare-cell plan, ECO stage and make rules of release 1.4
 * `eco/wide/`: the patches, layout settings and make rules of release 2.0
+* `eco/repair/`: the repair patch, top layout settings and make rules of releases 1.5 and 2.1
+* `tests/repairs/`: the repairs' own tests
 * `runs/`: the runs table and a record of each run that decided something
