@@ -143,8 +143,8 @@ ci-layout: | build
 # are checked in make signoff-all, whose sign-off runs include their function checks.
 # Cores of each function check run; the two tops have the most mutants to run
 CI_JOBS_1.5_TOP ?= 4
-CI_JOBS_1.5_CHANNEL ?= 2
-CI_JOBS_2.1_TOP ?= 5
+CI_JOBS_1.5_CHANNEL ?= 4
+CI_JOBS_2.1_TOP ?= 4
 CI_JOBS_2.1_CHANNEL ?= 3
 
 ci: ci-model | build
