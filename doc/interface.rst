@@ -434,8 +434,9 @@ A word is transferred at each rising edge of `clk_trk` at which
 `handoff_valid` and `handoff_ready` are both high. `handoff_valid` and
 `handoff_data` change only after a rising edge of `clk_trk`, and a valid
 word stays until it is taken. Words leave in the order in which detections
-are made. Detections of several channels on the same cycle enter in
-channel order, channel 0 first.
+are made, apart from a detection in the cycle in which its channel's
+waiting word enters the queue (Requests that meet). Detections of several
+channels on the same cycle enter in channel order, channel 0 first.
 
 =======  ===============================================
 bits     field
@@ -1031,8 +1032,9 @@ names the bench run that shows the case.
      - Detection in the cycle in which the channel's waiting word enters
        the queue
      - The new word enters the queue in place of the waiting one, which is
-       lost, and the channel has no word left waiting. Tracking receives the
-       new word once. In release 1.4 the channel's replaced flag is set.
+       lost, so it leaves ahead of any word of another channel that was
+       detected before it and still waits. The channel has no word left
+       waiting. Tracking receives the new word once. In release 1.4 the channel's replaced flag is set.
      - Not tested from the pins, where this cycle cannot be chosen. The
        unit test ``tests/replaced_flags`` drives it for the flag.
    * - HANDOFF_STATUS replaced flag, sweep restart (release 1.4)

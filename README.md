@@ -305,11 +305,6 @@ and the ECO of release 1.1 in `runs/profile-span-eco.rst`.
   memories or into registers that a reset leaves alone, so they have no
   waiver; what a reset leaves in each memory is stated in the interface
   document ("Resets").
-* Found by reading `handoff_if` for the interface document, not simulated:
-  a detection made in the cycle in which its channel's older word enters
-  the queue enters at once, and can leave ahead of other channels' words
-  detected earlier that still wait. The interface states detection order
-  without that exception.
 * The four-state simulator stops the bench's `registers` run at the profile
   window with unknown AHB outputs, on releases 1.4 and 2.0 alike (not run on
   1.5 and 2.1); the bench's two-state runs, which sign-off uses, pass.
