@@ -84,10 +84,9 @@ check-floorplan: $(CHANNEL_DIR)/scan_stitch.odb
 
 # What CI runs
 # The function checks of both levels and the layout steps run side by side,
-# each on four cores. Sign-off's mutant check is left out: on the current
-# releases it took 32 to 36 minutes a level in CI, so CI ran 38 minutes against
-# its 20; it runs in every full sign-off run (make signoff, make signoff-all).
-CI_CHECKS := lock,design,bench,coverage
+# each on four cores, with sign-off's mutant check as the requirements ask.
+# CI runs over its 20-minute aim with it (see the README's open items).
+CI_CHECKS := lock,design,bench,mutants,coverage
 
 ci-design: | build
 	$(MAKE) -j2 ci-design-top ci-design-channel
@@ -143,7 +142,7 @@ ci-layout: | build
 # with the 1.3 partition placed, and release 2.1's top and partition (the release 2.0 netlist with the
 # repaired sources) with the 2.0 partition placed. The copies of the earlier releases, which these supersede,
 # are checked in make signoff-all, whose sign-off runs include their function checks.
-# Cores of each function check run
+# Cores of each function check run; the two tops have the most mutants to run
 CI_JOBS_1.5_TOP ?= 4
 CI_JOBS_1.5_CHANNEL ?= 4
 CI_JOBS_2.1_TOP ?= 4

@@ -279,6 +279,11 @@ and the ECO of release 1.1 in `runs/profile-span-eco.rst`.
   2.1 tops again, and every GDS matched the one signed off or recorded; the
   1.5 top of f83bb86 was laid out only in the release build, and `make
   handoff-1.5` was not made again on it.
+* CI runs sign-off's mutant check of both levels of releases 1.5 and 2.1,
+  as the requirements ask, and so runs over its 20-minute aim: the last CI
+  run with the mutant check, on the landing before commit d43d500, took 38
+  minutes (2,277 s), the mutants taking 32 to 36 minutes a level on four
+  cores each (`signoff/pending`, `ci_duration`).
 * Releases 1.5 and 2.1's other missed targets, each in `signoff/pending` with its
   cause (`runs/repair-1.5-2.1.rst`): the tops' global route overflow before
   hold repair, 1,290 tracks on release 1.5's layout (release 1.3: 144) and
@@ -349,7 +354,7 @@ one runs are in `tools/README.rst`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: a check that the patches of releases 1.5 and 2.1 apply cleanly and that `tests/cases/wide` is the case generator's; sign-off's lock, design, bench and coverage checks of both levels of releases 1.5 and 2.1 (each partition with the repaired sources), side by side on pinned cores (sign-off's mutant check is left out of CI, since it took 32 to 36 minutes a level there and CI 38 minutes in all; it runs in `make signoff`); the release 1.3 partition's flow through global placement with its early sign-off checks; and the release 2.0 partition's flow through global placement with its early sign-off checks and the floorplan check. The function checks of the earlier releases, which releases 1.5 and 2.1 supersede, run only in `make signoff-all`, whose sign-off runs of those releases include them. Layouts past placement, the full sign-off runs and the own checks are left to `make signoff` |
+| `make ci` | the test command: a check that the patches of releases 1.5 and 2.1 apply cleanly and that `tests/cases/wide` is the case generator's; sign-off's lock, design, bench, mutant and coverage checks of both levels of releases 1.5 and 2.1 (each partition with the repaired sources), side by side on pinned cores (CI runs over its 20-minute aim; see "What is open"); the release 1.3 partition's flow through global placement with its early sign-off checks; and the release 2.0 partition's flow through global placement with its early sign-off checks and the floorplan check. The function checks of the earlier releases, which releases 1.5 and 2.1 supersede, run only in `make signoff-all`, whose sign-off runs of those releases include them. Layouts past placement, the full sign-off runs and the own checks are left to `make signoff` |
 | `make bench` | the top-level testbench, every run |
 | `make signoff` | every laid-out release from a clean checkout to GDS, in two lines side by side: releases 1.0, 1.2 and 1.3, then release 1.5's top, the sign-off of `acq_channel_repair` and `wareham_acq_repair` and the own checks on release 1.5; release 2.0, then release 2.1's top, the sign-off of `acq_channel_wide_repair` and `wareham_acq_wide_repair` and the own checks on release 2.1, with the repair tests on the release 1.4 and 2.0 sources, which must fail. Then the GDS of releases 1.0, 1.2, 1.3 and 2.0 are checked against the SHA-256 of their release records (`runs/release-gds.sha256`), and the repaired partitions' synthesis against their releases' netlists |
 | `make signoff-all` | as `make signoff`, and `signoff run` on the configurations of releases 1.0, 1.2, 1.3 and 2.0 with their own checks as well |
