@@ -121,7 +121,9 @@ passes on it with a core skew of 0.639 ns and an insertion of at most
 4.958 ns; the other own checks that read the layout passed again. Release
 1.5's top, laid out again with the same bound, gave SIGNOFF PASS for
 `wareham_acq_repair` in the same build, and its own checks that read the
-layout passed. Both releases are signed off.
+layout passed. Releases 1.5 and 2.1 are not signed off: no `make
+signoff` from a clean checkout has been run on the current tops, whose
+second layouts were signed off only in the release run's build.
 
 Release 1.5's flat timing passes (skew 0.377 ns, insertion at most
 4.330 ns, mux high phase 4.338 ns). It misses, as release 1.3 did, the

@@ -17,8 +17,8 @@ delays a channel (a 10-chip window), and the 2.x line searches 32 (a
 
 | Line | Current release | Delays | Outline of the top | Sign-off |
 |---|---|---|---|---|
-| 1.x | 1.5 (`doc/release-1.5-2.1.rst`) | 20 | 3,560.16 x 1,776.60 um | SIGNOFF PASS for `acq_channel_repair` and `wareham_acq_repair` (top laid out again); own checks pass |
-| 2.x | 2.1 (`doc/release-1.5-2.1.rst`) | 32 | 3,705.12 x 1,829.52 um | SIGNOFF PASS for `acq_channel_wide_repair` and `wareham_acq_wide_repair` (top laid out again); own checks pass |
+| 1.x | 1.5 (`doc/release-1.5-2.1.rst`) | 20 | 3,560.16 x 1,776.60 um | not signed off: no clean `make signoff` of the current top yet; SIGNOFF PASS for `acq_channel_repair` and `wareham_acq_repair` in the release build |
+| 2.x | 2.1 (`doc/release-1.5-2.1.rst`) | 32 | 3,705.12 x 1,829.52 um | not signed off: no clean `make signoff` of the current top yet; SIGNOFF PASS for `acq_channel_wide_repair` and `wareham_acq_wide_repair` in the release build |
 
 The release run (`runs/release-1.5-2.1.rst`) ran `make signoff` from a
 clean clone of commit c609ab2, moved to commit d515796 for the partition's
@@ -45,7 +45,11 @@ given the same bound (commit f83bb86), which took its core clock mux's
 high phase above the plan and its flat skew from 0.580 to 0.377 ns; laid
 out again in the same build, it also gave **SIGNOFF PASS**
 (`wareham_acq_repair`) and passed the own checks that read its layout.
-Both releases are signed off.
+Releases 1.5 and 2.1 are not signed off: the requirements sign a design
+off on one `make signoff` from a clean checkout that gives SIGNOFF PASS at
+every level with every own check passing, and no such run has been made
+of the current tops, whose second layouts were signed off only in the
+release run's build.
 `make signoff` signs off the current release of each line, and `make
 signoff-all` every laid-out release (see "Using the repository").
 
@@ -270,15 +274,13 @@ and the ECO of release 1.1 in `runs/profile-span-eco.rst`.
 
 ## What is open
 
-* After release 2.1's top was laid out again, no full `make signoff` ran
-  from a clean clone: the release run's build was moved to commit 3f450d4
-  and only the 2.1 top was laid out and signed off again, with the own
-  checks that read its layout (`runs/relayout-2.1.rst`), and then, at
-  commit f83bb86, the 1.5 top likewise. A clean clone of commit 55181d4,
-  before the 1.5 change, laid out releases 1.2, 1.3, 2.0 and the 1.5 and
-  2.1 tops again, and every GDS matched the one signed off or recorded; the
-  1.5 top of f83bb86 was laid out only in the release build, and `make
-  handoff-1.5` was not made again on it.
+* Releases 1.5 and 2.1 are not signed off: no `make signoff` from a clean
+  checkout has been run since both tops were laid out again with bounded
+  clock routes (commits 3f450d4 and f83bb86). Each second layout gave
+  SIGNOFF PASS and passed the own checks that read it in the release run's
+  build (`runs/relayout-2.1.rst`); the partitions were not signed off
+  again and the source-only own checks were not run again. `make
+  handoff-1.5` was not made on release 1.5's second layout.
 * CI runs sign-off's mutant check of both levels of releases 1.5 and 2.1,
   as the requirements ask, and so runs over its 20-minute aim: the last CI
   run with the mutant check, on the landing before commit d43d500, took 38
