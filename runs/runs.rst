@@ -82,6 +82,10 @@ date        level        stage reached          setup ns  TNS ns        hold ns 
 2026-12-27  wareham_acq  sign-off, 2.1 again    +0.446    0             +0.055   255         0    535,166        `relayout-2.1.rst`
 2026-12-27  wareham_acq  flat, 1.5 trial D      +0.329    0             +0.075   1,290       0    544,024        `relayout-2.1.rst`
 2026-12-27  wareham_acq  sign-off, 1.5 again    +0.331    0             +0.060   1,290       0    544,024        `relayout-2.1.rst`
+2026-12-27  acq_channel  sign-off, 1.5 clean    +0.740    0             +0.105   6 tracks    0    385,061        `clean-signoff-1.5-2.1.rst`
+2026-12-27  wareham_acq  sign-off, 1.5 clean    +0.331    0             +0.060   1,290       0    544,024        `clean-signoff-1.5-2.1.rst`
+2026-12-27  acq_channel  sign-off, 2.1 clean    +1.017    0             +0.083   4 tracks    0    454,010        `clean-signoff-1.5-2.1.rst`
+2026-12-27  wareham_acq  sign-off, 2.1 clean    +0.446    0             +0.055   255         0    535,166        `clean-signoff-1.5-2.1.rst`
 ==========  ===========  =====================  ========  ============  =======  ==========  ===  =============  ====================
 
 The hold figures of the placed rows are before the clock tree and hold
@@ -110,5 +114,7 @@ A, B and C rows are the second layouts of the 2.1 top (repeaters on the
 gated trees' long wires, a route allowance on the data gate, bounded clock
 routes), timed flat like the 2.0 flat rows, and trial D the 1.5 top with
 bounded clock routes; their cell area is the layout figures' and counts
-the partitions' abstracts out. Overflow is the global router's count of tracks over the adjusted
+the partitions' abstracts out. The clean rows are the sign-off runs of
+`make signoff` from a clean clone of commit b5b0cc5, on the same layouts
+as the rows before them. Overflow is the global router's count of tracks over the adjusted
 capacity; DRC is the router's own count after detailed routing.
