@@ -48,9 +48,9 @@ sources (`acq_channel_repair`) and the release 1.5 top
 (`wareham_acq_repair`), and release 2.1, the release 2.0 partition with the
 repaired sources (`acq_channel_wide_repair`) and the release 2.1 top
 (`wareham_acq_wide_repair`). It then runs the own checks on both tops. The
-release note of releases 1.5 and 2.1 gives their results, each on its
-top's second layout, whose clock nets have bounded routed lengths, and
-says what their sign-off still lacks.
+release note of releases 1.5 and 2.1 gives their results: both are signed
+off, in one `make signoff` from a clean clone, each on its top's second
+layout, whose clock nets have bounded routed lengths.
 The items of the plan that stay open are listed under "Open items".
 
 The figures of this guide are release 1.3's unless a section says

@@ -103,31 +103,27 @@ the three layouts tried and both tops' second layouts.
 How it was signed off
 ---------------------
 
-The release run (run record "Release run of releases 1.5 and 2.1") built
-releases 1.0, 1.2, 1.3 and 2.0 from a clean clone, whose GDS matched their
-records, laid out both new tops and gave SIGNOFF PASS for all four levels,
-`acq_channel_repair`, `wareham_acq_repair`, `acq_channel_wide_repair` and
-`wareham_acq_wide_repair`, each with its lock check judged. The repair tests passed on both releases, with
-the faulty copies of the narrowed checks failing, and every case failed on
-the release 1.4 and 2.0 sources. The repaired partitions' synthesis gave
-their releases' netlists byte for byte.
+`make signoff` from a clean clone of commit b5b0cc5 (run record "Clean
+sign-off run of releases 1.5 and 2.1") built releases 1.0, 1.2, 1.3 and
+2.0, whose GDS matched their records, laid out both current tops and gave
+SIGNOFF PASS for all four levels, `acq_channel_repair`,
+`wareham_acq_repair`, `acq_channel_wide_repair` and
+`wareham_acq_wide_repair`, each with its lock check judged. Every own check
+passed on both tops: flat timing across the hierarchy, scan shift, the
+routed clock switch, the reset checks, the unit tests, the floorplan and
+TopMetal2 checks, and the repair tests, with the faulty copies of the
+narrowed checks failing and every case failing on the release 1.4 and 2.0
+sources. The repaired partitions' synthesis gave their releases' netlists
+byte for byte. Releases 1.5 and 2.1 are signed off.
 
-On that first 2.1 top, flat timing across the hierarchy, one of the
-project's own checks, gave a core skew of 0.792 ns against 0.7 ns and an
-insertion of 5.144 ns against 5.1 ns at the slow corner. The 2.1 top laid
-out again with bounded clock routes gave SIGNOFF PASS for
-`wareham_acq_wide_repair` in the same release build, and flat timing
-passes on it with a core skew of 0.639 ns and an insertion of at most
-4.958 ns; the other own checks that read the layout passed again. Release
-1.5's top, laid out again with the same bound, gave SIGNOFF PASS for
-`wareham_acq_repair` in the same build, and its own checks that read the
-layout passed. Releases 1.5 and 2.1 are not signed off: no `make
-signoff` from a clean checkout has been run on the current tops, whose
-second layouts were signed off only in the release run's build.
+Release 2.1's flat timing passes with a core skew of 0.639 ns and an
+insertion of at most 4.958 ns at the slow corner. It misses, as release
+2.0 did, the plan's pin register insertion (0.918 ns against 0.8 ns) and
+gated branch balance (10 of 70 branches more than 0.1 ns off).
 
 Release 1.5's flat timing passes (skew 0.377 ns, insertion at most
 4.330 ns, mux high phase 4.338 ns). It misses, as release 1.3 did, the
 plan's pin register insertion (0.815 ns against 0.8 ns) and gated branch
-balance (6 of 70 branches more than 0.1 ns off), and the top's first
-global route ends 1,290 tracks over capacity against the plan's 144. Each
-stays in `signoff/pending` with its cause.
+balance (6 of 70 branches more than 0.1 ns off). These misses and both
+tops' global route overflow (Layout) stay in `signoff/pending` with their
+cause.

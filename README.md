@@ -17,39 +17,19 @@ delays a channel (a 10-chip window), and the 2.x line searches 32 (a
 
 | Line | Current release | Delays | Outline of the top | Sign-off |
 |---|---|---|---|---|
-| 1.x | 1.5 (`doc/release-1.5-2.1.rst`) | 20 | 3,560.16 x 1,776.60 um | not signed off: no clean `make signoff` of the current top yet; SIGNOFF PASS for `acq_channel_repair` and `wareham_acq_repair` in the release build |
-| 2.x | 2.1 (`doc/release-1.5-2.1.rst`) | 32 | 3,705.12 x 1,829.52 um | not signed off: no clean `make signoff` of the current top yet; SIGNOFF PASS for `acq_channel_wide_repair` and `wareham_acq_wide_repair` in the release build |
+| 1.x | 1.5 (`doc/release-1.5-2.1.rst`) | 20 | 3,560.16 x 1,776.60 um | signed off: SIGNOFF PASS for `acq_channel_repair` and `wareham_acq_repair` in one clean `make signoff`; own checks pass |
+| 2.x | 2.1 (`doc/release-1.5-2.1.rst`) | 32 | 3,705.12 x 1,829.52 um | signed off: SIGNOFF PASS for `acq_channel_wide_repair` and `wareham_acq_wide_repair` in one clean `make signoff`; own checks pass |
 
-The release run (`runs/release-1.5-2.1.rst`) ran `make signoff` from a
-clean clone of commit c609ab2, moved to commit d515796 for the partition's
-unit test, with the locked limits beside it. It rebuilt releases 1.0, 1.2,
-1.3 and 2.0, whose GDS matched the SHA-256 of their records
-(`runs/release-gds.sha256`), laid out the two new tops, and gave **SIGNOFF
-PASS** for all four levels, `acq_channel_repair`, `wareham_acq_repair`,
-`acq_channel_wide_repair` and `wareham_acq_wide_repair`, each with its lock
-check judged. The own checks, which ran in the same build
-after the run's make was stopped for time, passed on release 1.5 and failed
-on release 2.1 in one place: flat timing gave the 2.1 top a core skew of
-0.792 ns against 0.7 ns and an insertion of 5.144 ns against 5.1 ns.
-
-Release 2.1's top was then laid out again (`runs/relayout-2.1.rst`): the
-router had taken the snapshot data gate's first clock net round the band's
-congestion, and every clock net now has a bound on its routed length
-(commit 3f450d4). In the same release build, moved to that commit, make
-laid out the 2.1 top anew and `signoff run` gave **SIGNOFF PASS** for
-`wareham_acq_wide_repair` with its lock check judged; flat timing passed
-with core skew 0.639 ns and insertion at most 4.958 ns, and every other own
-check that reads the layout passed again. The partition, the RTL and every
-other level are those of the release run. Release 1.5's top was then
-given the same bound (commit f83bb86), which took its core clock mux's
-high phase above the plan and its flat skew from 0.580 to 0.377 ns; laid
-out again in the same build, it also gave **SIGNOFF PASS**
-(`wareham_acq_repair`) and passed the own checks that read its layout.
-Releases 1.5 and 2.1 are not signed off: the requirements sign a design
-off on one `make signoff` from a clean checkout that gives SIGNOFF PASS at
-every level with every own check passing, and no such run has been made
-of the current tops, whose second layouts were signed off only in the
-release run's build.
+`make signoff` from a clean clone of commit b5b0cc5, with the locked
+limits beside it (`runs/clean-signoff-1.5-2.1.rst`), rebuilt releases 1.0,
+1.2, 1.3 and 2.0, whose GDS matched the SHA-256 of their records
+(`runs/release-gds.sha256`), laid out both current tops and gave
+**SIGNOFF PASS** for all four levels, `acq_channel_repair`,
+`wareham_acq_repair`, `acq_channel_wide_repair` and
+`wareham_acq_wide_repair`, each with its lock check judged; every own
+check passed on both tops. Releases 1.5 and 2.1 are signed off. Each top
+is laid out with a bound on the routed length of every long clock net
+(`runs/relayout-2.1.rst`).
 `make signoff` signs off the current release of each line, and `make
 signoff-all` every laid-out release (see "Using the repository").
 
@@ -102,19 +82,15 @@ how the tops were laid out, is in `runs/repair-1.5-2.1.rst`; why release
 | four-state reset check, reset-hold cases | pass | | pass, pass (with two faulty copies failing) | | pass, pass |
 | floorplan check of both levels | pass | | pass | | pass |
 
-Every figure is from the release run (`runs/release-1.5-2.1.rst`): its
-sign-off runs, flat timing (`make flat-timing-r15`, `make
-flat-timing-r21`), the routed clock switch, the repair tests and the layout
-figures. The two tops' layout figures (sign-off, flat timing, scan shift,
-routed clock switch, floorplan and TopMetal2 checks, overflow) are from
-each top's second layout in that build (`runs/relayout-2.1.rst`); their RTL
-figures (bench, mutants, coverage, size) are the same in both sign-off
-runs, and their repair, reset and unit test rows are from the release run,
-on the same sources. The func_lo power row
-is from `make power-func-lo-r15` and `make power-func-lo-r21` in the same
-build (`runs/relayout-2.1.rst`). The partitions are their releases' layouts, so their figures are
-release 1.3's and 2.0's. The missed rows stay in `signoff/pending` with
-their cause.
+Every figure is from the clean sign-off run
+(`runs/clean-signoff-1.5-2.1.rst`): its sign-off runs, its own checks
+(flat timing, scan shift, routed clock switch, repair, reset and unit
+tests, floorplan and TopMetal2 checks) and the tops' layout figures. The
+func_lo power rows, which `make signoff` does not make, are from `make
+power-func-lo-r15` and `make power-func-lo-r21` in the release build
+(`runs/relayout-2.1.rst`), on the same final netlists. The partitions are
+their releases' layouts, so their figures are release 1.3's and 2.0's. The
+missed rows stay in `signoff/pending` with their cause.
 
 ## Metal-only ECOs
 
@@ -274,13 +250,8 @@ and the ECO of release 1.1 in `runs/profile-span-eco.rst`.
 
 ## What is open
 
-* Releases 1.5 and 2.1 are not signed off: no `make signoff` from a clean
-  checkout has been run since both tops were laid out again with bounded
-  clock routes (commits 3f450d4 and f83bb86). Each second layout gave
-  SIGNOFF PASS and passed the own checks that read it in the release run's
-  build (`runs/relayout-2.1.rst`); the partitions were not signed off
-  again and the source-only own checks were not run again. `make
-  handoff-1.5` was not made on release 1.5's second layout.
+* `make handoff-1.5` was not made on release 1.5's current top; it ran on
+  the top's first layout (`runs/relayout-2.1.rst`).
 * CI runs sign-off's mutant check of both levels of releases 1.5 and 2.1,
   as the requirements ask, and so runs over its 20-minute aim: the last CI
   run with the mutant check, on the landing before commit d43d500, took 38
