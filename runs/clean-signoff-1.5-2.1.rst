@@ -124,6 +124,18 @@ layouts in the release build; detailed routing ends with no violations.
 These, the gated branches and the pin register insertion stay missed and
 in ``signoff/pending``.
 
+CI with the mutant check
+------------------------
+
+After the run, ``.ci/run`` ran on another clean clone of commit b5b0cc5,
+with an empty home and nothing else running, and passed in 1,686 s
+(28 minutes), against CI's aim of 20 minutes. The test command ran the
+lock, design, bench, mutant and coverage checks of the four current
+levels side by side; their mutant checks passed in 1,210 s
+(``acq_channel_repair``), 1,365 s (``acq_channel_wide_repair``), 1,587 s
+(``wareham_acq_repair``) and 1,668 s (``wareham_acq_wide_repair``). The
+miss stands in ``signoff/pending`` (``ci_duration``).
+
 Not run
 -------
 

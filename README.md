@@ -253,10 +253,10 @@ and the ECO of release 1.1 in `runs/profile-span-eco.rst`.
 * `make handoff-1.5` was not made on release 1.5's current top; it ran on
   the top's first layout (`runs/relayout-2.1.rst`).
 * CI runs sign-off's mutant check of both levels of releases 1.5 and 2.1,
-  as the requirements ask, and so runs over its 20-minute aim: the last CI
-  run with the mutant check, on the landing before commit d43d500, took 38
-  minutes (2,277 s), the mutants taking 32 to 36 minutes a level on four
-  cores each (`signoff/pending`, `ci_duration`).
+  as the requirements ask, and so runs over its 20-minute aim: `.ci/run`
+  on a clean clone of commit b5b0cc5 with an empty home took 28 minutes
+  (1,686 s), of which the mutant checks took 20 to 28 minutes a level
+  (`signoff/pending`, `ci_duration`; `runs/clean-signoff-1.5-2.1.rst`).
 * Releases 1.5 and 2.1's other missed targets, each in `signoff/pending` with its
   cause (`runs/repair-1.5-2.1.rst`): the tops' global route overflow before
   hold repair, 1,290 tracks on release 1.5's layout (release 1.3: 144) and
