@@ -124,6 +124,24 @@ layouts in the release build; detailed routing ends with no violations.
 These, the gated branches and the pin register insertion stay missed and
 in ``signoff/pending``.
 
+Hand-off
+--------
+
+After the run, ``make handoff-1.5`` and ``make handoff-2.1`` ran in its
+build at the same commit and rebuilt no stage. In every package the
+stand-alone constraints match the working ones within 1 ps at every mode
+and corner, and the manifests name commit b5b0cc5. The hand-off power
+reports, in func_hi at the typical corner, against sign-off:
+
+=========================  ==============  ==============
+level                      release 1.5     release 2.1
+=========================  ==============  ==============
+partition                  6.548 mW        9.377 mW
+                           (-0.04%)        (-0.05%)
+block, with 4 partitions   43.691 mW       54.932 mW
+                           (+0.04%)        (+0.02%)
+=========================  ==============  ==============
+
 CI with the mutant check
 ------------------------
 
@@ -139,8 +157,7 @@ miss stands in ``signoff/pending`` (``ci_duration``).
 Not run
 -------
 
-``make signoff`` does not make the hand-off packages (``make
-handoff-1.5``, ``make handoff-2.1``), the func_lo workload power (``make
+``make signoff`` does not make the func_lo workload power (``make
 power-func-lo-r15``, ``-r21``), the sign-off of the earlier configurations
 (``make signoff-all``) or the replaced-detection flags' own mutants
 (``make mutants-replaced-flags``); none of them ran in this build.

@@ -250,8 +250,6 @@ and the ECO of release 1.1 in `runs/profile-span-eco.rst`.
 
 ## What is open
 
-* `make handoff-1.5` was not made on release 1.5's current top; it ran on
-  the top's first layout (`runs/relayout-2.1.rst`).
 * CI runs sign-off's mutant check of both levels of releases 1.5 and 2.1,
   as the requirements ask, and so runs over its 20-minute aim: `.ci/run`
   on a clean clone of commit b5b0cc5 with an empty home took 28 minutes
