@@ -255,7 +255,7 @@ and the ECO of release 1.1 in `runs/profile-span-eco.rst`.
   on a clean clone of commit b5b0cc5 with an empty home took 28 minutes
   (1,686 s), of which the mutant checks took 20 to 28 minutes a level
   (`signoff/pending`, `ci_duration`; `runs/clean-signoff-1.5-2.1.rst`).
-* Releases 1.5 and 2.1's other missed targets, each in `signoff/pending` with its
+* Releases 1.5 and 2.1's missed plan targets, each in `signoff/pending` with its
   cause (`runs/repair-1.5-2.1.rst`): the tops' global route overflow before
   hold repair, 1,290 tracks on release 1.5's layout (release 1.3: 144) and
   255 on release 2.1's (release 2.0: 381), against at most 144, with
