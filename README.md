@@ -314,6 +314,11 @@ and the ECO of release 1.1 in `runs/profile-span-eco.rst`.
   cannot tell s + 10 from s + 11 cycles a computation.
 * `tests/channel/run.sh` keeps a work folder under `/var/cache` as its
   default when `WORK` is not set; every make target sets it.
+* In CI, the make call that places release 1.3's partition prints a
+  Python `FileNotFoundError` for `build/recovery/design.json`: the
+  Makefile reads the top's file list when it starts, before any top of
+  that release is built. The call overrides that list with an empty one,
+  and the step passes; the message is noise, not a failed check.
 
 ## Using the repository
 
