@@ -85,12 +85,15 @@ if {$west_x < 2 * $halo_side} {
   error "partition of $channel_width um is too narrow for a snapshot SRAM beside its ports"
 }
 set east_x [expr {$width - $west_x - $sram_width}]
-set upper_y [expr {$band_top - $sram_height}]
+# Hold each pair's outer edges the release's gap off the partitions, whose rails, wells and grid SRAM
+# reach their outline
+set lower_y [expr {$band_bottom + $snapshot_partition_gap}]
+set upper_y [expr {$band_top - $snapshot_partition_gap - $sram_height}]
 set pairs [list [list $west_x [lrange $snapshots 0 1]] [list $east_x [lrange $snapshots 2 3]]]
 foreach pair $pairs {
   lassign $pair x members
   lassign $members lower upper
-  place_macro -macro_name [$lower getName] -location "$x $band_bottom" -orientation MX -exact
+  place_macro -macro_name [$lower getName] -location "$x $lower_y" -orientation MX -exact
   place_macro -macro_name [$upper getName] -location "$x $upper_y" -orientation R0 -exact
   $lower setPlacementStatus FIRM
   $upper setPlacementStatus FIRM
@@ -98,10 +101,10 @@ foreach pair $pairs {
   # Halos, and room for hold delay cells along both pin rows
   set x1 [expr {$x - $halo_side}]
   set x2 [expr {$x + $sram_width + $halo_side}]
-  add_placement_blockage $x1 $band_bottom $x2 [expr {$band_bottom + $sram_height + $halo_pin_row}]
+  add_placement_blockage $x1 $band_bottom $x2 [expr {$lower_y + $sram_height + $halo_pin_row}]
   add_placement_blockage $x1 [expr {$upper_y - $halo_pin_row}] $x2 $band_top
-  add_placement_blockage $x [expr {$band_bottom + $sram_height + $halo_pin_row}] [expr {$x + $sram_width}] \
-    [expr {$band_bottom + $sram_height + $halo_pin_row + $hold_strip_depth}] $hold_strip_density
+  add_placement_blockage $x [expr {$lower_y + $sram_height + $halo_pin_row}] [expr {$x + $sram_width}] \
+    [expr {$lower_y + $sram_height + $halo_pin_row + $hold_strip_depth}] $hold_strip_density
   add_placement_blockage $x [expr {$upper_y - $halo_pin_row - $hold_strip_depth}] [expr {$x + $sram_width}] \
     [expr {$upper_y - $halo_pin_row}] $hold_strip_density
 }

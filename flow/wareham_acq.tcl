@@ -15,6 +15,10 @@ set profile_master RM_IHPSG13_1P_64x64_c2_bm_bist
 set profile_pattern *profile*
 set halo_side 10.0
 set halo_pin_row 10.0
+# Gap between the snapshot SRAMs' outer edges and the partitions. Releases 1.0 to 2.0 put them against
+# the partition edges, where they break the kit's well, implant, active and metal spacing rules against the
+# partitions' edge rows and grid SRAMs; releases 1.5 and 2.1 set a gap of one row.
+set snapshot_partition_gap 0.0
 set hold_strip_depth 25.0
 set hold_strip_density 40
 set fences {

@@ -15,3 +15,8 @@ set place_density 0.45
 set clock_route_length_ratio 1.2
 set clock_route_min_span 100.0
 set clock_route_slack 30.0
+
+# Keep the snapshot SRAMs one row off the partition edges. Against them, the SRAMs' edge taps and wells
+# came within the kit's spacing of the partitions' edge rails, wells and implants and of their grid SRAMs
+# (rules M1.b, M1.e, M2.b, M4.a, V1.b, NW.a, NW.f and pSD.c, among others). The gap is kept free of cells.
+set snapshot_partition_gap $row_height

@@ -12,3 +12,14 @@ set pin_source build/wide/wareham_acq/pdn.def
 set clock_route_length_ratio 1.2
 set clock_route_min_span 100.0
 set clock_route_slack 30.0
+
+# Keep the snapshot SRAMs one row off the partition edges. Against them, the SRAMs' edge taps and wells
+# came within the kit's spacing of the partitions' edge rails, wells and implants and of their grid SRAMs
+# (rules M1.b, M1.e, M2.b, M4.a, V1.b, NW.a, NW.f and pSD.c, among others). The gap is kept free of cells.
+set snapshot_partition_gap $row_height
+
+# The gap takes 7.56 um of height from the band beside each snapshot pair. At release 2.0's placement
+# density of 50%, global placement then moved cells from there to the middle of the band, above and below
+# the profile SRAM, and the first global route ended 2,845 tracks over capacity, against 255 without the
+# gap. Spread the band at 45%, as release 1.5 does: 381 tracks.
+set place_density 0.45
