@@ -185,7 +185,7 @@ own-checks-current-1.5:
 	$(MAKE) --no-print-directory -j1 own-checks-r15
 
 own-checks-current-2.1:
-	$(MAKE) --no-print-directory -j1 own-checks-r21 repair-tests-before
+	$(MAKE) --no-print-directory -j1 own-checks-r21 repair-tests-before macro-edges-before
 
 # Every laid-out release's sign-off: releases 1.0, 1.2, 1.3 and 2.0 again, then releases 1.5 and 2.1.
 # The metal-only ECOs of releases 1.1 and 1.4, which no current layout needs, are left out (see the README).

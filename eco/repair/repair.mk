@@ -164,10 +164,10 @@ signoff-top-r21: layout-top-r21
 	repair-tests-r15 repair-tests-r21 repair-tests-before
 
 own-checks-r15: unit-tests-r15 reset-xcheck-r15 scan-shift-r15 flat-timing-r15 tm2-spacing-r15 floorplan-r15 \
-	clock-switch-routed-r15 reset-hold-r15 repair-tests-r15
+	clock-switch-routed-r15 reset-hold-r15 repair-tests-r15 macro-edges-r15
 
 own-checks-r21: unit-tests-r21 reset-xcheck-r21 scan-shift-r21 flat-timing-r21 tm2-spacing-r21 floorplan-r21 \
-	clock-switch-routed-r21 reset-hold-r21 repair-tests-r21
+	clock-switch-routed-r21 reset-hold-r21 repair-tests-r21 macro-edges-r21
 
 # Model, partition tests with the bias loop and phase accumulator assertions, top smoke test and flag unit test.
 # They run on a copy of the release's sources with eco/repair/tests.patch, which gives the partition test's
@@ -266,6 +266,26 @@ repair-tests-r21: $(R21_SRC)/applied
 repair-tests-before: $(RF_SRC)/applied $(WIDE_SRC)/applied
 	BUILD_DIR=$(R15_DIR)/repairs_before tests/repairs/run.sh --expect-fail $(RF_SRC)
 	BUILD_DIR=$(R21_DIR)/repairs_before tests/repairs/run.sh --expect-fail --cases $(WIDE_SRC)/$(WIDE_CASES) $(WIDE_SRC)
+
+# The kit's main and extra DRC rules on strips along every edge of each macro of the merged top GDS, where
+# sign-off's DRC, which takes the kit's SRAMs as black boxes and the partitions as signed-off macros, does
+# not look (signoff/pending, macro_edge_drc). Its bad input is release 2.0's top, whose snapshot SRAMs
+# stand against the partition edges: the check must find markers there.
+.PHONY: macro-edges-r15 macro-edges-r21 macro-edges-before
+MACRO_EDGES = python3 flow/check_macro_edges.py --jobs 4
+
+macro-edges-r15: $(R15_TOP_DIR)/final.gds
+	$(MACRO_EDGES) $(R15_TOP_DIR)/final.gds --work $(R15_DIR)/macro_edges
+
+macro-edges-r21: $(R21_TOP_DIR)/final.gds
+	$(MACRO_EDGES) $(R21_TOP_DIR)/final.gds --work $(R21_DIR)/macro_edges
+
+macro-edges-before: $(WIDE_TOP_DIR)/final.gds
+	@$(MACRO_EDGES) $(WIDE_TOP_DIR)/final.gds --work $(R21_DIR)/macro_edges_before > $(R21_DIR)/macro_edges_before.log 2>&1; \
+	  status=$$?; cat $(R21_DIR)/macro_edges_before.log; \
+	  if [ $$status -ne 0 ] && grep -q -E '^FAIL: [0-9]+ markers of [0-9]+ rules where macros meet' $(R21_DIR)/macro_edges_before.log; then \
+	    echo "PASS: the macro edge check finds markers on release 2.0's top"; \
+	  else echo "FAIL: the macro edge check did not find release 2.0's faults at its macro edges"; exit 1; fi
 
 # Workload power in func_lo of each release's final netlists (not run by make signoff)
 .PHONY: power-func-lo-r15 power-func-lo-r21
