@@ -77,8 +77,8 @@ def windows_of(layout, top, half_width, macro_pattern):
 
 
 def cut(gds, work, half_width, macro_pattern, jobs):
-    """Writes the strips in JOBS groups of about equal area, one GDS each; gives each group's strips and
-    their merged region."""
+    """Writes the strips in JOBS groups of about equal area, one GDS each, no two strips of a group meeting;
+    gives each group's strips and their region."""
     layout = db.Layout()
     layout.read(gds)
     tops = list(layout.top_cells())
@@ -88,10 +88,16 @@ def cut(gds, work, half_width, macro_pattern, jobs):
     die, macros, strips = windows_of(layout, top, half_width, macro_pattern)
     print(f"macro edges: die {die}, {len(macros)} macros, {len(strips)} strips of {2 * half_width:g} um, "
           f"{jobs} groups")
+    # Strips that overlap or touch go to different groups: within a group every strip is cut apart from
+    # the others, so that no shape is written twice and no cut line lies inside the group's region
     groups = [[] for _ in range(jobs)]
     areas = [0.0] * jobs
     for name, strip in sorted(strips, key=lambda entry: -entry[1].area()):
-        index = areas.index(min(areas))
+        free = [index for index in range(jobs)
+                if not any(strip.overlaps(other) or strip.touches(other) for _, other in groups[index])]
+        if not free:
+            fail(f"strip {name} meets a strip in each of {jobs} groups; give more groups")
+        index = min(free, key=lambda number: areas[number])
         groups[index].append((name, strip))
         areas[index] += strip.area()
     written = []
