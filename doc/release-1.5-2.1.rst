@@ -80,13 +80,25 @@ Release 1.5's top is laid out with release 1.3's settings and
 release 1.3's partition. The multipliers of the repaired bias words sit in
 the middle of the band beside the channel registers, and with release
 1.3's settings alone the first global route ended 7,835 tracks over
-capacity. The density cap over the north channel and the lower placement
-density brought it to 1,290 tracks on the release layout, against release
-1.3's 144. Release 2.1's top is laid out with release 2.0's settings on
-release 2.0's pins beside release 2.0's partition, and its first global
-route ends 255 tracks over capacity, against release 2.0's 381. Detailed
-routing of both ends with no violations. The trials and their figures are
-in the run record "RTL repairs (releases 1.5 and 2.1)".
+capacity. The density cap over the north channel and the lower placement density
+bring it to 423 tracks, against release 1.3's 144. Release 2.1's top is
+laid out with release 2.0's settings on release 2.0's pins beside release
+2.0's partition, and at a placement density of 45%, as release 1.5's top
+is; its first global route ends 381 tracks over capacity, as release
+2.0's did. Detailed routing of both ends with no violations. The trials
+and their figures are in the run records "RTL repairs (releases 1.5 and
+2.1)" and "Snapshot SRAMs off the partition edges: tops of releases 1.5
+and 2.1 laid out again".
+
+Both tops keep their snapshot SRAMs one row (3.78 um) off the partition
+edges, in a strip that holds no cells. The partitions' edge rows and grid
+SRAMs reach their outline, and an SRAM against it breaks the kit's well,
+implant, active and metal spacing rules, as the tops of the earlier
+releases do. Sign-off's drc does not read the layout where two macros
+meet, so the macro edge check (`flow/check_macro_edges.py`) runs the kit's
+main and extra rules on strips along every partition and SRAM edge of
+each top. The gap narrows the band beside each SRAM pair by 7.56 um, which
+is why release 2.1's band is placed at 45% rather than release 2.0's 50%.
 
 On its first layout the router took the first clock net of the snapshot
 data gate, whose registers sit at both ends of the band, round the band's
@@ -95,35 +107,35 @@ that flat core skew and insertion failed. Release 2.1's top is therefore
 laid out with every clock net whose pins span 100 um or more bounded to
 1.2 times that span plus 30 um of routed wire, which the router keeps to
 by routing those nets first. Release 1.5's top takes the same bound,
-which brings its core clock mux's high phase to 4.338 ns, above the plan's
-4.333 ns, and its flat core skew from 0.580 to 0.377 ns. The run record
+which keeps its core clock mux's high phase above the plan's 4.333 ns. The run record
 "Release 2.1 top laid out again: bounded clock routes" gives the cause,
 the three layouts tried and both tops' second layouts.
 
 How it was signed off
 ---------------------
 
-`make signoff` from a clean clone of commit b5b0cc5 (run record "Clean
-sign-off run of releases 1.5 and 2.1") built releases 1.0, 1.2, 1.3 and
-2.0, whose GDS matched their records, laid out both current tops and gave
-SIGNOFF PASS for all four levels, `acq_channel_repair`,
-`wareham_acq_repair`, `acq_channel_wide_repair` and
-`wareham_acq_wide_repair`, each with its lock check judged. Every own check
-passed on both tops: flat timing across the hierarchy, scan shift, the
-routed clock switch, the reset checks, the unit tests, the floorplan and
-TopMetal2 checks, and the repair tests, with the faulty copies of the
-narrowed checks failing and every case failing on the release 1.4 and 2.0
-sources. The repaired partitions' synthesis gave their releases' netlists
-byte for byte. Releases 1.5 and 2.1 are signed off.
+`make signoff` from a clean clone of commit c179608, moved to commit
+766ba8a before any own check ran (run record "Snapshot SRAMs off the
+partition edges: tops of releases 1.5 and 2.1 laid out again", "Clean
+run"), built releases 1.0, 1.2, 1.3 and 2.0, whose GDS matched their
+records, laid out both current tops and gave SIGNOFF PASS for all four
+levels, `acq_channel_repair`, `wareham_acq_repair`,
+`acq_channel_wide_repair` and `wareham_acq_wide_repair`, each with its
+lock check judged. Every own check passed on both tops: flat timing across
+the hierarchy, scan shift, the routed clock switch, the reset checks, the
+unit tests, the floorplan, TopMetal2 and macro edge checks, and the repair
+tests, with the faulty copies of the narrowed checks failing and every
+case failing on the release 1.4 and 2.0 sources; the macro edge check
+failed on release 2.0's top, as it must. The repaired partitions'
+synthesis gave their releases' netlists byte for byte. Releases 1.5 and
+2.1 are signed off.
 
-Release 2.1's flat timing passes with a core skew of 0.639 ns and an
-insertion of at most 4.958 ns at the slow corner. It misses, as release
-2.0 did, the plan's pin register insertion (0.918 ns against 0.8 ns) and
-gated branch balance (10 of 70 branches more than 0.1 ns off).
-
-Release 1.5's flat timing passes (skew 0.377 ns, insertion at most
-4.330 ns, mux high phase 4.338 ns). It misses, as release 1.3 did, the
-plan's pin register insertion (0.815 ns against 0.8 ns) and gated branch
-balance (6 of 70 branches more than 0.1 ns off). These misses and both
+Release 2.1's flat timing passes with a core skew of 0.455 ns, an
+insertion of at most 4.806 ns at the slow corner and a flat hold of
++0.005 ns in the scan modes at the fast corner. Release 1.5's passes with
+a skew of 0.388 ns, an insertion of at most 4.251 ns and a mux high phase
+of 4.353 ns. Both miss the plan's pin register insertion (1.5: 0.873 ns,
+2.1: 0.834 ns, against 0.8 ns) and gated branch balance (11 and 14 of 70
+branches more than 0.1 ns off at the slow corner). These misses and both
 tops' global route overflow (Layout) stay in `signoff/pending` with their
 cause.

@@ -560,7 +560,12 @@ east of the centre, with a 150 um strip at each end for the recorder
 stages and the handoff queue (west) and the test pins (east). The recorder
 bus runs east-west on Metal5 over the snapshot SRAMs, which block only
 Metal1 to Metal4. The bias loop runs north-south in the centre, so the two
-never share tracks.
+never share tracks. In releases 1.5 and 2.1 each pair's outer edges stand
+one row (3.78 um) off the partition edges, a strip kept free of cells: the
+partitions' edge rows and grid SRAMs reach their outline, and an SRAM
+against it breaks the kit's well, implant, active and metal spacing rules.
+The tops of the earlier releases have their snapshot SRAMs against the
+partition edges.
 
 Partitions route Metal1 to Metal5 and carry their power on TopMetal1. Top
 signals route up to TopMetal1 and never over a partition. TopMetal2 carries

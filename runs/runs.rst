@@ -86,6 +86,15 @@ date        level        stage reached          setup ns  TNS ns        hold ns 
 2026-12-27  wareham_acq  sign-off, 1.5 clean    +0.331    0             +0.060   1,290       0    544,024        `clean-signoff-1.5-2.1.rst`
 2026-12-27  acq_channel  sign-off, 2.1 clean    +1.017    0             +0.083   4 tracks    0    454,010        `clean-signoff-1.5-2.1.rst`
 2026-12-27  wareham_acq  sign-off, 2.1 clean    +0.446    0             +0.055   255         0    535,166        `clean-signoff-1.5-2.1.rst`
+2026-12-28  wareham_acq  global route, 1.5 gap  +0.546    0             +0.106   423         n/a  not recorded   `macro-edges-1.5-2.1.rst`
+2026-12-28  wareham_acq  global route, 2.1 gap  +0.345    0             +0.103   2,845       n/a  not recorded   `macro-edges-1.5-2.1.rst`
+2026-12-28  wareham_acq  global route, 2.1 45%  +0.740    0             +0.073   381         n/a  not recorded   `macro-edges-1.5-2.1.rst`
+2026-12-28  wareham_acq  timing, 1.5 gap        +0.315    0             +0.090   423         0    543,451        `macro-edges-1.5-2.1.rst`
+2026-12-28  wareham_acq  timing, 2.1 gap        +0.438    0             +0.093   381         0    535,339        `macro-edges-1.5-2.1.rst`
+2026-12-28  acq_channel  sign-off, 1.5 edges    +0.740    0             +0.105   6 tracks    0    385,061        `macro-edges-1.5-2.1.rst`
+2026-12-28  wareham_acq  sign-off, 1.5 edges    +0.315    0             +0.090   423         0    543,451        `macro-edges-1.5-2.1.rst`
+2026-12-28  acq_channel  sign-off, 2.1 edges    +1.017    0             +0.083   4 tracks    0    454,010        `macro-edges-1.5-2.1.rst`
+2026-12-28  wareham_acq  sign-off, 2.1 edges    +0.438    0             +0.093   381         0    535,339        `macro-edges-1.5-2.1.rst`
 ==========  ===========  =====================  ========  ============  =======  ==========  ===  =============  ====================
 
 The hold figures of the placed rows are before the clock tree and hold
@@ -116,5 +125,9 @@ routes), timed flat like the 2.0 flat rows, and trial D the 1.5 top with
 bounded clock routes; their cell area is the layout figures' and counts
 the partitions' abstracts out. The clean rows are the sign-off runs of
 `make signoff` from a clean clone of commit b5b0cc5, on the same layouts
-as the rows before them. Overflow is the global router's count of tracks over the adjusted
+as the rows before them. The gap rows are the tops of releases 1.5 and
+2.1 with their snapshot SRAMs one row off the partitions, the 2.1 45% row
+its band placed at 45% density; their timing rows are sign-off's slack,
+clocks and electrical checks alone, in the working build; the edges rows
+are the clean sign-off run of commit c179608. Overflow is the global router's count of tracks over the adjusted
 capacity; DRC is the router's own count after detailed routing.

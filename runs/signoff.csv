@@ -134,19 +134,19 @@ wareham_acq_recovery,synth_cells,18780
 wareham_acq_recovery,timed_endpoints,49142
 wareham_acq_recovery,wire_length_um,3.91296e+06
 wareham_acq_repair,bench_hypothesis_cycles,33473
-wareham_acq_repair,cell_area_um2,544024
+wareham_acq_repair,cell_area_um2,543451
 wareham_acq_repair,core_area_um2,6.32498e+06
 wareham_acq_repair,die_area_um2,6.32498e+06
-wareham_acq_repair,excepted_endpoints,1340
+wareham_acq_repair,excepted_endpoints,1336
 wareham_acq_repair,exceptions,29
-wareham_acq_repair,hold_slack_ns,0.06011
+wareham_acq_repair,hold_slack_ns,0.089841
 wareham_acq_repair,max_delays_ns,8.6957
 wareham_acq_repair,period_ns,8.6957
-wareham_acq_repair,power_mw,43.673
-wareham_acq_repair,setup_slack_ns,0.331001
+wareham_acq_repair,power_mw,43.8677
+wareham_acq_repair,setup_slack_ns,0.315301
 wareham_acq_repair,synth_cells,20835
-wareham_acq_repair,timed_endpoints,46480
-wareham_acq_repair,wire_length_um,4.20404e+06
+wareham_acq_repair,timed_endpoints,46478
+wareham_acq_repair,wire_length_um,4.19073e+06
 wareham_acq_replaced_flags,bench_hypothesis_cycles,33473
 wareham_acq_replaced_flags,cell_area_um2,528580
 wareham_acq_replaced_flags,core_area_um2,6.32498e+06
@@ -176,16 +176,16 @@ wareham_acq_wide,synth_cells,18763
 wareham_acq_wide,timed_endpoints,49180
 wareham_acq_wide,wire_length_um,4.12051e+06
 wareham_acq_wide_repair,bench_hypothesis_cycles,33857
-wareham_acq_wide_repair,cell_area_um2,535166
+wareham_acq_wide_repair,cell_area_um2,535339
 wareham_acq_wide_repair,core_area_um2,6.77859e+06
 wareham_acq_wide_repair,die_area_um2,6.77859e+06
 wareham_acq_wide_repair,excepted_endpoints,1336
 wareham_acq_wide_repair,exceptions,29
-wareham_acq_wide_repair,hold_slack_ns,0.054607
+wareham_acq_wide_repair,hold_slack_ns,0.092637
 wareham_acq_wide_repair,max_delays_ns,8.6957
 wareham_acq_wide_repair,period_ns,8.6957
-wareham_acq_wide_repair,power_mw,54.9216
-wareham_acq_wide_repair,setup_slack_ns,0.445583
+wareham_acq_wide_repair,power_mw,55.005
+wareham_acq_wide_repair,setup_slack_ns,0.437581
 wareham_acq_wide_repair,synth_cells,20782
-wareham_acq_wide_repair,timed_endpoints,46478
-wareham_acq_wide_repair,wire_length_um,4.31725e+06
+wareham_acq_wide_repair,timed_endpoints,46474
+wareham_acq_wide_repair,wire_length_um,4.23642e+06

@@ -20,16 +20,18 @@ delays a channel (a 10-chip window), and the 2.x line searches 32 (a
 | 1.x | 1.5 (`doc/release-1.5-2.1.rst`) | 20 | 3,560.16 x 1,776.60 um | signed off: SIGNOFF PASS for `acq_channel_repair` and `wareham_acq_repair` in one clean `make signoff`; own checks pass |
 | 2.x | 2.1 (`doc/release-1.5-2.1.rst`) | 32 | 3,705.12 x 1,829.52 um | signed off: SIGNOFF PASS for `acq_channel_wide_repair` and `wareham_acq_wide_repair` in one clean `make signoff`; own checks pass |
 
-`make signoff` from a clean clone of commit b5b0cc5, with the locked
-limits beside it (`runs/clean-signoff-1.5-2.1.rst`), rebuilt releases 1.0,
-1.2, 1.3 and 2.0, whose GDS matched the SHA-256 of their records
-(`runs/release-gds.sha256`), laid out both current tops and gave
-**SIGNOFF PASS** for all four levels, `acq_channel_repair`,
+`make signoff` from a clean clone of commit c179608, with the locked
+limits beside it, moved to commit 766ba8a (a fix of the macro edge
+check's grouping) before any own check ran (`runs/macro-edges-1.5-2.1.rst`),
+rebuilt releases 1.0, 1.2, 1.3 and 2.0, whose GDS matched the SHA-256 of
+their records (`runs/release-gds.sha256`), laid out both current tops and
+gave **SIGNOFF PASS** for all four levels, `acq_channel_repair`,
 `wareham_acq_repair`, `acq_channel_wide_repair` and
 `wareham_acq_wide_repair`, each with its lock check judged; every own
-check passed on both tops. Releases 1.5 and 2.1 are signed off. Each top
-is laid out with a bound on the routed length of every long clock net
-(`runs/relayout-2.1.rst`).
+check passed on both tops, the macro edge check among them, and failed on
+release 2.0's top as it must. Releases 1.5 and 2.1 are signed off. Each top
+keeps its snapshot SRAMs one row off the partition edges and bounds the
+routed length of every long clock net (`runs/relayout-2.1.rst`).
 `make signoff` signs off the current release of each line, and `make
 signoff-all` every laid-out release (see "Using the repository").
 
@@ -53,28 +55,29 @@ how the tops were laid out, is in `runs/repair-1.5-2.1.rst`; why release
 | Releases 1.5 and 2.1 target | Limit | `acq_channel_repair` (1.3 layout) | `wareham_acq_repair` | `acq_channel_wide_repair` (2.0 layout) | `wareham_acq_wide_repair` |
 |---|---|---|---|---|---|
 | sign-off | SIGNOFF PASS | pass (29 checks) | pass (31 checks) | pass (29 checks) | pass (31 checks) |
-| setup func_hi, slow / fast, sign-off | >= 0 | +0.740 / +2.830 ns | +0.331 / +3.117 ns | +1.017 / +2.706 ns | +0.446 / +3.180 ns |
-| setup func_lo, slow / fast, sign-off | >= 0 | +4.887 / +6.021 ns | +1.998 / +3.438 ns | +4.610 / +5.896 ns | +1.841 / +3.487 ns |
-| setup scan_shift and scan_capture, slow / fast, sign-off | >= 0 | +14.845 / +15.978 ns | +15.949 / +17.693 ns | +14.568 / +15.854 ns | +16.194 / +17.826 ns |
-| hold, every mode, slow / fast, sign-off | >= 0 | +0.273 / +0.105 ns | +0.280 / +0.060 ns | +0.234 / +0.083 ns | +0.267 / +0.055 ns |
-| setup func_hi slow, flat | >= 0 | | +0.329 ns | | +0.444 ns |
-| hold, flat, every mode, fast | >= 0 | | +0.075 ns (scan modes) | | +0.056 ns (scan modes) |
-| flat core skew, every mode, slow / fast | <= 0.7 ns | | 0.377 / 0.226 ns | | 0.639 / 0.343 ns |
-| flat core insertion, pin through the mux, slow | <= 5.1 ns | | func_hi 4.104, func_lo 4.273, scan 4.330 ns | | func_hi 4.762, func_lo 4.958, scan 4.650 ns |
-| clock mux phases high / low, flat, func_hi slow | >= 4.3 ns (plan 4.333) | | 4.338 / 4.356 ns | | 4.351 / 4.344 ns |
+| setup func_hi, slow / fast, sign-off | >= 0 | +0.740 / +2.830 ns | +0.315 / +3.260 ns | +1.017 / +2.706 ns | +0.438 / +3.257 ns |
+| setup func_lo, slow / fast, sign-off | >= 0 | +4.887 / +6.021 ns | +1.790 / +3.526 ns | +4.610 / +5.896 ns | +1.848 / +3.633 ns |
+| setup scan_shift and scan_capture, slow / fast, sign-off | >= 0 | +14.845 / +15.978 ns | +16.336 / +17.885 ns | +14.568 / +15.854 ns | +16.031 / +17.853 ns |
+| hold, every mode, slow / fast, sign-off | >= 0 | +0.273 / +0.105 ns | +0.289 / +0.090 ns | +0.234 / +0.083 ns | +0.294 / +0.093 ns |
+| setup func_hi slow, flat | >= 0 | | +0.315 ns | | +0.439 ns |
+| hold, flat, every mode, fast | >= 0 | | +0.086 ns (scan modes) | | +0.005 ns (scan modes) |
+| flat core skew, every mode, slow / fast | <= 0.7 ns | | 0.388 / 0.187 ns | | 0.455 / 0.254 ns |
+| flat core insertion, pin through the mux, slow | <= 5.1 ns | | func_hi 4.239, func_lo 4.251, scan 4.105 ns | | func_hi 4.622, func_lo 4.806, scan 4.545 ns |
+| clock mux phases high / low, flat, func_hi slow | >= 4.3 ns (plan 4.333) | | 4.353 / 4.342 ns | | 4.344 / 4.352 ns |
 | routed clock switch, 20 each way, grids bit exact | pass | | pass on the routed netlist (ID 0x5741_0101) | | pass on the routed netlist (ID 0x5741_0200, 32-delay cases) |
 | repair tests, with the faulty copies of the narrowed checks | pass | | pass | | pass |
 | repair tests on the release 1.4 and 2.0 sources | every case fails | | every case fails with its fault, on both | | |
 | hypothesis period, bench | <= 34,000 cycles | 33,473 | 33,473 | 33,857 | 33,857 |
 | outline, pins and pin order | as release 1.3 / 2.0 | layout of 1.3 | frozen against 1.3 (sign-off) | layout of 2.0 | frozen against 2.0 (sign-off) |
 | partition netlist from the repaired sources | as its release | release 1.3's, byte for byte | | release 2.0's, byte for byte | |
-| static IR drop | <= 1.5% | 0.017% | 0.041% | 0.013% | 0.056% |
-| workload power, typical | <= 6.95 / 47.4 and 10.2 / 59.6 mW | 6.55 mW | 43.67 mW for the block | 9.38 mW | 54.92 mW for the block |
-| workload power, func_lo, typical (`make power-func-lo-r15`, `-r21`) | 20% below release 1.1's 73.07 mW (1.x) | 5.35 to 6.68 mW | 36.74 mW for the block (49.7% below) | 7.81 to 9.85 mW | 47.59 mW for the block |
-| front-end pin registers' `clk_fe` insertion, slow | <= 0.813 ns (plan 0.8) | | 0.815 ns, missed | | 0.918 ns, missed |
-| global route overflow before hold repair | goal 0; at most 144 tracks | 6 tracks (1.3) | 1,290 tracks, missed | 4 tracks (2.0) | 255 tracks, missed |
-| gated branches within 0.1 ns of the free mean, flat, slow / fast | all (plan) | | 6 / 0 of 70 outside, missed | | 10 / 0 of 70 outside, missed |
+| static IR drop | <= 1.5% | 0.017% | 0.056% | 0.013% | 0.048% |
+| workload power, typical | <= 6.95 / 47.4 and 10.2 / 59.6 mW | 6.55 mW | 43.87 mW for the block | 9.38 mW | 55.01 mW for the block |
+| workload power, func_lo, typical (`make power-func-lo-r15`, `-r21`) | 20% below release 1.1's 73.07 mW (1.x) | 5.35 to 6.68 mW | not run on the current top (first layout: 36.74 mW for the block, 49.7% below) | 7.81 to 9.85 mW | not run on the current top (first layout: 47.59 mW for the block) |
+| front-end pin registers' `clk_fe` insertion, slow | <= 0.813 ns (plan 0.8) | | 0.873 ns, missed | | 0.834 ns, missed |
+| global route overflow before hold repair | goal 0; at most 144 tracks | 6 tracks (1.3) | 423 tracks, missed | 4 tracks (2.0) | 381 tracks, missed |
+| gated branches within 0.1 ns of the free mean, flat, slow / fast | all (plan) | | 11 / 1 of 70 outside, missed | | 14 / 1 of 70 outside, missed |
 | DRC / LVS; TopMetal2 spacing | clean; pass | clean / clean | clean / clean; pass | clean / clean | clean / clean; pass |
+| macro edge check, the kit's main and extra rules along every partition and SRAM edge (own check) | no marker | | pass | | pass |
 | size, logic cells (synthesis) | ceiling 48,000 / 39,000 and 32,000 / 39,000 | 16,921 | 19,669 | 19,176 | 19,556 |
 | mutants all / control | 85% / 70% | 86.7% / 90% | 86.7% / 100% | 90% / 95% | 86.7% / 100% |
 | RTL coverage lines / branches | 90% | 100% / 100% | 99.6% / 99.1% | 100% / 100% | 99.6% / 99.1% |
@@ -82,15 +85,14 @@ how the tops were laid out, is in `runs/repair-1.5-2.1.rst`; why release
 | four-state reset check, reset-hold cases | pass | | pass, pass (with two faulty copies failing) | | pass, pass |
 | floorplan check of both levels | pass | | pass | | pass |
 
-Every figure is from the clean sign-off run
-(`runs/clean-signoff-1.5-2.1.rst`): its sign-off runs, its own checks
-(flat timing, scan shift, routed clock switch, repair, reset and unit
-tests, floorplan and TopMetal2 checks) and the tops' layout figures. The
-func_lo power rows, which `make signoff` does not make, are from `make
-power-func-lo-r15` and `make power-func-lo-r21` in the release build
-(`runs/relayout-2.1.rst`), on the same final netlists. The partitions are
-their releases' layouts, so their figures are release 1.3's and 2.0's. The
-missed rows stay in `signoff/pending` with their cause.
+Every figure is from the clean sign-off run of commit c179608
+(`runs/macro-edges-1.5-2.1.rst`, "Clean run"): its sign-off runs, its own
+checks (flat timing, scan shift, routed clock switch, repair, reset and
+unit tests, floorplan, TopMetal2 and macro edge checks) and the tops'
+layout figures. The func_lo power rows were not run on the current tops.
+The partitions are their releases' layouts, so their figures are release
+1.3's and 2.0's. The missed rows stay in `signoff/pending` with their
+cause.
 
 ## Metal-only ECOs
 
@@ -254,17 +256,40 @@ and the ECO of release 1.1 in `runs/profile-span-eco.rst`.
   as the requirements ask, and so runs over its 20-minute aim: `.ci/run`
   on a clean clone of commit b5b0cc5 with an empty home took 28 minutes
   (1,686 s), of which the mutant checks took 20 to 28 minutes a level
-  (`signoff/pending`, `ci_duration`; `runs/clean-signoff-1.5-2.1.rst`).
+  (`signoff/pending`, `ci_duration`; `runs/clean-signoff-1.5-2.1.rst`);
+  on commit 766ba8a, beside the clean sign-off run, it passed in 40
+  minutes (2,428 s).
 * Releases 1.5 and 2.1's missed plan targets, each in `signoff/pending` with its
-  cause (`runs/repair-1.5-2.1.rst`): the tops' global route overflow before
-  hold repair, 1,290 tracks on release 1.5's layout (release 1.3: 144) and
-  255 on release 2.1's (release 2.0: 381), against at most 144, with
-  detailed routing clean; gated branches more than 0.1 ns from the free
-  mean, flat, 6 / 0 of 70 on release 1.5 and 10 / 0 on release 2.1
-  (slow / fast), since the tree stage balances them on placement estimates
-  (`runs/relayout-2.1.rst`); and the front end's pin registers' `clk_fe`
-  insertion of 0.815 ns on release 1.5 and 0.918 ns on release 2.1,
-  against 0.813 ns (plan 0.8).
+  cause (`runs/macro-edges-1.5-2.1.rst`): the tops' global route overflow
+  before hold repair, 423 tracks on release 1.5's layout and 381 on
+  release 2.1's, against at most 144, with detailed routing clean; gated
+  branches more than 0.1 ns from the free mean, flat, 11 / 1 of 70 on
+  release 1.5 and 14 / 1 on release 2.1 (slow / fast), since the tree
+  stage balances them on placement estimates; and the front end's pin
+  registers' `clk_fe` insertion of 0.873 ns on release 1.5 and 0.834 ns on
+  release 2.1, against 0.813 ns (plan 0.8).
+* Release 2.1's flat hold in the scan modes at the fast corner is
+  +0.005 ns.
+* The func_lo workload power was not run on the current tops.
+* Sign-off's drc does not read the layout where two macros meet: it takes
+  the kit's SRAMs as black boxes and the partitions as signed-off macros,
+  and on a die of this size leaves the kit's extra rules out. It passed on
+  the first layouts of the 1.5 and 2.1 tops, whose snapshot SRAMs stood
+  against the partition edges and broke the kit's rules there. The
+  project's macro edge check (`flow/check_macro_edges.py`, `make
+  macro-edges-r15`, `make macro-edges-r21`) stands in: the kit's main and
+  extra rules on 8 um strips along every partition and SRAM edge of each
+  top (`signoff/pending`, `macro_edge_drc`;
+  `runs/macro-edges-1.5-2.1.rst`). The extra rules have not run over the
+  interiors of the partitions and the tops.
+* The tops of releases 1.0 to 2.0, the metal-only ECOs of 1.1 and 1.4
+  included, have their snapshot SRAMs against the partition edges and break
+  the kit's rules there; the macro edge check fails on release 2.0's top
+  (`make macro-edges-before`). They were not laid out again; releases 1.5
+  and 2.1 supersede them.
+* The kit's 512x64 SRAM has Metal1 pin shapes off the 5 nm grid 1.47 um
+  inside its west and east edges (`metal1_pin_Offgrid`, 18 markers a top).
+  The macro edge check prints them and does not judge the grid rules.
 * Releases 1.5 and 2.1 keep the ID values of releases 1.4 and 2.0, as the
   repairs changed nothing else, so software cannot tell a repaired part
   from its release by a register.
@@ -332,7 +357,7 @@ one runs are in `tools/README.rst`.
 |---|---|
 | `make ci` | the test command: a check that the patches of releases 1.5 and 2.1 apply cleanly and that `tests/cases/wide` is the case generator's; sign-off's lock, design, bench, mutant and coverage checks of both levels of releases 1.5 and 2.1 (each partition with the repaired sources), side by side on pinned cores (CI runs over its 20-minute aim; see "What is open"); the release 1.3 partition's flow through global placement with its early sign-off checks; and the release 2.0 partition's flow through global placement with its early sign-off checks and the floorplan check. The function checks of the earlier releases, which releases 1.5 and 2.1 supersede, run only in `make signoff-all`, whose sign-off runs of those releases include them. Layouts past placement, the full sign-off runs and the own checks are left to `make signoff` |
 | `make bench` | the top-level testbench, every run |
-| `make signoff` | every laid-out release from a clean checkout to GDS, in two lines side by side: releases 1.0, 1.2 and 1.3, then release 1.5's top, the sign-off of `acq_channel_repair` and `wareham_acq_repair` and the own checks on release 1.5; release 2.0, then release 2.1's top, the sign-off of `acq_channel_wide_repair` and `wareham_acq_wide_repair` and the own checks on release 2.1, with the repair tests on the release 1.4 and 2.0 sources, which must fail. Then the GDS of releases 1.0, 1.2, 1.3 and 2.0 are checked against the SHA-256 of their release records (`runs/release-gds.sha256`), and the repaired partitions' synthesis against their releases' netlists |
+| `make signoff` | every laid-out release from a clean checkout to GDS, in two lines side by side: releases 1.0, 1.2 and 1.3, then release 1.5's top, the sign-off of `acq_channel_repair` and `wareham_acq_repair` and the own checks on release 1.5; release 2.0, then release 2.1's top, the sign-off of `acq_channel_wide_repair` and `wareham_acq_wide_repair` and the own checks on release 2.1, with the repair tests on the release 1.4 and 2.0 sources and the macro edge check on release 2.0's top, which must fail. Then the GDS of releases 1.0, 1.2, 1.3 and 2.0 are checked against the SHA-256 of their release records (`runs/release-gds.sha256`), and the repaired partitions' synthesis against their releases' netlists |
 | `make signoff-all` | as `make signoff`, and `signoff run` on the configurations of releases 1.0, 1.2, 1.3 and 2.0 with their own checks as well |
 | `make own-checks` | the model and unit tests, the four-state reset check, scan shift through every chain, flat timing across the hierarchy, the TopMetal2 spacing check and the clock switch on the routed netlist, on release 1.0 |
 | `make eco-layout`, `make signoff-eco`, `make own-checks-eco` | the profile span ECO on the routed release 1.0 top, its sign-off and the own checks on the patched copy and the ECO layout (not run by `make signoff`; see "Metal-only ECOs") |
@@ -340,8 +365,9 @@ one runs are in `tools/README.rst`.
 | `make layout-recovery`, `make signoff-recovery`, `make own-checks-recovery`, `make layout-figures-recovery` | release 1.3: both levels' layouts in `build/recovery`, their sign-off, the own checks on the top (the top's wiring against release 1.1 among them), and the layout figures that sign-off does not give (overflow, hold buffers, lock-up latches, chains, spare cells) |
 | `make rf-layout`, `make signoff-replaced-flags`, `make own-checks-replaced-flags`, `make power-func-lo-replaced-flags` | release 1.4: the metal-only ECO on the release 1.3 top in `build/replaced_flags` (with the close-up picture and the marked spare table), its sign-off, the own checks on the 1.4 top and the patched copy, and the func_lo workload power of its netlists (not run by `make signoff`; see "Metal-only ECOs") |
 | `make layout-wide`, `make signoff-wide`, `make own-checks-wide`, `make layout-figures-wide` | release 2.0: both levels' layouts in `build/wide`, their sign-off, the own checks on its sources and top (with the bad inputs on which the delay count guards, the floorplan check's ratio and the routed clock switch with the release cases must fail), and the layout figures that sign-off does not give |
-| `make layout-top-r15`, `make layout-top-r21`, `make signoff-r15`, `make signoff-r21`, `make own-checks-r15`, `make own-checks-r21`, `make layout-figures-repair`, `make power-func-lo-r15`, `make power-func-lo-r21` | releases 1.5 and 2.1: each repaired top's layout in `build/repair` and `build/wide_repair` on its release's partition, the sign-off of both levels, the own checks on its sources and top (the repair tests with their faulty copies among them), the layout figures that sign-off does not give, and the func_lo workload power of each release's final netlists (not run by `make signoff`) |
+| `make layout-top-r15`, `make layout-top-r21`, `make signoff-r15`, `make signoff-r21`, `make own-checks-r15`, `make own-checks-r21`, `make layout-figures-repair`, `make power-func-lo-r15`, `make power-func-lo-r21` | releases 1.5 and 2.1: each repaired top's layout in `build/repair` and `build/wide_repair` on its release's partition, the sign-off of both levels, the own checks on its sources and top (the repair tests with their faulty copies and the macro edge check among them), the layout figures that sign-off does not give, and the func_lo workload power of each release's final netlists (not run by `make signoff`) |
 | `make repair-tests-before`, `make channel-netlist-unchanged` | the repair tests on the release 1.4 and 2.0 sources, where every case must fail with its fault; the repaired partitions synthesized and compared with release 1.3's and 2.0's netlists |
+| `make macro-edges-r15`, `make macro-edges-r21`, `make macro-edges-before` | the macro edge check, the kit's main and extra DRC rules on strips along every partition and SRAM edge of a top's merged GDS, on the 1.5 and 2.1 tops, and on release 2.0's top, where it must fail |
 | `make power-func-lo` | the func_lo workload power of a release's final netlists (release 1.1 by default; `POWER_*` variables name another release's runs) |
 | `make handoff` | after `make signoff`: GDS, LEF, Liberty, netlists, SPEF, stand-alone SDC, timing, power and IR reports, the spare-cell tables and a manifest of each level of both current releases, release 1.5 in `build/handoff/release-1.5` (the partition release 1.3's) and release 2.1 in `build/handoff/release-2.1` (the partition release 2.0's); `make handoff-2.0`, `make handoff-1.3`, `make handoff-1.2` and `make handoff-1.0` do the same for the earlier releases after `make signoff-all` |
 | `make synth-channel`, `make synth-top` | synthesis of one level |
