@@ -38,7 +38,9 @@ and places and the power grid. Release 1.3 recovers the routing and area
 that release 1.2's clock gates cost, and it holds spare cells for fixes in
 the metal layers alone (see "Spare cells").
 
-Release 1.3 is signed off. Its release run (run record "Release run of
+Release 1.3 is signed off, but its top breaks the kit's rules where its
+snapshot SRAMs meet the partitions, which releases 1.5 and 2.1 repair. Its
+release run (run record "Release run of
 release 1.3") ran `make signoff` from a clean clone of commit deac4b1
 and gave SIGNOFF PASS for both release 1.3 levels, `acq_channel_recovery`
 and `wareham_acq_recovery`, and every own check passed on the release 1.3
@@ -1810,7 +1812,8 @@ the release 1.3 layout, which release 1.4 keeps cell for cell.
   2,686 in release 1.2 and the plan's 111 (release 1.0's figure); the
   partition ends at 6 tracks, against 0. The tightest area lies over the
   profile SRAM. Detailed routing of both levels ends with no violations,
-  and the routed layouts pass DRC and LVS.
+  and the routed layouts pass sign-off's DRC and LVS, but the top breaks
+  the kit's rules where its snapshot SRAMs meet the partitions.
 * The front end's four pin registers take `clk_fe` 0.813 ns after the pin
   at the slow corner, against the plan's 0.8 ns (1.405 ns in release 1.2,
   0.98 ns in 1.0 and 1.1). Sign-off holds them within 0.733 ns of the mean

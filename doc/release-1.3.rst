@@ -75,6 +75,10 @@ What stays open
   the slow corner, and 5 at the fast corner, measured flat.
 * The partition's setup slack at func_hi slow is +0.740 ns, under the
   release's aim of +0.90 ns.
+* The top's snapshot SRAMs stand against the partition edges, and the
+  kit's main and extra rules fail along those edges. Sign-off's drc takes
+  the partition and the kit's SRAMs as black boxes and does not see it.
+  Release 1.5 repairs it (see the release notes "Releases 1.5 and 2.1").
 
 Each stays in `signoff/pending` with its cause; sign-off judges none.
 

@@ -105,6 +105,11 @@ registers at 0.813 ns against the plan's 0.8 ns, the gated branches that
 lie more than 0.1 ns from the free mean, and the partition's setup slack
 in func_hi. Each stays in `signoff/pending` with its cause.
 
+Its top, like release 1.3's, has its snapshot SRAMs against the partition
+edges, and the kit's main and extra rules fail along those edges, which
+sign-off's drc, taking the partition and the kit's SRAMs as black boxes,
+does not see. Release 1.5 repairs it (see the release notes "Releases 1.5 and 2.1").
+
 Where to read more
 ------------------
 

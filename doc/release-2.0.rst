@@ -86,6 +86,11 @@ workload power, partition / block         10.2 / 59.6 mW   9.38 / 55.20 mW
 What stays open
 ---------------
 
+* The top's snapshot SRAMs stand against the partition edges, and the
+  kit's main and extra rules fail along those edges (the macro edge check,
+  `make macro-edges-before`, fails on this top as it must). Sign-off's drc
+  takes the partitions and the kit's SRAMs as black boxes and does not see
+  it. Release 2.1 repairs it (see the release notes "Releases 1.5 and 2.1").
 * The top's global route overflow before hold repair is 381 tracks
   against at most 144 (188 at best on a trial layout); detailed routing
   ends clean.

@@ -139,7 +139,7 @@ closed, with each trial and its cause, is in
 | front-end pin registers' `clk_fe` insertion, slow | <= 0.813 ns (plan 0.8) | | 0.862 ns, missed | 0.813 ns |
 | global route overflow before hold repair | goal 0; at most 6 / 144 tracks | 4 tracks | 381 tracks, missed (188 at best on a trial layout) | 6 / 144 |
 | gated branches within 0.1 ns of the free mean, flat, slow / fast | all (plan) | | 7 / 1 of 70 outside, missed | 11 / 5 |
-| DRC / LVS; TopMetal2 spacing | clean; pass | clean / clean | clean / clean; pass | clean; pass |
+| DRC / LVS; TopMetal2 spacing | clean; pass | clean / clean | sign-off's drc clean / clean; pass; the kit's rules fail at the snapshot SRAMs' edges (What is open) | sign-off's drc clean; pass; the kit's rules fail at the snapshot SRAMs' edges (What is open) |
 | size, logic cells (synthesis) | ceiling 32,000 / 39,000 | 19,176 | 17,496 | 16,921 / 17,573 |
 | mutants all / control | 85% / 70% | 90% / 95% | 86.7% / 100% | 86.7% / 90%, 86.7% / 100% |
 | RTL coverage lines / branches | 90% | 100% / 100% | 99.6% / 99.1% | 100 / 100, 99.6 / 99.1 |
@@ -237,14 +237,15 @@ corner is 1.08 V and 125 C with maximum RC, the fast corner 1.32 V and
 | the top's own wiring equal to release 1.1, gated modules and partitions as boxes | proved | | proved functionally and with the new `scan_en` pins as intended (`make equiv-top-wiring`) |
 | reset hold (DR-24): AHB write cut by `hresetn`, soft reset with detections queued | pass | | pass on 1.1 and on the 1.2 sources, which release 1.3 shares, with two faulty copies failing (`tests/reset_hold`, in `make signoff-all` after the release run) |
 | scan shift through every chain, chains ordered by clock branch | pass | 4 chains, 7 lock-up latches | 24 chains, 4,737 flops and 44 lock-up latches in the top (1.2: 1 latch) |
-| DRC (main rules) and LVS | clean | clean | clean |
+| DRC (main rules) and LVS | clean | clean | sign-off's drc clean, LVS clean; the kit's rules fail at the snapshot SRAMs' edges (What is open) |
 | outline, pins and pin order as release 1.2 | frozen | same (sign-off's frozen check) | same (sign-off's frozen check) |
 | size, logic cells | planned 16,000 / 13,000 (sign-off ceilings 48,000 / 39,000) | 16,921 (as 1.2) | 17,514 (as 1.2) |
 | mutants caught (all / control) | 85% / 70% | 86.7% / 90% (as 1.2) | 86.7% / 100% (as 1.2) |
 | RTL coverage (lines / branches) | 90% | 100% / 100% | 99.6% / 99.1% (as 1.2) |
 
 The top's DRC ran with the kit's extra rules off, as its configuration
-states for a die of this size; the main rules ran in full. The planned sizes
+states for a die of this size; the main rules ran over the top's own
+layout, with the partition and the kit's SRAMs as black boxes. The planned sizes
 and why the counts differ from them are in `doc/specification.rst`
 ("Sizes"). Release 1.3's layout, its trials and figures are explained in
 `runs/recovery-1.3.rst`, release 1.2's gates in `runs/low-power-1.2.rst`,
@@ -287,9 +288,9 @@ and the ECO of release 1.1 in `runs/profile-span-eco.rst`.
   the kit's rules there; the macro edge check fails on release 2.0's top
   (`make macro-edges-before`). They were not laid out again; releases 1.5
   and 2.1 supersede them.
-* The kit's 512x64 SRAM has Metal1 pin shapes off the 5 nm grid 1.47 um
-  inside its west and east edges (`metal1_pin_Offgrid`, 18 markers a top).
-  The macro edge check prints them and does not judge the grid rules.
+* The kit's 512x64 and 64x64 SRAMs each have 256 Metal1 pin shapes off the
+  5 nm grid, in one row across the macro (`metal1_pin_Offgrid`). The macro
+  edge check sees 18 of them a top and does not judge the grid rules.
 * Releases 1.5 and 2.1 keep the ID values of releases 1.4 and 2.0, as the
   repairs changed nothing else, so software cannot tell a repaired part
   from its release by a register.
