@@ -287,6 +287,28 @@ macro-edges-before: $(WIDE_TOP_DIR)/final.gds
 	    echo "PASS: the macro edge check finds markers on release 2.0's top"; \
 	  else echo "FAIL: the macro edge check did not find release 2.0's faults at its macro edges"; exit 1; fi
 
+# The kit's main and extra DRC rules over the whole merged top, partitions and SRAMs inside and out, grid
+# rules inside the kit's SRAMs aside (not run by make signoff: about 100 minutes a top on seven cores). Its
+# bad input is a window of release 2.0's top where a snapshot SRAM stands against the south partition's
+# edge (x 80 to 300 um, y 600 to 700 um): the check must find markers there.
+.PHONY: kit-drc-r15 kit-drc-r21 kit-drc-before
+KIT_DRC = python3 flow/check_kit_drc.py
+KIT_DRC_JOBS ?= 7
+
+kit-drc-r15: $(R15_TOP_DIR)/final.gds
+	$(KIT_DRC) $(R15_TOP_DIR)/final.gds --work $(R15_DIR)/kit_drc --jobs $(KIT_DRC_JOBS)
+
+kit-drc-r21: $(R21_TOP_DIR)/final.gds
+	$(KIT_DRC) $(R21_TOP_DIR)/final.gds --work $(R21_DIR)/kit_drc --jobs $(KIT_DRC_JOBS)
+
+kit-drc-before: $(WIDE_TOP_DIR)/final.gds
+	@$(KIT_DRC) $(WIDE_TOP_DIR)/final.gds --work $(R21_DIR)/kit_drc_before --jobs 2 --clip 80 600 300 700 \
+	  > $(R21_DIR)/kit_drc_before.log 2>&1; \
+	  status=$$?; cat $(R21_DIR)/kit_drc_before.log; \
+	  if [ $$status -ne 0 ] && grep -q -E '^FAIL: [0-9]+ markers of [0-9]+ rules of the kit' $(R21_DIR)/kit_drc_before.log; then \
+	    echo "PASS: the kit drc check finds markers on release 2.0's top"; \
+	  else echo "FAIL: the kit drc check did not find release 2.0's faults at its macro edges"; exit 1; fi
+
 # Workload power in func_lo of each release's final netlists (not run by make signoff)
 .PHONY: power-func-lo-r15 power-func-lo-r21
 power-func-lo-r15: $(R15_SRC)/applied
