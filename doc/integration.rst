@@ -1595,6 +1595,34 @@ spare table.
      - 56
      - 191.2
 
+Design rules
+------------
+
+Sign-off's drc runs the kit's main rules over the top's own layout. It
+takes the partitions, which pass their own sign-off, and the kit's SRAMs
+as black boxes, and on a block of this size it leaves the kit's extra
+rules out. Two checks of the project read the merged layout that you
+receive:
+
+* The macro edge check (`make macro-edges-r15`, `make macro-edges-r21`,
+  in `make signoff`) runs the kit's main and extra rules on 8 um strips
+  along every edge of every partition and SRAM inside the die, and passes
+  on both current tops.
+* The kit DRC check (`make kit-drc-r15`, `make kit-drc-r21`, about 100
+  minutes a top, not in `make signoff`) runs both decks, density aside,
+  over the whole merged top GDS. On the signed-off layouts of releases 1.5
+  and 2.1 it finds 17,408 markers of one rule, `metal1_pin_Offgrid`, all
+  inside the 17 SRAMs: the kit draws 256 Metal1 pin shapes of each 512x64
+  and 64x64 SRAM off the 5 nm grid, in one row across the macro. Your
+  chip-level DRC will show the same markers in the block.
+
+The tops of releases 1.0 to 2.0 put each snapshot SRAM's outer edge on a
+partition's edge, and break the kit's rules there (M1.b, M1.e, M2.b,
+M4.a, M4.b, V1.b, Act.b, Cnt.c, NW.a, NW.c, NW.d, NW.f and pSD.c). Use releases 1.5
+and 2.1, which keep the SRAMs one row off the partitions.
+
+Density was not checked on any layer, and the GDS has no fill.
+
 Hand-off files
 --------------
 

@@ -139,3 +139,20 @@ of 4.353 ns. Both miss the plan's pin register insertion (1.5: 0.873 ns,
 branches more than 0.1 ns off at the slow corner). These misses and both
 tops' global route overflow (Layout) stay in `signoff/pending` with their
 cause.
+
+After sign-off
+--------------
+
+These ran on the clean run's layouts after it (run record "Hand-off,
+func_lo power and the kit's full DRC of the 1.5 and 2.1 tops"):
+
+* `make handoff` wrote both releases' folders. The hand-off constraints
+  equal the working ones within 1 ps in every mode and corner at both
+  levels, and the hand-off power is within 0.05% of sign-off's: 43.885 mW
+  for release 1.5's block and 55.015 mW for release 2.1's.
+* The func_lo workload power is 36.825 mW for release 1.5's block, 49.6%
+  under release 1.1's 73.07 mW against the required 20%, and 47.734 mW
+  for release 2.1's.
+* The kit's main and extra DRC rules over each whole merged top
+  (`make kit-drc-r15`, `make kit-drc-r21`) find no marker but the kit
+  SRAMs' own off-grid Metal1 pins, 1,024 in each of the 17 SRAMs.

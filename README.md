@@ -32,6 +32,8 @@ check passed on both tops, the macro edge check among them, and failed on
 release 2.0's top as it must. Releases 1.5 and 2.1 are signed off. Each top
 keeps its snapshot SRAMs one row off the partition edges and bounds the
 routed length of every long clock net (`runs/relayout-2.1.rst`).
+`make handoff` on that run's build wrote both releases' hand-off folders
+(`runs/handoff-1.5-2.1.rst`).
 `make signoff` signs off the current release of each line, and `make
 signoff-all` every laid-out release (see "Using the repository").
 
@@ -72,12 +74,13 @@ how the tops were laid out, is in `runs/repair-1.5-2.1.rst`; why release
 | partition netlist from the repaired sources | as its release | release 1.3's, byte for byte | | release 2.0's, byte for byte | |
 | static IR drop | <= 1.5% | 0.017% | 0.056% | 0.013% | 0.048% |
 | workload power, typical | <= 6.95 / 47.4 and 10.2 / 59.6 mW | 6.55 mW | 43.87 mW for the block | 9.38 mW | 55.01 mW for the block |
-| workload power, func_lo, typical (`make power-func-lo-r15`, `-r21`) | 20% below release 1.1's 73.07 mW (1.x) | 5.35 to 6.68 mW | not run on the current top (first layout: 36.74 mW for the block, 49.7% below) | 7.81 to 9.85 mW | not run on the current top (first layout: 47.59 mW for the block) |
+| workload power, func_lo, typical (`make power-func-lo-r15`, `-r21`) | 20% below release 1.1's 73.07 mW (1.x) | 5.35 to 6.68 mW | 36.825 mW for the block, 49.6% below | 7.81 to 9.85 mW | 47.734 mW for the block |
 | front-end pin registers' `clk_fe` insertion, slow | <= 0.813 ns (plan 0.8) | | 0.873 ns, missed | | 0.834 ns, missed |
 | global route overflow before hold repair | goal 0; at most 144 tracks | 6 tracks (1.3) | 423 tracks, missed | 4 tracks (2.0) | 381 tracks, missed |
 | gated branches within 0.1 ns of the free mean, flat, slow / fast | all (plan) | | 11 / 1 of 70 outside, missed | | 14 / 1 of 70 outside, missed |
 | DRC / LVS; TopMetal2 spacing | clean; pass | clean / clean | clean / clean; pass | clean / clean | clean / clean; pass |
 | macro edge check, the kit's main and extra rules along every partition and SRAM edge (own check) | no marker | | pass | | pass |
+| kit DRC check, the kit's main and extra rules over the whole merged top (own check, not in `make signoff`) | no marker but grid rules inside the kit's SRAMs | | pass: 17,408 `metal1_pin_Offgrid` markers, all inside the 17 kit SRAMs, and no other | | pass: the same |
 | size, logic cells (synthesis) | ceiling 48,000 / 39,000 and 32,000 / 39,000 | 16,921 | 19,669 | 19,176 | 19,556 |
 | mutants all / control | 85% / 70% | 86.7% / 90% | 86.7% / 100% | 90% / 95% | 86.7% / 100% |
 | RTL coverage lines / branches | 90% | 100% / 100% | 99.6% / 99.1% | 100% / 100% | 99.6% / 99.1% |
@@ -89,7 +92,8 @@ Every figure is from the clean sign-off run of commit c179608
 (`runs/macro-edges-1.5-2.1.rst`, "Clean run"): its sign-off runs, its own
 checks (flat timing, scan shift, routed clock switch, repair, reset and
 unit tests, floorplan, TopMetal2 and macro edge checks) and the tops'
-layout figures. The func_lo power rows were not run on the current tops.
+layout figures. The func_lo power and kit DRC rows come from runs on
+that run's layouts after it (`runs/handoff-1.5-2.1.rst`).
 The partitions are their releases' layouts, so their figures are release
 1.3's and 2.0's. The missed rows stay in `signoff/pending` with their
 cause.
@@ -259,7 +263,9 @@ and the ECO of release 1.1 in `runs/profile-span-eco.rst`.
   (1,686 s), of which the mutant checks took 20 to 28 minutes a level
   (`signoff/pending`, `ci_duration`; `runs/clean-signoff-1.5-2.1.rst`);
   on commit 766ba8a, beside the clean sign-off run, it passed in 40
-  minutes (2,428 s).
+  minutes (2,428 s). CI's own run of commit 22c5248 passed in 1,074 s,
+  under the aim, and `.ci/run` on commit 4f7a1a6, beside two DRC runs, in
+  1,391 s; the time follows the machine and its load.
 * Releases 1.5 and 2.1's missed plan targets, each in `signoff/pending` with its
   cause (`runs/macro-edges-1.5-2.1.rst`): the tops' global route overflow
   before hold repair, 423 tracks on release 1.5's layout and 381 on
@@ -271,7 +277,6 @@ and the ECO of release 1.1 in `runs/profile-span-eco.rst`.
   release 2.1, against 0.813 ns (plan 0.8).
 * Release 2.1's flat hold in the scan modes at the fast corner is
   +0.005 ns.
-* The func_lo workload power was not run on the current tops.
 * Sign-off's drc does not read the layout where two macros meet: it takes
   the kit's SRAMs as black boxes and the partitions as signed-off macros,
   and on a die of this size leaves the kit's extra rules out. It passed on
@@ -281,16 +286,24 @@ and the ECO of release 1.1 in `runs/profile-span-eco.rst`.
   macro-edges-r15`, `make macro-edges-r21`) stands in: the kit's main and
   extra rules on 8 um strips along every partition and SRAM edge of each
   top (`signoff/pending`, `macro_edge_drc`;
-  `runs/macro-edges-1.5-2.1.rst`). The extra rules have not run over the
-  interiors of the partitions and the tops.
+  `runs/macro-edges-1.5-2.1.rst`). The kit DRC check
+  (`flow/check_kit_drc.py`, `make kit-drc-r15`, `make kit-drc-r21`) runs
+  both decks over each whole merged top; it takes about 100 minutes a top
+  and is not part of `make signoff`. It passed on both current tops, on
+  the clean run's layouts, after that run (`runs/handoff-1.5-2.1.rst`).
+  Sign-off's drc, tried again with signoff 1.6d on release 2.0's top,
+  still passes it.
 * The tops of releases 1.0 to 2.0, the metal-only ECOs of 1.1 and 1.4
   included, have their snapshot SRAMs against the partition edges and break
   the kit's rules there; the macro edge check fails on release 2.0's top
   (`make macro-edges-before`). They were not laid out again; releases 1.5
   and 2.1 supersede them.
 * The kit's 512x64 and 64x64 SRAMs each have 256 Metal1 pin shapes off the
-  5 nm grid, in one row across the macro (`metal1_pin_Offgrid`). The macro
-  edge check sees 18 of them a top and does not judge the grid rules.
+  5 nm grid, in one row across the macro (`metal1_pin_Offgrid`). The kit's
+  decks over a whole top give 17,408 such markers, 1,024 in each of its 17
+  kit SRAMs. The macro edge check sees 18 of them a top and does not judge
+  the grid rules; the kit DRC check allows grid-rule markers only inside
+  the kit's SRAMs.
 * Releases 1.5 and 2.1 keep the ID values of releases 1.4 and 2.0, as the
   repairs changed nothing else, so software cannot tell a repaired part
   from its release by a register.
@@ -369,6 +382,7 @@ one runs are in `tools/README.rst`.
 | `make layout-top-r15`, `make layout-top-r21`, `make signoff-r15`, `make signoff-r21`, `make own-checks-r15`, `make own-checks-r21`, `make layout-figures-repair`, `make power-func-lo-r15`, `make power-func-lo-r21` | releases 1.5 and 2.1: each repaired top's layout in `build/repair` and `build/wide_repair` on its release's partition, the sign-off of both levels, the own checks on its sources and top (the repair tests with their faulty copies and the macro edge check among them), the layout figures that sign-off does not give, and the func_lo workload power of each release's final netlists (not run by `make signoff`) |
 | `make repair-tests-before`, `make channel-netlist-unchanged` | the repair tests on the release 1.4 and 2.0 sources, where every case must fail with its fault; the repaired partitions synthesized and compared with release 1.3's and 2.0's netlists |
 | `make macro-edges-r15`, `make macro-edges-r21`, `make macro-edges-before` | the macro edge check, the kit's main and extra DRC rules on strips along every partition and SRAM edge of a top's merged GDS, on the 1.5 and 2.1 tops, and on release 2.0's top, where it must fail |
+| `make kit-drc-r15`, `make kit-drc-r21`, `make kit-drc-before` | the kit DRC check, the kit's main and extra DRC rules over the whole merged GDS of the 1.5 and 2.1 tops (about 100 minutes a top; not run by `make signoff`), and over a window of release 2.0's top where a snapshot SRAM meets a partition, where it must fail |
 | `make power-func-lo` | the func_lo workload power of a release's final netlists (release 1.1 by default; `POWER_*` variables name another release's runs) |
 | `make handoff` | after `make signoff`: GDS, LEF, Liberty, netlists, SPEF, stand-alone SDC, timing, power and IR reports, the spare-cell tables and a manifest of each level of both current releases, release 1.5 in `build/handoff/release-1.5` (the partition release 1.3's) and release 2.1 in `build/handoff/release-2.1` (the partition release 2.0's); `make handoff-2.0`, `make handoff-1.3`, `make handoff-1.2` and `make handoff-1.0` do the same for the earlier releases after `make signoff-all` |
 | `make synth-channel`, `make synth-top` | synthesis of one level |
